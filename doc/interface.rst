@@ -1,0 +1,217 @@
+Kokanee-TXC interface
+=====================
+
+Kokanee-TXC is the texel cache of one texture unit. It takes pixel quads of
+sixteen bilinear taps from the address unit, finds the BC1 or BC3 blocks that
+the taps fall in, fetches missing blocks from the L2 in order, and returns
+sixteen decoded RGBA8 texels a quad to the filter unit. Every port is
+synchronous to ``clk``. This note states what is seen at the ports, fully
+enough to verify the block from it.
+
+Ports
+-----
+
+============  ====  =====  ===========================================================
+Port          Dir   Width  Description
+============  ====  =====  ===========================================================
+clk           in    1      core clock, 1.067 GHz (period 0.937 ns), shared with the L2
+rst_n         in    1      synchronous reset, active low
+req_valid     in    1      request offered
+req_ready     out   1      request taken at this edge when both are high
+req_data      in    512    quad or configuration packet
+tex_valid     out   1      texel beat offered
+tex_ready     in    1      beat taken at this edge when both are high
+tex_data      out   512    sixteen RGBA8 texels
+tex_quad      out   8      quad ID of the beat
+miss_valid    out   1      one miss this cycle; there is no ready, the L2 takes every miss
+miss_addr     out   32     byte address of the missing block
+fill_valid    in    1      one fill this cycle; there is no ready
+fill_data     in    128    the block of the oldest outstanding miss
+scan_en       in    1      scan shift enable; held at 0 in functional operation
+scan_in       in    16     scan chain inputs
+scan_out      out   16     scan chain outputs
+============  ====  =====  ===========================================================
+
+Both valid/ready channels follow the usual rules. A transfer happens at a
+rising edge of ``clk`` where valid and ready are both high. The sender keeps
+valid and data stable until the transfer. The block never waits for
+``req_valid`` before raising ``req_ready``, and ``tex_valid`` does not wait for
+``tex_ready``.
+
+Request packets
+---------------
+
+Bit 507 selects the kind of packet. Bits [511:508] are reserved and ignored.
+
+Quad packet (bit 507 = 0):
+
+==============  ===========================================================
+Bits            Field
+==============  ===========================================================
+[31t+30:31t+4]  tap t (0 to 15): 27-bit block index
+[31t+3:31t+2]   tap t: texel row in the block
+[31t+1:31t]     tap t: texel column in the block
+[503:496]       quad ID, returned on ``tex_quad``
+[506:504]       texture slot
+==============  ===========================================================
+
+The address unit lays blocks out in 2x2 tiles, so block index bits [1:0] are
+the block-coordinate parity {y, x} and select the bank. Bits [8:2] select the
+set and bits [26:9] form the tag.
+
+Configuration packet (bit 507 = 1):
+
+=========  ================================================================
+Bits       Field
+=========  ================================================================
+[1:0]      operation: 0 sets the format of the slot, 1 invalidates the cache
+[2]        format for operation 0: 0 is BC1, 1 is BC3
+[506:504]  texture slot for operation 0
+=========  ================================================================
+
+Operations 2 and 3 are taken and ignored. A configuration packet gives no
+texel beat. After reset every slot is BC1.
+
+Blocks, misses and fills
+------------------------
+
+A BC1 block is 8 bytes and a BC3 block 16 bytes. The miss address is the block
+index times 8 for BC1 and times 16 for BC3, as a byte address:
+``miss_addr = {2'b0, index, 3'b0}`` or ``{1'b0, index, 4'b0}``. A block is
+cached under its index and its format together, so one index read as BC1 and
+as BC3 occupies two lines.
+
+Each fill carries the block of the oldest miss that has not been filled yet.
+A BC1 block stands in ``fill_data[63:0]`` (the upper half is ignored), a BC3
+block in ``fill_data[127:0]``, both little-endian:
+
+=================  ===========================================================
+Bits of a block    Field
+=================  ===========================================================
+BC1 [15:0]         color0, RGB565 (R in [15:11], G in [10:5], B in [4:0])
+BC1 [31:16]        color1
+BC1 [63:32]        2-bit color index of texel i = 4 row + column at [32+2i +: 2]
+BC3 [7:0]          alpha0
+BC3 [15:8]         alpha1
+BC3 [63:16]        3-bit alpha index of texel i at [16+3i +: 3]
+BC3 [127:64]       a color block laid out as BC1
+=================  ===========================================================
+
+The L2 may answer a miss any number of cycles later, at least one, and at most
+one fill a cycle. Up to 32 misses are outstanding at once, because every miss
+is issued only when a fill-buffer entry is free for it.
+
+Texel output
+------------
+
+Texel t of the quad stands in ``tex_data[32t+31:32t]`` with R in the low
+byte, then G, B and A. Colors are expanded from RGB565 by bit replication
+(R8 = {R5, R5[4:2]}, G8 = {G6, G6[5:4]}, B8 = {B5, B5[4:2]}). All division
+below is integer division rounded down.
+
+The color of code k, per channel:
+
+- BC1 with color0 > color1 as unsigned 16-bit numbers, and every BC3 block:
+  code 0 is c0, 1 is c1, 2 is (2 c0 + c1) / 3, 3 is (c0 + 2 c1) / 3.
+  The alpha of a BC1 texel is 255.
+- BC1 with color0 <= color1: code 0 is c0, 1 is c1, 2 is (c0 + c1) / 2, all
+  with alpha 255, and code 3 is transparent black (R = G = B = A = 0).
+
+The alpha of code k in a BC3 block:
+
+- alpha0 > alpha1: code 0 is a0, 1 is a1, 2 to 7 are
+  ((8 - k) a0 + (k - 1) a1) / 7.
+- alpha0 <= alpha1: code 0 is a0, 1 is a1, 2 to 5 are
+  ((6 - k) a0 + (k - 1) a1) / 5, 6 is 0 and 7 is 255.
+
+Every quad gives exactly one beat, and beats leave in request order.
+
+Throughput and latency
+----------------------
+
+With sixteen decoders, quads whose blocks all hit and whose taps need at most
+one block per bank go through at one quad a cycle while ``tex_ready`` stays
+high. The hit latency is the number of rising edges from the edge that takes
+the request to the edge that takes its beat, on an idle block with
+``tex_ready`` high. It is 10 cycles by design and may not exceed 13.
+
+Replacement and miss order
+--------------------------
+
+The cache has four banks of 128 sets with two ways. A quad is served in
+passes. Each pass takes at most one block from each bank: for each bank, the
+lowest-numbered tap not yet served picks its block, and every unserved tap
+with that same block is served in the pass. Passes repeat until every tap is
+served, so a quad takes one to sixteen passes.
+
+Within a pass, banks are looked up together. On a miss, the victim is way 0 if
+it is invalid, else way 1 if it is invalid, else the way named by the set's
+victim bit. The new line goes into the victim and the victim bit then names
+the other way. A hit leaves the victim bit alone. Misses leave in pass order,
+and within a pass in bank order, bank 0 first.
+
+Outcomes where requests meet
+----------------------------
+
+Two taps in one block
+  Both are served by the same pass from one read of the block, and the block
+  is missed at most once.
+
+Two blocks in one bank
+  The quad takes one pass per block in that bank. Its beat still carries all
+  sixteen texels, and later quads stay behind it.
+
+A hit to a line whose fill is pending
+  A later pass that names a block whose miss is outstanding finds the tag,
+  issues no second miss, and waits in order for the fill. It returns the
+  filled block.
+
+A victim still needed by an older pass
+  A pass that was looked up before the miss that evicts its line returns the
+  old block. The new block is written only when the missing pass reaches the
+  head of the latency FIFO, after every older pass has read its blocks.
+
+Several passes of one quad in one set
+  Each pass allocates as above, so a third block in one set can evict the
+  first pass's line. The first pass still returns its own block, by the rule
+  above.
+
+Format change against quads in flight
+  A format packet applies to every quad behind it and to none ahead of it.
+
+Invalidate against quads in flight
+  Quads ahead of the packet return their blocks, including blocks whose fills
+  are still pending. The tags are then cleared, which takes 128 cycles during
+  which no new quad is looked up. Every block named by a quad behind the packet
+  misses again on its first use.
+
+A fill with no miss outstanding
+  It is dropped.
+
+Bank order of misses against fills
+  Fills answer misses strictly in order, whatever their banks.
+
+Reset
+-----
+
+While ``rst_n`` is low, ``req_ready``, ``tex_valid`` and ``miss_valid`` are
+low, from the first cycle of reset on, and fills are dropped. Quads in flight
+are dropped and the block forgets its outstanding misses, so the L2 must
+discard this block's outstanding misses on the same reset. Tags, the slot
+formats and the victim bits are cleared. Data bank contents are not cleared
+and are never read without a tag.
+
+After ``rst_n`` rises, the tags are cleared set by set for 128 cycles with
+``req_ready`` low. A request offered in the first cycle after reset is
+therefore held by the address unit and taken when ``req_ready`` first rises,
+at most 132 cycles after the first cycle with ``rst_n`` high. It then misses
+like any request to an empty cache.
+
+Scan
+----
+
+``scan_en`` high shifts the sixteen chains at up to 100 MHz, from
+``scan_in[i]`` to ``scan_out[i]``. The chains are made of flip-flops that
+store the inverted value, so a chain may invert: the chain file written by the
+layout says so for each chain. In functional operation ``scan_en`` is held at
+0 and ``scan_in`` is ignored.

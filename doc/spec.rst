@@ -1,0 +1,252 @@
+Kokanee-TXC specification
+=========================
+
+Kokanee-TXC is the compressed-block texel cache of one texture unit in our
+mobile GPU. It sits between the address unit, which sends pixel quads of
+sixteen bilinear taps, and the filter unit, which takes sixteen RGBA8 texels a
+quad. Missing BC1 and BC3 blocks come from the L2 in order. The block is built
+flat as one level, ``kokanee_txc``, on ASAP7 at 1.067 GHz with one clock. The
+ports, packet layouts and the outcome of every case where requests meet are in
+the interface note (Kokanee-TXC interface). This document covers how the block
+is built.
+
+Design figures
+--------------
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Clock                              ``clk``, 0.937 ns, one domain
+Reset                              ``rst_n``, synchronous, active low
+Cache                              4 banks x 128 sets x 2 ways x 16 B = 16 KB
+Tag banks                          4 x fakeram7_128x64
+Data banks                         4 x fakeram_256x128
+Latency FIFO                       2 x fakeram7_64x256, 128 passes
+Fill buffer                        32 entries of 128 bits, in flip-flops
+Decoders                           ``DECODERS`` = 16 (8 also builds)
+Hit latency                        10 cycles (limit 13)
+Hit throughput                     1 quad a cycle with 16 decoders
+=================================  ==========================================
+
+Pipeline
+--------
+
+A quad moves through these stages. The cycle numbers are those of a hit quad
+on the bypass, counted from the edge that takes it from ``req_data`` (edge 0).
+
+=====  ======================  =================================================
+Edge   Register written        Work in the cycle before
+=====  ======================  =================================================
+0      input buffer            request taken
+1      quad register           120 pairwise compares of the block indices
+2      pass register           pass formation, slot format look-up
+3      tag SRAM read           set index from the pass register
+4      data SRAM read          tag compare, way select, data-bank address
+5      crossbar register       bank select and field extraction per tap
+6      decoder stage 1         endpoint expansion, weights
+7      decoder stage 2         weighted sums
+8      decoder stage 3         division and code select
+9      output skid buffer      gather of the quad's texels
+10     beat taken              ``tex_valid`` high, ``tex_ready`` high
+=====  ======================  =================================================
+
+This gives the hit latency of 10 cycles against the limit of 13. Any stage
+that timing closure adds comes out of the three spare cycles, and must be
+added to this table. With 8 decoders the back end takes two cycles a pass, so
+a one-pass quad takes 11 cycles.
+
+Units
+-----
+
+Each unit is one module in its own file. SRAMs and clock gates sit behind
+wrappers (``txc_tag_bank``, ``txc_data_bank``, ``txc_fifo_ram``,
+``txc_clock_gate``).
+
+Input buffer
+  A two-entry skid buffer on the request channel. ``req_ready`` comes from a
+  register, so the merge compare never drives it. It takes nothing while the
+  tags are cleared after reset.
+
+Merge
+  The quad register holds the packet and the 120 equalities of its sixteen
+  block indices. One pass a cycle then leaves it. For each bank, the lowest
+  unserved tap in that bank picks the bank's block, and every unserved tap
+  with the same block is served. A quad whose taps need more than one block in
+  a bank is replayed, up to sixteen passes. Configuration packets act here in
+  request order: a format packet updates the slot table as it leaves the quad
+  register, and an invalidate packet leaves as a token that the tag control
+  acts on. With 8 decoders the merge issues at most one pass every two cycles.
+
+Tag banks
+  One fakeram7_128x64 per bank. A word holds one set: way 0 in bits [19:0]
+  and way 1 in [39:20], each as {valid, format, tag[17:0]} from the top bit
+  down, and the victim bit in bit 40. A miss writes the whole word.
+
+Tag control
+  The pass register (with a spare entry, so that the merge sees a registered
+  ready) drives the tag SRAM addresses. The tag stage holds the pass whose
+  tags are on the SRAM outputs, compares both ways of every bank, picks the
+  victims, writes the tag words of a missing pass in the next cycle, sends its
+  misses to the miss queue, and clears the tags for 128 cycles after reset and
+  on an invalidate token.
+
+Miss queue
+  Two entries of one pass each. It sends a pass's misses one a cycle in bank
+  order, each only while a fill-buffer credit is free, from a register to
+  ``miss_valid`` and ``miss_addr``.
+
+Fill buffer
+  32 entries of 128 bits, written in arrival order from a registered copy of
+  ``fill_data``, and read in the same order by head control. Each entry has
+  its own clock gate.
+
+Latency FIFO
+  128 passes in two fakeram7_64x256 at 64 addresses. A pair register gathers
+  two passes and writes them to both SRAMs at one address in one cycle; reads
+  take both SRAMs at one address in another cycle. Writes and reads alternate
+  cycle by cycle. A lone pass is written at its next write cycle with the other
+  slot marked empty, so a single missing quad never waits for a partner. The
+  read data is registered into a head queue of two pairs before it drives any
+  data-bank address.
+
+Head control
+  For the oldest pass, writes its fills from the fill buffer into its banks,
+  one a cycle in bank order, and then reads all its banks in one cycle. It
+  drives each data bank's address from the fill write, the FIFO head or the
+  bypass. It stops while the back end cannot take a pass.
+
+Data banks
+  One fakeram_256x128 per bank, addressed by {set, way}. A 128-bit holding
+  register after each bank keeps a read that completes while the back end is
+  stalled.
+
+Crossbar
+  For each tap, selects the block of its bank and extracts only what its
+  decoder needs: the two color endpoints and the texel's 2-bit color index,
+  and for BC3 the two alpha endpoints and the 3-bit alpha index.
+
+Texel decoders
+  ``DECODERS`` instances of three pipeline stages, BC1 with the three-colour
+  mode and its transparent texel, BC3 with eight- and six-level alpha. With 8
+  decoders, decoder d serves tap d in the first cycle of a pass and tap d + 8
+  in the second.
+
+Output
+  A gather register keeps the texels of a quad's earlier passes. The last pass
+  writes the whole beat into a two-entry skid buffer, so ``tex_ready`` drives
+  only registers. The back end advances as one pipeline while the skid buffer
+  has room.
+
+Tags at the front, data at the back
+-----------------------------------
+
+Tags are read and written at the front of the pipeline, and data banks are
+written and read at the back, in pass order. A fill waits in the fill buffer
+until its pass reaches the head of the latency FIFO and is written then. A
+pass that was looked up earlier and hit the victim line has therefore already
+read the old block. This is the main hazard of the design, and it is settled by
+order, not by locks.
+
+Tag stage rules
+~~~~~~~~~~~~~~~
+
+The tag SRAM port does one of four things each cycle, chosen from registers:
+clear (during the tag walk), write (the cycle after a missing pass), read the
+tag stage's own sets again, or read the pass register's sets. The tag stage's
+compare is valid only in a cycle whose SRAM output belongs to its pass and
+was read after the last tag write.
+
+- A pass in the tag stage whose compare is valid leaves in one of three ways.
+  It takes the bypass if every bank hits, the FIFO path is empty and the back
+  end will be free in the next cycle. It enters the latency FIFO if it missed
+  in some bank, or if it hit everywhere while the FIFO path is not empty. It
+  stays otherwise (the back end is busy, or the FIFO or miss queue is full).
+- The FIFO path is empty when no pass is anywhere from the tag stage's exit to
+  the end of head control: pair register, FIFO SRAMs, a read in flight, head
+  queue and head. This flag is registered, so a pass that enters the FIFO in
+  one cycle keeps the next pass out of the bypass.
+- A pass that stays is read again from its own sets, because the SRAM output
+  is valid only in the cycle after a read. This costs one cycle after each
+  stall.
+- A missing pass schedules the tag write for the next cycle. The pass behind
+  it read its tags before the write, so it is squashed and read again after
+  the write cycle. A miss therefore costs two cycles at the front.
+- The data-bank read of the bypass is issued from the compare of each bank
+  alone (address {set, hit way}), so the all-bank hit decision is not on the
+  path to the SRAM address. A read whose pass turns out to miss is discarded.
+- An invalidate token waits in the tag stage until no tag write is pending,
+  then clears all 512 tag words over 128 cycles. Passes already past the tag
+  stage still read their blocks. The front end waits during the walk.
+
+This keeps hits on the bypass. A hit pass that finds the back end busy while
+nothing is queued waits at the tag stage and the front end stalls. It does not
+enter the FIFO, because a FIFO that fills and drains at one pass a cycle never
+empties again, and every later hit would pay its latency.
+
+Misses, fills and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss is issued only when a fill-buffer entry is free for its fill, because
+the fill port has no ready. The credit returns when head control writes the
+entry into its bank. Misses are issued in pass order and credits return in
+pass order, so the oldest pass always gets its credit and the credit loop
+cannot deadlock. A fill that arrives with no miss outstanding is dropped.
+
+32 entries let the L2 run 32 misses deep. At one miss every two cycles,
+which is the rate of a stream of quads that each miss one new block, this
+covers an L2 round trip of 64 cycles without a stall on credits.
+
+FIFO depth
+~~~~~~~~~~
+
+The FIFO depth is counted in passes, because the back end takes one pass a
+cycle. 128 passes cover 128 cycles of miss latency whether quads replay or
+not, and hold 128 quads that need one pass each. A quad with two blocks in one
+bank takes two entries. The FIFO path after the head runs at one pass a cycle:
+reads take two passes every other cycle, and the head queue holds two pairs so
+that a read can be issued while the head still works on the previous pair.
+
+Protocol models
+---------------
+
+Two Murphi models in ``formal/`` check the miss and fill protocol and the tag,
+FIFO and head pipeline at the smallest size where requests collide. ``make
+model`` runs them. Their findings and what they leave out are in the section
+below, which the models' results keep current.
+
+Reset
+-----
+
+There is one synchronous reset. ``req_ready``, ``tex_valid`` and
+``miss_valid`` are ANDed with ``rst_n`` after their registers, and the fill
+write is gated by it, so nothing passes in the first cycle of reset either.
+``rst_n`` carries an input delay, so this path is timed. Clock-gate enables
+are forced on while ``rst_n`` is low, so every valid bit behind a gate is
+cleared. After reset the tag walk runs for 128 cycles with ``req_ready`` low.
+
+Size
+----
+
+The first estimate at 16 decoders was about 49,000 cells: decoders 21,000,
+fill buffer 8,000, crossbar 6,000, merge 6,500 and the rest 7,500. Trial
+synthesis counts the cells, and ``DECODERS`` is set to 16 or 8, whichever
+comes nearer 50,000. The sign-off goal of 990 quads per thousand cycles can
+only be met with 16.
+
+Clocking, modes and scan
+------------------------
+
+- ``func``: ``clk`` at 0.937 ns, 30 ps setup and 8 ps hold uncertainty,
+  ``scan_en`` held at 0 by case analysis.
+- ``shift``: ``clk`` at 10 ns, ``scan_en`` held at 1.
+- Full scan with synchronous reset, because no ASAP7 scan flop has an
+  asynchronous reset. The SDFH flops have only QN, so chains invert. Sixteen
+  chains are stitched by location after global placement. ``scan_en`` gets a
+  buffer tree.
+- Clock gates (ICGx1) sit on the fill-buffer entries, the FIFO pair register,
+  the crossbar and decoder stages and the output registers, with the test
+  enable on ``scan_en``.
+- Port budgets in ``func``, from the mean clock arrival: requests 328 ps in,
+  ``req_ready`` 328 ps out, ``tex_ready`` 375 ps in, texels 375 ps out, fills
+  469 ps in, misses 516 ps out, and 328 ps for every other port. Every port
+  meets a register within one or two gates.

@@ -1,0 +1,254 @@
+source flow/load.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# OUTLINE
+# Standard cells count with their Liberty area and macros with their LEF outline.
+set masters {}
+foreach inst [$block getInsts] {
+  dict incr masters [[$inst getMaster] getName]
+}
+set cell_area 0.0
+set macro_area 0.0
+dict for {name count} $masters {
+  set master [[ord::get_db] findMaster $name]
+  if {[$master isBlock]} {
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set macro_area [expr {$macro_area + $count * $area}]
+  } else {
+    set area [get_property [lindex [get_lib_cells $name] 0] area]
+    set cell_area [expr {$cell_area + $count * $area}]
+  }
+}
+set margin $core_margin
+set target [expr {($cell_area + $macro_area) / $utilization}]
+set low 10.0
+set high 5000.0
+for {set step 0} {$step < 60} {incr step} {
+  set height [expr {($low + $high) / 2}]
+  set width [expr {$aspect_ratio * $height}]
+  set area [expr {($width - 2 * $margin) * ($height - 2 * $margin) \
+    - ($notch_width_share * $width + $margin) * ($notch_height_share * $height + $margin)}]
+  if {$area < $target} {
+    set low $height
+  } else {
+    set high $height
+  }
+}
+set die_width [snap $width $outline_grid_x]
+set die_height [snap $height $outline_grid_y]
+set notch_width [snap [expr {$notch_width_share * $width}] $outline_grid_x]
+set notch_height [snap [expr {$notch_height_share * $height}] $outline_grid_y]
+set pinned 0
+
+# The outline is frozen with the RTL, and OUTLINE then holds it as four numbers in um.
+if {[info exists ::env(OUTLINE)] && [string trim $::env(OUTLINE)] ne ""} {
+  lassign $::env(OUTLINE) die_width die_height notch_width notch_height
+  set pinned 1
+}
+
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) \
+  - ($notch_width + $margin) * ($notch_height + $margin)}]
+set outline_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "OUTLINE %.3f %.3f %.3f %.3f" $die_width $die_height $notch_width $notch_height]
+puts [format "outline: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f), pinned %d" \
+  $die_width $die_height $notch_width $notch_height $notch_x $notch_y $pinned]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core of the L %.1f um2, utilization %.2f %%" \
+  $cell_area $macro_area $core_area [expr {100 * $outline_utilization}]]
+
+file mkdir $::env(PNR_DIR)
+set report [open $::env(PNR_DIR)/outline.rpt w]
+foreach key {die_width die_height notch_width notch_height notch_x notch_y core_margin
+             cell_area macro_area core_area outline_utilization utilization pinned} {
+  if {$key eq "core_margin"} {
+    puts $report "$key $margin"
+  } else {
+    puts $report "$key [set $key]"
+  }
+}
+close $report
+
+# DIE AND ROWS
+set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_east [expr {$die_width - $margin}]
+set core_north [expr {$die_height - $margin}]
+set leg_east [expr {$notch_x - $margin}]
+set lower_north [expr {$notch_y - $margin}]
+set core [list $margin $margin $core_east $margin $core_east $lower_north \
+  $leg_east $lower_north $leg_east $core_north $margin $core_north]
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+proc find_macros {master pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      regexp {\d+} [$inst getName] index
+      lappend found [list $index [$inst getName]]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "found [llength $found] instances of $master named $pattern, expected $count"
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc master_size {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
+}
+
+set tags [find_macros $tag_master $tag_pattern $slices]
+set datas [find_macros $data_master $data_pattern $slices]
+set fifos [find_macros $fifo_master $fifo_pattern 2]
+lassign [master_size $tag_master] tag_width tag_height
+lassign [master_size $data_master] data_width data_height
+lassign [master_size $fifo_master] fifo_width fifo_height
+
+# Each slice is a column of the west leg, tag bank over data bank, pins west into the slice's own channel.
+set slice_width [expr {($leg_east - $margin) / $slices}]
+set tag_y [snap_down [expr {$core_north - $tag_height}] $macro_grid_y]
+set data_y [snap_down [expr {$tag_y - $data_height}] $macro_grid_y]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set x [snap_down [expr {$margin + ($slice + 1) * $slice_width - $tag_width}] $macro_grid_x]
+  place_macro -macro_name [lindex $tags $slice] -location [list $x $tag_y] -orientation R0 -exact
+  place_macro -macro_name [lindex $datas $slice] -location [list $x $data_y] -orientation R0 -exact
+}
+
+# FIFO SRAMs face each other across the head control channel, below the merge.
+# Their tops stay below the slices, so that no short rows are left between the two groups.
+set fifo_top [expr {min($lower_north - $merge_depth, $data_y - 2 * $macro_halo_y)}]
+set fifo_y [snap_down [expr {$fifo_top - $fifo_height}] $macro_grid_y]
+set east_x [snap_down [expr {$core_east - $fifo_width}] $macro_grid_x]
+set west_x [snap_down [expr {$east_x - $fifo_channel - $fifo_width}] $macro_grid_x]
+place_macro -macro_name [lindex $fifos 0] -location [list $west_x $fifo_y] -orientation MY -exact
+place_macro -macro_name [lindex $fifos 1] -location [list $east_x $fifo_y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# PINS
+proc on_track {value layer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    set origin [lindex [$grid getGridPatternY 0] 0]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+  } else {
+    set origin [lindex [$grid getGridPatternX 0] 0]
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+  }
+  expr {($origin + round(($value * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}
+}
+
+# Pins are spread evenly, in list order, along a path of edge pieces {x0 y0 x1 y1 layer inward},
+# where inward is the sign of the step from the edge into the die.
+proc place_along {names pieces} {
+  set total 0.0
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set step [expr {$total / [llength $names]}]
+  set position [expr {$step / 2}]
+  set depth [expr {$::pin_length / 2}]
+  foreach name $names {
+    set start 0.0
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1 layer inward
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$position <= $start + $length} {
+        set share [expr {($position - $start) / $length}]
+        set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {$x0 == $x1} {
+          set x [expr {$x0 + $inward * $depth}]
+          set y [on_track [expr {$y0 + $share * ($y1 - $y0)}] $layer]
+          set size [list $::pin_length $width]
+        } else {
+          set x [on_track [expr {$x0 + $share * ($x1 - $x0)}] $layer]
+          set y [expr {$y0 + $inward * $depth}]
+          set size [list $width $::pin_length]
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+        break
+      }
+      set start [expr {$start + $length}]
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+set gap $pin_corner_gap
+set horizontal $pin_layer_horizontal
+set vertical $pin_layer_vertical
+
+# Texels leave on the south edge in tap order, west to east, behind their handshake at the west end.
+set texels [list tex_valid tex_ready]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend texels "tex_quad\[$bit\]"
+}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend texels "tex_data\[$bit\]"
+}
+place_along $texels [list [list $gap 0 [expr {$die_width - $gap}] 0 $vertical 1]]
+
+# Requests enter on the notch's west and south edges. The clock and scan enable sit at its inner
+# corner, the edge point nearest the middle of the registers, so that their trees start short.
+set requests {}
+for {set bit 511} {$bit >= 256} {incr bit -1} {
+  lappend requests "req_data\[$bit\]"
+}
+lappend requests req_valid req_ready {*}$corner_pins
+for {set bit 255} {$bit >= 0} {incr bit -1} {
+  lappend requests "req_data\[$bit\]"
+}
+place_along $requests [list \
+  [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
+  [list $notch_x $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]]
+
+# Misses and fills face the L2 on the west edge, beside the fill buffer and miss queue. rst_n reaches
+# miss_valid through one AND gate with 93 ps between their port budgets, so it sits right beside it,
+# at the north end, from where tex_valid and req_ready, with more time, are also in reach.
+set slice_bottom [expr {$data_y - $macro_halo_y}]
+set l2_ports [list rst_n miss_valid]
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend l2_ports "miss_addr\[$bit\]"
+}
+lappend l2_ports fill_valid
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend l2_ports "fill_data\[$bit\]"
+}
+place_along $l2_ports [list [list 0 [expr {$slice_bottom - $gap}] 0 $gap $horizontal 1]]
+
+# Scan ports take the edges that no interface uses, each chain's input beside its output.
+set scans {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scans "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_along $scans [list \
+  [list 0 $slice_bottom 0 [expr {$die_height - $gap}] $horizontal 1] \
+  [list $gap $die_height [expr {$notch_x - $gap}] $die_height $vertical -1] \
+  [list $die_width [expr {$notch_y - $gap}] $die_width $gap $horizontal -1]]
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+write_db $::env(PNR_DIR)/1_floorplan.odb

@@ -1,0 +1,78 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# TECHNOLOGY
+set site asap7sc7p5t
+
+# FLOORPLAN
+set utilization 0.47
+set aspect_ratio 1.5              ;# width over height of the bounding rectangle
+set notch_width_share 0.40        ;# address unit in the north-east corner
+set notch_height_share 0.45
+set core_margin 1.08              ;# four rows, twenty sites
+set outline_grid_x 0.432          ;# eight sites, nine M5 tracks
+set outline_grid_y 2.16           ;# eight rows, 45 M4 tracks
+set utilization_tolerance 0.01
+
+# MACROS
+set tag_master fakeram7_128x64
+set data_master fakeram_256x128
+set fifo_master fakeram7_64x256
+set tag_pattern *tag_bank*
+set data_pattern *data_bank*
+set fifo_pattern *fifo*
+set slices 4
+set merge_depth 21.6              ;# kept free above the FIFO SRAMs for the merge
+set fifo_channel 27.0             ;# between the FIFO SRAMs, for head control
+set macro_halo_x 3.24
+set macro_halo_y 1.08
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_channel 10.0             ;# least free width in front of SRAM pins
+
+# PINS
+set pin_corner_gap 2.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.5
+set corner_pins {clk scan_en}
+
+# TAPS
+set tap_distance 25
+
+# POWER
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 1.0
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 4.32
+set m6_offset 1.0
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 5.0
+set mesh_width 1.6
+set mesh_pitch 13.5
+set mesh_offset 6.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set power_pin_layer M9
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+set placed_utilization_limit 0.60 ;# cells, taps, buffers and SRAMs over the L
+
+# SCAN
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band 20.0                ;# height of a band of the stitch order
+set scan_column 3.0               ;# width of a column within a band

@@ -168,9 +168,20 @@ was read after the last tag write.
 - A pass that stays is read again from its own sets, because the SRAM output
   is valid only in the cycle after a read. This costs one cycle after each
   stall.
-- A missing pass schedules the tag write for the next cycle. The pass behind
-  it read its tags before the write, so it is squashed and read again after
-  the write cycle. A miss therefore costs two cycles at the front.
+- A missing pass writes its tags and hands its misses to the miss queue only
+  in the cycle it enters the FIFO. A missing pass that stays (FIFO or miss
+  queue full) writes nothing and compares again after its re-read, with the
+  same result. Otherwise it would hit its own new tag, send no miss and read
+  a line that was never filled.
+- The tag write takes the cycle after the missing pass leaves. The pass
+  behind it read its tags before the write, so it is squashed and read again
+  after the write cycle. A compare counts as valid only if its word was read
+  after the last tag write and no write is scheduled. A miss therefore costs
+  two cycles at the front.
+- The tag port gives priority to the pending write, then the clear, then a
+  re-read of the tag stage's own sets, then a read of the pass register's
+  sets. A pass moves from the pass register into the tag stage only in a
+  cycle that reads its sets.
 - The data-bank read of the bypass is issued from the compare of each bank
   alone (address {set, hit way}), so the all-bank hit decision is not on the
   path to the SRAM address. A read whose pass turns out to miss is discarded.
@@ -211,8 +222,18 @@ Protocol models
 
 Two Murphi models in ``formal/`` check the miss and fill protocol and the tag,
 FIFO and head pipeline at the smallest size where requests collide. ``make
-model`` runs them. Their findings and what they leave out are in the section
-below, which the models' results keep current.
+model`` runs them in about four minutes. Their sizes, results, the five
+counterexamples found by taking one rule out at a time, the decisions taken
+where this specification was silent, and what the models leave out are in
+the note Protocol model findings. The rules above that say "only in the
+cycle it enters the FIFO", "no write is scheduled" and "keeps the next pass
+out of the bypass" come from those counterexamples. Each
+counterexample is replayed at the ports by a bench case.
+
+The models leave out timing of the miss and fill ports, reset in the
+pipeline model, more than one set, quads and the back end beyond a free or
+stalled input. Their depths are far below the design's (one FIFO pair of 64,
+two fill-buffer entries of 32).
 
 Reset
 -----

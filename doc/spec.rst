@@ -217,6 +217,11 @@ bank takes two entries. The FIFO path after the head runs at one pass a cycle:
 reads take two passes every other cycle, and the head queue holds two pairs so
 that a read can be issued while the head still works on the previous pair.
 
+With 8 decoders a pass leaves the merge only every other cycle, so each pass
+reaches a write cycle alone and is written with its partner slot empty. The
+FIFO then holds 64 passes, which still cover 128 cycles of miss latency at
+that rate.
+
 Protocol models
 ---------------
 

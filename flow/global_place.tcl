@@ -12,4 +12,9 @@ report_tns
 # SCAN STITCH
 source flow/scan_stitch.tcl
 
+# GUARDS
+require_constrained
+require_legal_macros $::env(PNR_DIR)/outline.rpt
+require_connected_supplies
+
 write_db $::env(PNR_DIR)/3_gpl.odb

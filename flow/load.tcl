@@ -28,6 +28,7 @@ if {[info exists input_db]} {
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-read_sdc $::env(SDC)
+source flow/guards.tcl
+read_constraints $::env(SDC)
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use $tech_dont_use

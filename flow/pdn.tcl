@@ -5,6 +5,7 @@ source flow/load.tcl
 add_global_connection -net $supply_net -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
+require_connected_supplies
 set_voltage_domain -name CORE -power $supply_net -ground $ground_net
 
 # CORE GRID

@@ -251,4 +251,6 @@ place_along $scans [list \
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
+require_legal_macros $::env(PNR_DIR)/outline.rpt
+
 write_db $::env(PNR_DIR)/1_floorplan.odb

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off's function groups, the flow through placement with its guards,
+# equivalence of the placed netlist, the early sign-off run and the floorplan check.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+THREADS=${THREADS:-8}
+mkdir -p "$BUILD/ci"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="$BUILD/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants \
+  --out "$BUILD/signoff/ci"
+
+# FLOW THROUGH PLACEMENT
+step flow make THREADS="$THREADS" place
+step guards make THREADS="$THREADS" guards_faults
+step equivalence make THREADS="$THREADS" eqcheck_placed
+step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def" \
+  --out "$BUILD/signoff/early"
+step floorplan make THREADS="$THREADS" floorplan_check
+step floorplan_faults make THREADS="$THREADS" floorplan_check_faults
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

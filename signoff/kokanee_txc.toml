@@ -1,0 +1,33 @@
+include = "signoff/kokanee_txc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kokanee_txc.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kokanee_txc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kokanee_txc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the sixteen chains stitched after global placement"

@@ -255,9 +255,26 @@ Size
 
 The first estimate at 16 decoders was about 49,000 cells: decoders 21,000,
 fill buffer 8,000, crossbar 6,000, merge 6,500 and the rest 7,500. Trial
-synthesis counts the cells, and ``DECODERS`` is set to 16 or 8, whichever
-comes nearer 50,000. The sign-off goal of 990 quads per thousand cycles can
-only be met with 16.
+synthesis at the slow corner counted 49,039 cells with 16 decoders (13,005
+flops) and 43,440 with 8 (12,401 flops). ``DECODERS`` is therefore 16, the
+value nearer 50,000, which is also the only one that meets the sign-off goal
+of 990 quads per thousand cycles. The 8-decoder build is kept working by the
+project's own test.
+
+=================  ========  ========================================
+Unit               Cells     Note
+=================  ========  ========================================
+back end           24,321    crossbar, 16 decoders, output
+merge              7,685     120 compares, pass formation
+fill buffer        4,566     32 x 128 bits in flip-flops
+top level glue     4,647     port logic and shared nets
+input buffer       2,634     two 512-bit entries
+FIFO control       1,468     pair register, head queue
+tag control        1,375
+head control       1,180     stage 4 and holding registers
+miss queue         758
+SRAM wrappers      404
+=================  ========  ========================================
 
 Clocking, modes and scan
 ------------------------

@@ -11,8 +11,9 @@ package txc_ref_pkg;
   localparam bit BC3 = 1'b1;
 
   typedef struct {
-    logic [31:0] address;
-    bit          format;
+    logic [31:0]  address;
+    bit           format;
+    logic [127:0] block;                  // contents the fill must carry
   } miss_t;
 
   typedef struct {
@@ -28,14 +29,21 @@ package txc_ref_pkg;
   } accept_t;
 
   // L2 CONTENTS
-  // Memory is a fixed function of the byte address, one 64-bit word per
-  // 8-byte line, so a BC3 block at address A is the BC1 block at A with the
-  // one at A + 8 above it.
+  // Memory is a function of the byte address and the current version, one
+  // 64-bit word per 8-byte line, so a BC3 block at address A is the BC1 block
+  // at A with the one at A + 8 above it. A new version stands for a texture
+  // update and changes every block at once.
   class txc_memory;
     logic [63:0] salt;
+    int          version;
 
     function new(logic [63:0] salt = 64'h0);
       this.salt = salt;
+      version = 0;
+    endfunction
+
+    function void update();
+      version++;
     endfunction
 
     static function logic [63:0] mix(logic [63:0] value);
@@ -51,7 +59,7 @@ package txc_ref_pkg;
     // alpha0 == alpha1 are reached often enough.
     function logic [63:0] word(logic [31:0] address);
       logic [63:0] value;
-      value = mix(salt ^ {35'h0, address[31:3]});
+      value = mix(salt ^ {35'h0, address[31:3]} ^ (64'(version) << 40));
       if (value[63:60] == 4'h0)
         value[31:16] = value[15:0];
       if (value[59:56] == 4'h0)
@@ -234,7 +242,7 @@ package txc_ref_pkg;
       victim[bank][set] = (way == 0);
       line[bank][set][way] = memory.block(miss_address(index, format));
       line_quad[bank][set][way] = quads;
-      misses.push_back('{address: miss_address(index, format), format: format});
+      misses.push_back('{address: miss_address(index, format), format: format, block: line[bank][set][way]});
       miss_count++;
       pass_misses++;
       return way;

@@ -83,6 +83,9 @@ module kokanee_txc_tb;
   bit           stray_fills;
   int           stray_percent;
   bit           stray_after_reset;
+  bit           early_fills;          // fills of held_block around a reset, and no others
+  logic [127:0] held_block;
+  bit           update_on_invalidate; // memory changes as an invalidate is taken
 
   int           ready_percent;
   int           ready_low_left;
@@ -105,6 +108,7 @@ module kokanee_txc_tb;
   int           errors;
 
   longint       accept_edges[$];
+  logic [31:0]  recent_misses[$];     // cleared by the case that reads it
   int           beat_latency[$];
   longint       beat_edge[$];
   int           last_latency;
@@ -235,10 +239,17 @@ module kokanee_txc_tb;
     fill_valid = 1'b0;
     fill_data = {stimulus.random64(), stimulus.random64()};
     if (!rst_n) begin
-      if (entering_reset || stimulus.chance(50)) begin
+      if (entering_reset || (!early_fills && stimulus.chance(50))) begin
         fill_valid = 1'b1;
+        if (early_fills)
+          fill_data = held_block;
         reset_fills++;
       end
+    end
+    else if (early_fills && since_release == 0) begin
+      fill_valid = 1'b1;
+      fill_data = held_block;
+      stray_sent++;
     end
     else if (l2_queue.size() > 0 && !l2_hold && l2_queue[0].due <= cycle) begin
       fill_valid = 1'b1;
@@ -328,9 +339,10 @@ module kokanee_txc_tb;
         miss_t        expected;
         logic [127:0] block;
         expected = model.misses.pop_front();
+        recent_misses.push_back(miss_addr);
         if (miss_addr !== expected.address)
           fail($sformatf("miss to %h, expected %h", miss_addr, expected.address));
-        block = memory.block(expected.address);
+        block = expected.block;
         if (expected.format == BC1)
           block[127:64] = stimulus.random64();
         l2_queue.push_back('{data: block, due: cycle + l2_latency()});
@@ -367,8 +379,11 @@ module kokanee_txc_tb;
         accept_edges.push_back(cycle);
         quads_taken++;
       end
-      else if (request_queue[0].packet[1:0] == 2'd1)
+      else if (request_queue[0].packet[1:0] == 2'd1) begin
         invalidate_edge = cycle;
+        if (update_on_invalidate)
+          memory.update();
+      end
       void'(request_queue.pop_front());
       offering = 1'b0;
       requests_taken++;
@@ -445,6 +460,23 @@ module kokanee_txc_tb;
     run_cycles(low_cycles);
   endtask
 
+  // Until no request is taken and no miss issued for the given cycles
+  task automatic wait_quiet(int quiet);
+    longint last_change;
+    longint taken;
+    longint issued;
+    last_change = cycle;
+    taken = requests_taken;
+    issued = misses_seen;
+    while (cycle - last_change < quiet) begin
+      run_cycle();
+      if (requests_taken != taken || misses_seen != issued)
+        last_change = cycle;
+      taken = requests_taken;
+      issued = misses_seen;
+    end
+  endtask
+
   function automatic void send(logic [511:0] packet, int gap = 0);
     request_queue.push_back('{packet: packet, gap: gap});
   endfunction
@@ -460,6 +492,19 @@ module kokanee_txc_tb;
 
   function automatic void ignored_operation(int gap = 0);
     send(stimulus.config_packet(2 + stimulus.random_below(2), stimulus.random_below(2), stimulus.random_below(8)), gap);
+  endfunction
+
+  function automatic void expect_misses(logic [31:0] addresses[$], string scenario);
+    if (recent_misses.size() != addresses.size())
+      fail($sformatf("%s: %0d misses, %0d expected", scenario, recent_misses.size(), addresses.size()));
+    else
+      foreach (addresses[m])
+        if (recent_misses[m] !== addresses[m])
+          fail($sformatf("%s: miss %0d to %h, expected %h", scenario, m, recent_misses[m], addresses[m]));
+  endfunction
+
+  function automatic logic [26:0] same_set_block(logic [26:0] index, logic [17:0] flip);
+    return {index[26:9] ^ flip, index[8:0]};
   endfunction
 
   function automatic void random_formats();
@@ -731,7 +776,16 @@ module kokanee_txc_tb;
     block_list_t alias_blocks;
     int          kind;
     int          gap;
+    logic [26:0] block;
+    int          slot;
+    logic [31:0] address;
+    logic [127:0] contents;
+    logic [31:0] addresses[$];
+    int          latencies[4];
 
+    // Every invalidate stands for a texture update, so a line kept over an
+    // invalidate returns old contents and fails the compare.
+    update_on_invalidate = 1'b1;
     l2_min_latency = 10;
     l2_max_latency = 60;
     stray_fills = 1'b1;
@@ -745,6 +799,34 @@ module kokanee_txc_tb;
     set_format(6, BC1);
     send(stimulus.bilinear_quad(textures[0]));
     send(stimulus.bilinear_quad(textures[1]));
+    wait_idle(5);
+
+    // Replays "Invalidate clear ahead of a pending tag write" from Protocol
+    // model findings. The second fill of X carries the updated contents, so a
+    // tag written back after the clear shows as old texels. Sets 0 and 127,
+    // the ends of the tag walk, are tried on purpose.
+    latencies = '{1, 4, 12, 40};
+    for (int round = 0; round < 12; round++) begin
+      int set;
+      set = (round % 3 == 0) ? 0 : (round % 3 == 1) ? 127 : stimulus.random_below(128);
+      l2_min_latency = latencies[round / 3];
+      l2_max_latency = latencies[round / 3];
+      slot = (round % 2 == 0) ? 1 : 6;
+      block = stimulus.block_index(stimulus.random_tag(), set, stimulus.random_below(4));
+      address = txc_ref_model::miss_address(block, model.slot_format[slot]);
+      contents = memory.block(address);
+      recent_misses.delete();
+      addresses.delete();
+      send(stimulus.single_block_quad(block, slot));
+      invalidate();
+      send(stimulus.single_block_quad(block, slot));
+      wait_idle(5);
+      addresses.push_back(address);
+      addresses.push_back(address);
+      expect_misses(addresses, "miss on both sides of an invalidate");
+      if (memory.block(address) === contents)
+        fail("contents of X unchanged over the invalidate");
+    end
     wait_idle(5);
 
     // One index read through a slot whose format flips
@@ -879,6 +961,46 @@ module kokanee_txc_tb;
       fail("request offered over reset not taken when req_ready rose");
   endtask
 
+  // Replays "L2 keeps its misses across reset" from Protocol model findings.
+  // The L2 discards the held fill of A on reset, but copies of it arrive in
+  // the first reset cycle and in the first cycle after. Both must be dropped,
+  // or head control later writes A into the line of B.
+  task automatic reset_with_held_fill();
+    logic [26:0] first;
+    logic [26:0] second;
+    logic [31:0] addresses[$];
+    longint      early_before;
+
+    wait_idle(5);
+    first = stimulus.random_block();
+    second = same_set_block(first, 18'h3C3C3);
+    l2_hold = 1'b1;
+    recent_misses.delete();
+    send(stimulus.single_block_quad(first, 0));
+    while (recent_misses.size() == 0)
+      run_cycle();
+    held_block = l2_queue[0].data;
+
+    early_before = reset_fills + stray_sent;
+    early_fills = 1'b1;
+    reset_block(4);
+    run_cycle();
+    early_fills = 1'b0;
+    if (reset_fills + stray_sent != early_before + 2)
+      fail($sformatf("%0d fills driven around the reset, 2 intended", reset_fills + stray_sent - early_before));
+    wait_walk();
+
+    // B misses in the set of A, and the L2 answers only after B's miss
+    recent_misses.delete();
+    send(stimulus.single_block_quad(second, 0));
+    while (recent_misses.size() == 0)
+      run_cycle();
+    l2_hold = 1'b0;
+    wait_idle(10);
+    addresses.push_back(txc_ref_model::miss_address(second, BC1));
+    expect_misses(addresses, "miss after reset");
+  endtask
+
   task automatic test_reset();
     longint invalidates_before;
 
@@ -888,6 +1010,8 @@ module kokanee_txc_tb;
     l2_max_latency = 4;
     random_formats();
     stimulus.make_pool(40, stimulus.random_below(128), 12, 4);
+
+    reset_with_held_fill();
 
     reset_on(3'b111, 4, 1'b1);
     reset_traffic(30);
@@ -939,7 +1063,16 @@ module kokanee_txc_tb;
     longint      last_change;
     int          low_run;
     bit          early_drop;
+    int          capacity;
+    int          behind;
+    logic [26:0] first;
+    logic [26:0] second;
+    logic [31:0] addresses[$];
 
+    // With 8 decoders every pass reaches a write cycle alone and takes a
+    // whole FIFO word, so the FIFO holds half as many quads.
+    capacity = (decoders >= 16) ? 128 : 64;
+    behind = 0;
     texture = stimulus.make_texture(stimulus.random_below(128), 8, 4, 2);
     l2_min_latency = 1;
     l2_max_latency = 10;
@@ -967,7 +1100,7 @@ module kokanee_txc_tb;
         run_cycle();
         if (requests_taken > taken_before && offering && req_ready !== 1'b1) begin
           low_run++;
-          if (low_run > 3 && requests_taken - taken_before < 129 && !early_drop) begin
+          if (low_run > 3 && requests_taken - taken_before <= capacity && !early_drop) begin
             early_drop = 1'b1;
             fail($sformatf("req_ready low with %0d quads taken behind the miss", requests_taken - taken_before - 1));
           end
@@ -980,11 +1113,66 @@ module kokanee_txc_tb;
       end
       taken = requests_taken - taken_before;
       $display("NOTE %0d quads taken behind the miss with its fill held", taken - 1);
-      if (taken < 129)
-        fail($sformatf("only %0d quads taken behind one outstanding miss", taken - 1));
+      if (taken <= capacity)
+        fail($sformatf("only %0d quads taken behind one outstanding miss, %0d expected", taken - 1, capacity));
+      if (round == 0)
+        behind = int'(taken) - 1;
       l2_hold = 1'b0;
       wait_idle(10);
     end
+
+    // Replays "Tag write of a missing pass that stays" from Protocol model
+    // findings, with the FIFO path full. Hits to X fill the path while its
+    // fill is held, and Y misses in the same set behind them. The number of
+    // hits is swept up to the count that makes req_ready fall, so that in some
+    // round Y is the first pass to find the path full. The path holds one pass
+    // more or less depending on how passes pair up in the FIFO, so every count
+    // starts on an even and on an odd cycle.
+    for (int round = 0; round < 34; round++) begin
+      int count;
+      count = behind - 16 + round / 2;
+      first = stimulus.random_block();
+      second = same_set_block(first, 18'h2D2D2);
+      l2_hold = 1'b1;
+      recent_misses.delete();
+      while (cycle % 2 != round % 2)
+        run_cycle();
+      send(stimulus.single_block_quad(first, 2));
+      for (int q = 0; q < count; q++)
+        send(stimulus.single_block_quad(first, 2));
+      send(stimulus.single_block_quad(second, 2));
+      wait_quiet(40);
+      l2_hold = 1'b0;
+      wait_idle(4);
+      addresses.delete();
+      addresses.push_back(txc_ref_model::miss_address(first, BC1));
+      addresses.push_back(txc_ref_model::miss_address(second, BC1));
+      expect_misses(addresses, $sformatf("miss behind %0d hits on a full FIFO path", count));
+    end
+
+    // The same finding with the miss queue full. X and 31 more misses take
+    // every credit, two missing passes wait in the miss queue, and Y misses
+    // behind them in the set of X.
+    first = stimulus.random_block();
+    second = same_set_block(first, 18'h2D2D2);
+    l2_hold = 1'b1;
+    recent_misses.delete();
+    addresses.delete();
+    send(stimulus.single_block_quad(first, 2));
+    addresses.push_back(txc_ref_model::miss_address(first, BC1));
+    for (int q = 0; q < 33; q++) begin
+      block = stimulus.block_index(stimulus.random_tag(), (first[8:2] + 1 + q) % 128, stimulus.random_below(4));
+      send(stimulus.single_block_quad(block, 2));
+      addresses.push_back(txc_ref_model::miss_address(block, BC1));
+    end
+    send(stimulus.single_block_quad(second, 2));
+    addresses.push_back(txc_ref_model::miss_address(second, BC1));
+    wait_quiet(60);
+    if (l2_queue.size() != 32)
+      fail($sformatf("%0d misses outstanding before Y, 32 expected", l2_queue.size()));
+    l2_hold = 1'b0;
+    wait_idle(10);
+    expect_misses(addresses, "miss behind a full miss queue");
 
     // Forty missing quads against thirty-two credits
     l2_hold = 1'b1;
@@ -1026,8 +1214,35 @@ module kokanee_txc_tb;
     logic [26:0] fresh;
     int          latency;
     int          latencies[4];
+    logic [26:0] blocks[3];
+    logic [31:0] addresses[$];
+    int          first_set;
 
     latencies = '{1, 2, 7, 45};
+
+    // Replays "Pass behind a tag write compared against old tags" from
+    // Protocol model findings. X and Y fill an empty set, Z evicts X, and the
+    // quad naming X follows Z back to back, so it misses again. The gap ahead
+    // of Y and of Z runs from 0 to 4 cycles. Without a gap all four quads are
+    // back to back. From 2 cycles on, the tags of X and Y are written before
+    // Z compares, which is the state the finding starts from.
+    first_set = stimulus.random_below(128);
+    for (int round = 0; round < 20; round++) begin
+      l2_min_latency = latencies[round % 4];
+      l2_max_latency = latencies[round % 4];
+      blocks[0] = stimulus.block_index(stimulus.random_tag(), (first_set + round) % 128, round % 4);
+      blocks[1] = same_set_block(blocks[0], 18'h00F0F);
+      blocks[2] = same_set_block(blocks[0], 18'h0F0F0);
+      recent_misses.delete();
+      addresses.delete();
+      for (int q = 0; q < 4; q++) begin
+        send(stimulus.single_block_quad(blocks[q % 3], 0), (q == 1 || q == 2) ? round / 4 : 0);
+        addresses.push_back(txc_ref_model::miss_address(blocks[q % 3], BC1));
+      end
+      wait_idle(4);
+      expect_misses(addresses, "pass behind the tag write that evicts its block");
+    end
+
     texture = stimulus.make_texture(stimulus.random_below(128), 4, 4, 5);
     set_format(5, BC3);
 
@@ -1040,6 +1255,24 @@ module kokanee_txc_tb;
       lone_quad(stimulus.conflict_quad(2, stimulus.random_below(8)), latency);
       lone_quad(stimulus.bank_quad(stimulus.random_below(4), stimulus.chance(50), stimulus.random_below(8)), latency);
     end
+
+    // Replays "FIFO-path flag registered from the current cycle" from Protocol
+    // model findings. Two hits follow a miss to their line with fill latencies
+    // of 1 to 16, so that in some round the first hit enters the FIFO as the
+    // miss leaves the head. The miss leaves the head several cycles after its
+    // fill arrives, so the gap ahead of the first hit runs to 8 cycles past
+    // the latency.
+    for (int fill_latency = 1; fill_latency <= 16; fill_latency++)
+      for (int gap = 0; gap <= fill_latency + 8; gap++) begin
+        l2_min_latency = fill_latency;
+        l2_max_latency = fill_latency;
+        block = stimulus.random_block();
+        wait_idle(4);
+        send(stimulus.single_block_quad(block, 0));
+        send(stimulus.single_block_quad(block, 0), gap);
+        send(stimulus.single_block_quad(block, 0));
+      end
+    wait_idle(4);
 
     // A hit at once behind a miss to the same line
     for (int q = 0; q < 16; q++) begin
@@ -1134,6 +1367,9 @@ module kokanee_txc_tb;
     stray_fills = 1'b0;
     stray_percent = 0;
     stray_after_reset = 1'b0;
+    early_fills = 1'b0;
+    held_block = '0;
+    update_on_invalidate = 1'b0;
     ready_percent = 100;
     ready_low_left = 0;
     ready_period = 0;

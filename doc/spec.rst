@@ -293,3 +293,94 @@ Clocking, modes and scan
   ``req_ready`` 328 ps out, ``tex_ready`` 375 ps in, texels 375 ps out, fills
   469 ps in, misses 516 ps out, and 328 ps for every other port. Every port
   meets a register within one or two gates.
+
+Floorplan
+---------
+
+The outline is an L. The bounding rectangle is 1.5:1, and the address unit
+takes its north-east corner, 40% of the width by 45% of the height. The
+outline is computed from the synthesized cell area and the SRAMs' LEF area at
+47% utilization over the L's core (cells and macros over the core, without
+the notch), snapped to eight sites in x and eight rows in y. From the first
+synthesis (6,945.8 um2 of cells, 10,174.7 um2 of SRAMs) it is:
+
+=======================  ============================================
+Item                     Value
+=======================  ============================================
+Bounding rectangle       262.224 x 174.960 um
+Notch                    104.976 x 77.760 um, from (157.248, 97.200)
+West leg                 157.248 um wide, full height
+East part under notch    104.976 x 97.200 um
+Core of the L            36,577.6 um2, 1.08 um inside the die
+Utilization              46.81% at the floorplan
+=======================  ============================================
+
+The outline is pinned at RTL freeze (``OUTLINE`` in the layout's make
+include). The notch holds no rows, cells, pins, wires or straps, and the die
+is drawn as a polygon, so the hand-off LEF shows the L.
+
+- Each bank is a slice: its tag bank (16.72 x 21.6 um) above its data bank
+  (16.72 x 84.0 um), both in R0 with their M4 pins west, facing a channel of
+  their own. A slice is too tall for the band above the south logic, so the
+  four slices stand as columns of the west leg from about y = 73 um to the
+  north edge. The data bank's address pins sit right under the tag bank's
+  read pins, so the one-cycle tag-to-data path stays inside its slice.
+- The two FIFO SRAMs (33.25 x 46.8 um) sit in the east part below the
+  merge, in MY and R0, with their pins facing a 27 um channel where head
+  control sits. 21.6 um above them is kept for the merge and input buffer.
+- Requests enter on the notch's west and south edges, next to the merge.
+  Texels leave on the south edge in tap order, west to east, with their
+  handshake at the west end. Misses and fills face the L2 on the lower west
+  edge, beside the fill buffer and miss queue. ``rst_n`` sits beside
+  ``miss_valid``, because that feed-through has 63 ps. ``clk`` and
+  ``scan_en`` sit at the notch's inner corner, nearest the middle of the
+  registers, so their trees start short. The scan ports take the edges that
+  no interface uses.
+- Every SRAM has a halo of 3.24 um at its sides and 1.08 um above and below,
+  and at least 10 um free in front of its pins. Taps stand every 25 um, inside
+  the 30 um that the kit allows.
+
+Power grid
+----------
+
+=======  ====================================================================
+Layer    Use
+=======  ====================================================================
+M1, M2   rails along the rows
+M5       straps 0.12 um wide at a 2.16 um pitch, over cells and SRAMs alike
+M6       straps 0.288 um wide at a 4.32 um pitch
+M7       straps 0.544 um wide at a 10.8 um pitch
+M8, M9   mesh of 1.6 um straps at a 13.5 um pitch; the M9 straps are the
+         block's supply pins
+=======  ====================================================================
+
+The SRAMs' M4 supply pins are joined to the M5 straps that cross them. The
+via arrays between M6 and M7 and between M8 and M9 are given a wider cut
+pitch, since the default arrays break the kit's cut spacing. The M7 pitch is
+denser than first planned: at 21.6 um the drop of a trial netlist was 5.2%.
+Signals route on M2 to M7 (M1 carries the cells' pins and rails), and M8 and
+M9 carry power only.
+
+The IR-drop limit is 3% per rail, at the activity of the bench's sustained
+workload, with 3 mW per data bank, 1.5 mW per tag bank and 2 mW per FIFO SRAM
+added as the SRAMs' own power. These SRAM figures are estimates.
+
+Stage margins
+-------------
+
+Every stage closes setup to a margin beyond the SDC, which already holds the
+30 ps of uncertainty and the derates. The margin covers what the later stages
+are expected to lose, so it shrinks as estimates turn into wires. On the
+signing run, the WNS lost from each stage to the next must stay within the
+margin that stage carried.
+
+=================  ======  ================================================
+Stage              Margin  Covers
+=================  ======  ================================================
+synthesis          80 ps   wires by fan-out and a modelled clock tree
+placement          50 ps   clock skew, global-route detours and layers
+clock tree         40 ps   port budgets moving with the tree, wire estimates
+global route       25 ps   vias, jogs and coupling of detailed routing
+detailed route     10 ps   the router's extraction against sign-off's
+sign-off           0 ps    sign-off judges the SDC alone
+=================  ======  ================================================

@@ -83,7 +83,13 @@ $(STAMP_DIR)/eqcheck_placed.sha: $(EQ_DIR)/placed/$(TOP).v $(TECH_DIR)/tech.tcl 
 $(EQ_DIR)/placed_job/verdict.txt: $(STAMP_DIR)/eqcheck_placed.sha
 	$(call eqcheck_job,$(EQ_DIR)/placed_job,$(EQ_DIR)/placed/$(TOP).v,$(EQ_PLACED_JOB),--remove-port scan_out)
 
-eqcheck: $(EQ_DIR)/synth/verdict.txt
-eqcheck_placed: $(EQ_DIR)/placed_job/verdict.txt
+equivalence: $(EQ_DIR)/synth/verdict.txt
+equivalence_placed: $(EQ_DIR)/placed_job/verdict.txt
 
-.PHONY: synth eqcheck eqcheck_placed
+# TOOLS PRESENT
+tools_present:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)); do \
+	  command -v $$command > /dev/null || { echo "missing $$command"; exit 1; }; \
+	done
+
+.PHONY: synth equivalence equivalence_placed tools_present

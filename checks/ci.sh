@@ -27,6 +27,9 @@ step() {
   fi
 }
 
+# TOOLS
+step tools make tools_present
+
 # FUNCTION
 step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants \
   --out "$BUILD/signoff/ci"
@@ -34,7 +37,7 @@ step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,muta
 # FLOW THROUGH PLACEMENT
 step flow make THREADS="$THREADS" place
 step guards make THREADS="$THREADS" guards_faults
-step equivalence make THREADS="$THREADS" eqcheck_placed
+step equivalence make THREADS="$THREADS" equivalence_placed
 step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def" \
   --out "$BUILD/signoff/early"
 step floorplan make THREADS="$THREADS" floorplan_check

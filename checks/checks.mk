@@ -1,0 +1,224 @@
+# OWN CHECKS
+include tools/checks_tools.mk
+
+CHECK_DIR = $(BUILD)/checks
+FAULT_DIR = $(CHECK_DIR)/faults
+SIGNOFF_LAYOUT ?= $(PNR_DIR)/6_final.gds
+FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
+MODELS = $(wildcard models/*.sv)
+OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins decoders8
+
+# Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
+# the verdicts of its parts in $(CHECK_DIR)/NAME/PART.txt.
+# $(call own_check,NAME,SECONDS,LOG,COMMAND) runs one part of a check; its verdict goes beside the log.
+own_check = bash checks/run_check.sh $(1) $(2) $(3) "$(4)"
+
+# Each NAME_fault target passes only when the check fails on its bad input from tests/cases.
+# $(call fault_check,NAME,SECONDS,COMMAND,EXPECTED) fails unless the check fails and its log shows EXPECTED.
+define fault_check
+	@if $(call own_check,$(1),$(2),$(FAULT_DIR)/$(1).log,$(3)); then \
+	  echo "$(1) passed its bad input"; exit 1; fi
+	@grep -q -E '$(4)' $(FAULT_DIR)/$(1).log || { echo "$(1) failed, but not on its bad input"; exit 1; }
+	@echo "$(1) fails on its bad input, as it must"
+endef
+
+# CELL MODELS
+# The kit models its cells in RVT only, so LVT and SLVT copies are renamed at run time, without the
+# UDPs that the RVT files already define.
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_FILES = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
+CELL_MODELS = $(CHECK_DIR)/cells/asap7_cells.v
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	cat $(KIT_CELL_FILES) > $@.new
+	for flavour in L SL; do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_CELL_FILES) >> $@.new; \
+	done
+	mv $@.new $@
+
+# NETLISTS OF SAVED LAYOUTS
+SCAN_DB ?= $(PNR_DIR)/4_place.odb
+SCAN_CHAINS ?= $(PNR_DIR)/chains.txt
+SCAN_STAGE = $(basename $(notdir $(SCAN_DB)))
+SCAN_NETLIST = $(CHECK_DIR)/netlists/$(SCAN_STAGE).v
+FINAL_STAGE = $(basename $(notdir $(FINAL_DB)))
+FINAL_NETLIST = $(CHECK_DIR)/netlists/$(FINAL_STAGE).v
+
+$(sort $(SCAN_NETLIST) $(FINAL_NETLIST)): $(CHECK_DIR)/netlists/%.v: $(PNR_DIR)/%.odb
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/$*.tcl
+	$(PNR) $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# SCAN SHIFT
+# The stitched netlist shifts two patterns through all sixteen chains, SCAN_DB being the placed or
+# the final layout.
+SCAN_ARGUMENTS = $(CHECK_DIR)/scan_shift/chains.f
+SCAN_BROKEN = $(FAULT_DIR)/scan_shift/$(SCAN_STAGE).v
+SCAN_FAULT = ^chain 5: .* [1-9][0-9]* wrong
+
+$(SCAN_ARGUMENTS): $(SCAN_CHAINS)
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" { print "+length" $$2 "=" $$5 }' $< > $@
+	test $$(wc -l < $@) -eq 16
+
+scan_shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_ARGUMENTS)
+	@rm -f $(CHECK_DIR)/scan_shift.txt $(CHECK_DIR)/scan_shift/*.txt
+	-@$(call own_check,scan_shift,600,$(CHECK_DIR)/scan_shift/$(SCAN_STAGE).log,$(call sim_netlist,scan_shift_tb,\
+	  $(CELL_MODELS) $(MODELS) $(SCAN_NETLIST) checks/scan_shift_tb.sv -f $(SCAN_ARGUMENTS)))
+	@bash checks/verdict.sh $(CHECK_DIR) scan_shift $(SCAN_STAGE)
+
+$(SCAN_BROKEN): $(SCAN_DB) $(SCAN_CHAINS) tests/cases/scan_chain_break.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(SCAN_DB) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_NETLIST=$@ $(PNR) tests/cases/scan_chain_break.tcl \
+	  > $(@D)/break.log 2>&1 || { tail -20 $(@D)/break.log; exit 1; }
+
+scan_shift_fault: $(CELL_MODELS) $(SCAN_BROKEN) $(SCAN_ARGUMENTS)
+	$(call fault_check,scan_shift,600,$(call sim_netlist,scan_shift_tb,\
+	  $(CELL_MODELS) $(MODELS) $(SCAN_BROKEN) checks/scan_shift_tb.sv -f $(SCAN_ARGUMENTS)),$(SCAN_FAULT))
+
+# RESET TO KNOWN OUTPUTS
+# The RTL instantiates the kit's clock gate, so both runs read the cell models.
+SYNTH_NETLIST = $(BUILD)/synth/$(TOP).v
+RESET_X_COPY = $(FAULT_DIR)/reset_x
+RESET_X_FAULT = ^FAIL reset_x: unknown control outputs
+
+reset_x: $(CELL_MODELS) $(SYNTH_NETLIST)
+	@rm -f $(CHECK_DIR)/reset_x.txt $(CHECK_DIR)/reset_x/*.txt
+	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/rtl.log,$(call sim_rtl,reset_x_tb,\
+	  -f rtl/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv))
+	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/synth.log,$(call sim_netlist,reset_x_tb,\
+	  $(CELL_MODELS) $(MODELS) $(SYNTH_NETLIST) checks/reset_x_tb.sv))
+	@bash checks/verdict.sh $(CHECK_DIR) reset_x rtl synth
+
+reset_x_fault: $(CELL_MODELS)
+	rm -rf $(RESET_X_COPY) && mkdir -p $(RESET_X_COPY)
+	cp -r rtl $(RESET_X_COPY)/
+	patch -p1 -s -d $(RESET_X_COPY) < tests/cases/reset_x_skid.patch
+	sed 's:^:$(RESET_X_COPY)/:' rtl/files.f > $(RESET_X_COPY)/files.f
+	$(call fault_check,reset_x,300,$(call sim_rtl,reset_x_tb,\
+	  -f $(RESET_X_COPY)/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv),$(RESET_X_FAULT))
+
+# SLVT SHARE
+SLVT_LIMIT = 25
+SLVT_FAULT = ^FAIL slvt_share: .* 37.5 %
+
+slvt_share: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	@rm -f $(CHECK_DIR)/slvt_share.txt $(CHECK_DIR)/slvt_share/*.txt
+	-@$(call own_check,slvt_share,120,$(CHECK_DIR)/slvt_share/synth.log,tclsh checks/slvt_share.tcl $(SYNTH_NETLIST) $(SLVT_LIMIT))
+	-@$(call own_check,slvt_share,120,$(CHECK_DIR)/slvt_share/$(FINAL_STAGE).log,tclsh checks/slvt_share.tcl $(FINAL_NETLIST) $(SLVT_LIMIT))
+	@bash checks/verdict.sh $(CHECK_DIR) slvt_share synth $(FINAL_STAGE)
+
+slvt_share_fault:
+	$(call fault_check,slvt_share,120,tclsh checks/slvt_share.tcl tests/cases/slvt_heavy.v $(SLVT_LIMIT),$(SLVT_FAULT))
+
+# RC CORRELATION
+# The fitted wire values estimate each routed signal net from its global route, against the
+# extraction of its routed metal with the kit's rules, or against sign-off's SPEF when
+# RC_REFERENCE names it.
+RC_DB ?= $(FINAL_DB)
+RC_TABLE ?= $(TECH_DIR)/rc.tcl
+RC_REFERENCE ?=
+RC_STAGE = $(basename $(notdir $(RC_DB)))
+RC_FAULT = ^FAIL rc_correlation: capacitance .*bias \+[1-9][0-9]{2}\.
+
+# $(call rc_run,OUT,TABLE) estimates and extracts RC_DB into OUT and compares the two.
+rc_run = mkdir -p $(1) && CHECK_DB=$(RC_DB) CHECK_OUT=$(1) RC_TABLE=$(2) $(PNR) checks/rc_correlation.tcl > $(1)/parasitics.log 2>&1 \
+  && python3 checks/rc_correlation.py $(1)/nets.txt $(1)/global_route.spef $(1)/placement.spef $(or $(RC_REFERENCE),$(1)/extracted.spef)
+
+rc_correlation: $(RC_DB) $(RC_TABLE)
+	@rm -f $(CHECK_DIR)/rc_correlation.txt $(CHECK_DIR)/rc_correlation/*.txt
+	-@$(call own_check,rc_correlation,1200,$(CHECK_DIR)/rc_correlation/$(RC_STAGE).log,\
+	  $(call rc_run,$(CHECK_DIR)/rc_correlation/$(RC_STAGE),$(RC_TABLE)))
+	@bash checks/verdict.sh $(CHECK_DIR) rc_correlation $(RC_STAGE)
+
+rc_correlation_fault: $(RC_DB) $(RC_TABLE)
+	$(call fault_check,rc_correlation,1200,$(call rc_run,$(FAULT_DIR)/rc_correlation,tests/cases/rc_capacitance_doubled.tcl),$(RC_FAULT))
+
+# STAGE MARGINS
+# Each saved stage is timed alike at the slow corner in the functional mode, with the parasitics
+# that the stage itself goes by; sign-off's slack comes from its report. The routed database keeps
+# the repaired global routes as guides, so it stands for the global route too.
+STAGE_DB_placement ?= $(PNR_DIR)/4_place.odb
+STAGE_DB_clock_tree ?= $(PNR_DIR)/5_cts.odb
+STAGE_DB_global_route ?= $(PNR_DIR)/6_final.odb
+STAGE_DB_detailed_route ?= $(FINAL_DB)
+STAGES = placement clock_tree global_route detailed_route
+STAGE_FAULT = ^global_route .* over$$
+SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(SDC_FUNC) $(TECH_DIR)/rc.tcl \
+               checks/stage_slack.tcl checks/load_db.tcl
+
+$(CHECK_DIR)/stage_margins/%.slack: $(STAGE_INPUTS)
+	@mkdir -p $(@D)
+	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) SDC_FUNC=$(SDC_FUNC) $(PNR) checks/stage_slack.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	awk '$$1 == "stage_slack:" { print $$2, $$3 }' $(@D)/$*.log > $@
+	test -s $@
+
+stage_margins: $(foreach stage,$(STAGES),$(CHECK_DIR)/stage_margins/$(stage).slack)
+	@rm -f $(CHECK_DIR)/stage_margins.txt $(CHECK_DIR)/stage_margins/*.txt
+	cat $^ > $(CHECK_DIR)/stage_margins/stages.txt
+	-@$(call own_check,stage_margins,60,$(CHECK_DIR)/stage_margins/losses.log,\
+	  tclsh checks/stage_margins.tcl $(CHECK_DIR)/stage_margins/stages.txt $(SIGNOFF_REPORT))
+	@bash checks/verdict.sh $(CHECK_DIR) stage_margins losses
+
+stage_margins_fault:
+	$(call fault_check,stage_margins,60,tclsh checks/stage_margins.tcl tests/cases/stage_margins_loss.txt,$(STAGE_FAULT))
+
+# EIGHT DECODERS
+# A copy of the top with eight decoders by default, since the testbench sets no parameter.
+DECODERS8_DIR = $(CHECK_DIR)/decoders8
+DECODERS8_BENCH = $(DECODERS8_DIR)/obj/Vkokanee_txc_tb
+BENCH_FILES = model/txc_ref_model.sv tb/kokanee_txc_stimulus.sv tb/kokanee_txc_tb.sv
+RTL_SOURCES = $(shell cat rtl/files.f)
+DECODERS8_FAULT = quads per thousand cycles with 16 decoders
+
+$(DECODERS8_DIR)/files.f: rtl/files.f rtl/$(TOP).sv
+	@mkdir -p $(@D)
+	sed 's/parameter int DECODERS = 16/parameter int DECODERS = 8/' rtl/$(TOP).sv > $(@D)/$(TOP).sv
+	grep -q 'parameter int DECODERS = 8' $(@D)/$(TOP).sv
+	sed 's:^rtl/$(TOP).sv$$:$(@D)/$(TOP).sv:' rtl/files.f > $@
+	{ echo read_slang --top $(TOP) $$(cat $@) checks/clock_gate_cell.sv $(MODELS); \
+	  echo hierarchy -check -top $(TOP); } > $(@D)/elaborate.ys
+
+$(DECODERS8_BENCH): $(DECODERS8_DIR)/files.f $(RTL_SOURCES) $(MODELS) $(BENCH_FILES) checks/clock_gate_cell.sv
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module $(TOP)_tb -Mdir $(DECODERS8_DIR)/obj -f $(DECODERS8_DIR)/files.f checks/clock_gate_cell.sv \
+	  $(MODELS) $(BENCH_FILES) > $(DECODERS8_DIR)/build.log 2>&1 || { tail -20 $(DECODERS8_DIR)/build.log; exit 1; }
+
+decoders8: $(DECODERS8_BENCH)
+	@rm -f $(CHECK_DIR)/decoders8.txt $(CHECK_DIR)/decoders8/*.txt
+	-@$(call own_check,decoders8,120,$(DECODERS8_DIR)/elaboration.log,\
+	  yosys -q -s $(DECODERS8_DIR)/elaborate.ys && echo PASS decoders8: elaborated with eight decoders)
+	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh $(DECODERS8_BENCH) 8 $(DECODERS8_DIR))
+	@bash checks/verdict.sh $(CHECK_DIR) decoders8 elaboration bench
+
+decoders8_fault: $(DECODERS8_BENCH)
+	$(call fault_check,decoders8,300,bash checks/decoders8.sh $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8,$(DECODERS8_FAULT))
+
+# ALL OWN CHECKS
+own_checks: $(OWN_CHECKS)
+own_faults: $(addsuffix _fault,$(OWN_CHECKS))
+
+# SIGN-OFF
+# Rebuilds every stage to the GDS, runs sign-off and every own check on the final layout, and lists
+# the own checks in build/signoff/own_checks.txt. An own check that fails must have a row in
+# signoff/pending, as sign-off's own misses do. The kit has one set of extraction rules, so the
+# SPEF of any corner of sign-off serves the RC correlation.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+signoff: $(SIGNOFF_LAYOUT)
+	@mkdir -p $(BUILD)/signoff
+	rm -f $(CHECK_DIR)/*.txt
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/full.exit; tail -n 1 $(BUILD)/signoff/full.log
+	-$(MAKE) -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DB) RC_REFERENCE=$$(ls $(SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+	bash checks/own_summary.sh $(CHECK_DIR) signoff/pending $(OWN_CHECKS) > $(BUILD)/signoff/own_checks.txt; \
+	  status=$$?; cat $(BUILD)/signoff/own_checks.txt; \
+	  test "$$(cat $(BUILD)/signoff/full.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/full.log"; status=1; }; \
+	  exit $$status
+
+.PHONY: own_checks own_faults signoff $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))

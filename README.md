@@ -60,7 +60,7 @@ Verilator runs the testbench for sign-off.
 | `make ci` | the landing checks below; this is the test command |
 | `make synth` | netlist in `build/synth/` |
 | `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
-| `make eqcheck`, `make eqcheck_placed` | equivalence of the synthesized and placed netlists with the RTL |
+| `make equivalence`, `make equivalence_placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make floorplan_check` | the placed design against the floorplan and scan targets |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 | `make runs/layout.png` | the picture above (needs ImageMagick) |

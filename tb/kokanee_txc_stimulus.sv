@@ -279,6 +279,36 @@ package txc_stimulus_pkg;
         blocks.push_back(block_index(tag, set, (bank + 1) % 4));
       return spread_quad(blocks, slot);
     endfunction
+
+    // Three blocks of one bank at the given taps, lowest first, and the other
+    // taps spread over one block in each other bank
+    function logic [511:0] bank_triple_quad(int bank, int first, int second, int third, int slot);
+      quad_t       quad;
+      logic [26:0] own[3];
+      logic [26:0] other[4];
+      bit          one_set;
+      int          set;
+      int          tag;
+      quad = new_quad(slot);
+      one_set = chance(25);
+      set = random_below(128);
+      tag = random_tag();
+      for (int k = 0; k < 3; k++)
+        own[k] = block_index(tag + k, one_set ? set : random_below(128), bank);
+      for (int b = 0; b < 4; b++)
+        other[b] = block_index(random_tag(), random_below(128), b);
+
+      for (int t = 0; t < 16; t++)
+        if (t == first)
+          quad.index[t] = own[0];
+        else if (t == second)
+          quad.index[t] = own[1];
+        else if (t == third)
+          quad.index[t] = own[2];
+        else
+          quad.index[t] = other[(bank + 1 + random_below(3)) % 4];
+      return quad_packet(quad);
+    endfunction
   endclass
 
 endpackage

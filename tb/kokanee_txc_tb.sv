@@ -766,6 +766,17 @@ module kokanee_txc_tb;
     end
     wait_idle(20);
 
+    // Bank compare of every tap pair
+    // Whether a third pass follows the second rests on the bank compare of the
+    // taps that hold the second and third block alone, so every pair of taps
+    // takes those places once in each bank.
+    for (int second = 1; second < 15; second++)
+      for (int third = second + 1; third < 16; third++)
+        for (int bank = 0; bank < 4; bank++)
+          send(stimulus.bank_triple_quad(bank, stimulus.random_below(second), second, third, stimulus.random_below(8)),
+               random_gap(80, 8));
+    wait_idle(20);
+
     if (model.max_passes < 16)
       fail($sformatf("no quad took sixteen passes (at most %0d)", model.max_passes));
   endtask

@@ -31,7 +31,7 @@ step() {
 step tools make tools_present
 
 # FUNCTION
-step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants \
+step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci"
 
 # FLOW THROUGH PLACEMENT

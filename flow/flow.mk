@@ -6,8 +6,9 @@ TECH_DIR ?= $(BUILD)/tech
 PICTURE_DIR ?= $(BUILD)/pictures
 NETLIST ?= $(BUILD)/synth/kokanee_txc.v
 SDC_FUNC ?= constraints/kokanee_txc_func.sdc
-# Frozen outline, "die_width die_height notch_width notch_height" in um; empty computes it from the netlist.
-OUTLINE ?=
+# Outline frozen at RTL freeze from the first synthesis (49,039 cells, 6,945.8 um2), as
+# "die_width die_height notch_width notch_height" in um; empty computes it from the netlist.
+OUTLINE ?= 262.224 174.960 104.976 77.760
 OPENROAD ?= openroad
 
 export THREADS PNR_DIR TECH_DIR PICTURE_DIR NETLIST OUTLINE
@@ -37,6 +38,13 @@ $(PNR_DIR)/1_floorplan.sha: $(NETLIST) $(TECH_DIR)/tech.tcl
 $(PNR_DIR)/2_pdn.sha: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_gpl.sha: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/4_place.sha: $(PNR_DIR)/3_gpl.odb
+$(PNR_DIR)/5_cts.sha: $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_route.sha: $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/gds_6_final.sha: $(PNR_DIR)/6_final.def
+$(PNR_DIR)/7_eco.sha: $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/gds_7_eco.sha: $(PNR_DIR)/7_eco.def
+$(PNR_DIR)/handoff.sha: $(PNR_DIR)/7_eco.odb
+$(PNR_DIR)/routed_picture.sha: $(PNR_DIR)/7_eco.def
 $(PNR_DIR)/pictures.sha: $(PNR_DIR)/4_place.def
 
 # FLOORPLAN
@@ -59,7 +67,7 @@ $(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_gpl.sha
 	$(call run_stage,flow/global_place.tcl,3_gpl)
 
 # DETAILED PLACEMENT AND REPAIR
-INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl
+INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl flow/feedthrough.tcl
 SETTINGS_4_place = $(THREADS)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 	$(call run_stage,flow/place.tcl,4_place)
@@ -67,12 +75,94 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+CORNER_INPUTS = $(TECH_INPUTS) flow/load_corners.tcl $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/fill_cells.txt
+INPUTS_5_cts = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/4_place.odb flow/cts.tcl
+SETTINGS_5_cts = $(THREADS)
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.sha
+	$(call run_stage,flow/cts.tcl,5_cts)
+	@grep -E '^cts: (ss|ff) ' $(PNR_DIR)/5_cts.log
+
+$(PNR_DIR)/5_cts.def: $(PNR_DIR)/5_cts.odb
+
+# ROUTE AND FILL
+INPUTS_6_route = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/5_cts.odb flow/route.tcl
+SETTINGS_6_route = $(THREADS)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_route.sha
+	$(call run_stage,flow/route.tcl,6_route)
+	@grep -a -E '^route: |^(global route|repaired global route): |^Total (wire length|number of vias) =|DRT-9910' \
+	  $(PNR_DIR)/6_route.log
+
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts. The SRAMs have no layout in the kit and
+# stay empty cells, which sign-off takes as black boxes.
+KLAYOUT ?= klayout
+GDS_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds))
+GDS_ALLOW_EMPTY = fakeram.*
+
+# $(call stream,NAME) writes $(PNR_DIR)/NAME.gds from $(PNR_DIR)/NAME.def.
+define stream
+	$(TIME) -o $(PNR_DIR)/gds_$(1).time $(KLAYOUT) -zz -r flow/gds.py -rd top=$(TOP) \
+	  -rd def_file=$(PNR_DIR)/$(1).def -rd gds_file=$(PNR_DIR)/$(1).gds -rd lef_list=$(TECH_DIR)/lef.list \
+	  -rd lyt=$(GDS_LYT) -rd "cell_gds=$(GDS_CELLS)" -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
+	  > $(PNR_DIR)/gds_$(1).log 2>&1 || { tail -20 $(PNR_DIR)/gds_$(1).log; exit 1; }
+	@grep '^gds:' $(PNR_DIR)/gds_$(1).log
+endef
+
+INPUTS_gds_6_final = $(PNR_DIR)/6_final.def $(TECH_DIR)/lef.list flow/gds.py $(GDS_CELLS) $(GDS_LYT)
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/gds_6_final.sha
+	$(call stream,6_final)
+
+# ECO ON THE ROUTED DATABASE
+# The last violations are repaired on extracted wires and routed again; with nothing to repair the
+# routed database is copied through.
+INPUTS_7_eco = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/6_final.odb \
+               $(PNR_DIR)/6_final.def flow/eco.tcl
+SETTINGS_7_eco = $(THREADS)
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.sha
+	$(call run_stage,flow/eco.tcl,7_eco)
+	@grep -E '^eco: ' $(PNR_DIR)/7_eco.log
+
+$(PNR_DIR)/7_eco.def: $(PNR_DIR)/7_eco.odb
+
+INPUTS_gds_7_eco = $(PNR_DIR)/7_eco.def $(TECH_DIR)/lef.list flow/gds.py $(GDS_CELLS) $(GDS_LYT)
+$(PNR_DIR)/7_eco.gds: $(PNR_DIR)/gds_7_eco.sha
+	$(call stream,7_eco)
+
+# HAND-OFF VIEWS
+# Netlist, SDCs, SPEF and abstract come from one session, and each corner's timing view from a session
+# of its own, on an SDC without the driving cells, which would be counted into every arc.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS = ss ff
+INPUTS_handoff = $(TECH_INPUTS) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/outline.rpt flow/handoff.tcl \
+                 constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SETTINGS_handoff = $(THREADS) $(HANDOFF_CORNERS)
+$(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/handoff.sha
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v 'set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/$(TOP)_view.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(PNR_DIR)/7_eco.odb $(call run_stage,flow/handoff.tcl,handoff)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(PNR_DIR)/7_eco.odb HANDOFF_CORNER=$$corner \
+	    $(call run_stage,flow/handoff.tcl,handoff_$$corner) || exit 1; \
+	done
+	@grep -h '^handoff:' $(PNR_DIR)/handoff.log
+
 # PICTURES
 INPUTS_pictures = $(PNR_DIR)/4_place.def flow/picture.tcl flow/settings.tcl $(TECH_DIR)/tech.tcl
 $(PICTURE_DIR)/placed.png: $(PNR_DIR)/pictures.sha
 	@mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/pictures.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
+
+INPUTS_routed_picture = $(PNR_DIR)/7_eco.def flow/picture_routed.tcl $(TECH_DIR)/tech.tcl
+$(PICTURE_DIR)/routed.png: $(PNR_DIR)/routed_picture.sha
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture_routed.tcl \
+	  > $(PNR_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = $(PNR) checks/floorplan_check.tcl
@@ -95,6 +185,12 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 global_place: $(PNR_DIR)/3_gpl.odb
 place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/7_eco.gds
+handoff: $(HANDOFF_DIR)/$(TOP).v
+pictures_routed: $(PICTURE_DIR)/routed.png
 pictures: $(PICTURE_DIR)/placed.png
 
-.PHONY: FORCE floorplan pdn global_place place pictures floorplan_check floorplan_check_faults
+.PHONY: FORCE floorplan pdn global_place place cts route gds eco handoff pictures pictures_routed floorplan_check floorplan_check_faults

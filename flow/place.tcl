@@ -14,6 +14,7 @@ detailed_placement
 
 # TIMING
 repair_timing -setup -setup_margin $setup_margin(placement)
+source flow/feedthrough.tcl
 detailed_placement
 check_placement
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kokanee_txc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/7_eco.def"
+gds = "build/pnr/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +31,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the sixteen chains stitched after global placement"
+
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[508]", "req_data[509]", "req_data[510]", "req_data[511]"]
+reason = "request bits 511 to 508 are reserved and ignored (Kokanee-TXC interface, Request packets)"

@@ -1,0 +1,64 @@
+set input_db $::env(PNR_DIR)/6_final.odb
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Names and masters of all cells, to tell whether the repairs changed anything.
+proc netlist_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend cells "[$inst getName] [[$inst getMaster] getName]"
+  }
+  lsort $cells
+}
+report_corners "routed"
+
+# REPAIR ON EXTRACTED WIRES
+# scan_en's tree is repaired with its case analysis lifted, as sign-off judges its slew. Wires are
+# extracted again after each read of the SDC, whose port loads would else be timed wrongly.
+remove_fillers
+set before [netlist_state]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+repair_design
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+repair_timing -setup -setup_margin $setup_margin(detailed_route)
+# Ends that meet hold on extracted wires are left as they are, so the margin of the earlier stages
+# would only pad them again.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0 -hold_missed_only
+set_dont_use $hold_cells
+set after [netlist_state]
+set changed [expr {$after ne $before}]
+
+# INCREMENTAL ROUTE
+# With nothing changed the routed database goes through as it is, fill included.
+if {$changed} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(PNR_DIR)/7_eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db $::env(PNR_DIR)/7_eco.odb
+  write_def $::env(PNR_DIR)/7_eco.def
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "eco: [expr {[llength $after] - [llength $before]}] cells more, routed again"
+} else {
+  global_route -end_incremental
+  file copy -force $::env(PNR_DIR)/6_final.odb $::env(PNR_DIR)/7_eco.odb
+  file copy -force $::env(PNR_DIR)/6_final.def $::env(PNR_DIR)/7_eco.def
+  puts "eco: nothing to repair, the routed database goes through"
+}
+report_corners eco
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(PNR_DIR)/7_eco_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  >> $::env(PNR_DIR)/7_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PNR_DIR)/7_eco_timing.rpt

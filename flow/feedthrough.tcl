@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  get_property [get_lib_cells [[$inst getMaster] getName]] is_buffer
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc input_port_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sizes of a cell's own kind in the SLVT flavour, by the kit's names (AND2x4_ASAP7_75t_SL).
+proc fast_sizes {master} {
+  regexp {^(.*?)x[0-9p]+f?_(.*)_[A-Z]+$} $master -> kind suffix
+  lmap cell [get_lib_cells */${kind}x*_${suffix}_SL] { get_name $cell }
+}
+
+# Each size of the cell's kind is tried, and the one that leaves the port's worst path best is kept.
+proc best_size {inst port} {
+  set best [[$inst getMaster] getName]
+  set best_slack [get_property $port slack_max]
+  foreach size [fast_sizes $best] {
+    replace_cell [$inst getName] $size
+    set slack [get_property $port slack_max]
+    if {$slack > $best_slack} {
+      lassign [list $size $slack] best best_slack
+    }
+  }
+  replace_cell [$inst getName] $best
+}
+
+proc swap {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# PORT TO PORT GATES
+# An output that an AND or OR gate drives from an input port (rst_n to miss_valid, 63 ps in all) cannot
+# afford a buffer at each port with the gate's own two stages between them. The gate gets a buffer of
+# its own on the port net, turns into its inverting twin (AND2 to NAND2), and the output buffer into an
+# inverter, which restores the polarity: four stages in place of six. The port's other loads keep their
+# input buffer. Sizes are chosen for the port's worst path, and the cells, the input buffer and the nets
+# are kept under dont_touch, so that no later repair pads the path or loads the port net. A change that
+# leaves that path no better is taken back.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set output_driver [driver_of [$bterm getNet]]
+  if {$output_driver eq "NULL" || ![is_buffer [$output_driver getInst]]} {
+    continue
+  }
+  set output_buffer [$output_driver getInst]
+  set gate_driver [driver_of [[input_of $output_buffer] getNet]]
+  if {$gate_driver eq "NULL"} {
+    continue
+  }
+  set gate [$gate_driver getInst]
+  set gate_master [[$gate getMaster] getName]
+  if {![regexp {^(AND|OR)[0-9]} $gate_master] || [llength [[$gate_driver getNet] getITerms]] != 2} {
+    continue
+  }
+  foreach pin [$gate getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 3 && ![input_port_net $net]} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set input_buffer [$driver getInst]
+      set net [[input_of $input_buffer] getNet]
+    }
+    if {![input_port_net $net] || $net eq [$pin getNet]} {
+      continue
+    }
+    set buffered [$pin getNet]
+    set port_name [[lindex [$net getBTerms] 0] getName]
+    set port [get_ports $port_name]
+    set before [get_property $port slack_max]
+    set output_master [[$output_buffer getMaster] getName]
+
+    # Own buffer on the port net, inverting gate and inverting output driver
+    $pin disconnect
+    $pin connect $net
+    set feed [insert_buffer -buffer_cell [[$input_buffer getMaster] getName] \
+      -load_pins [get_pins [$gate getName]/[[$pin getMTerm] getName]] \
+      -buffer_name ${port_name}_feed -net_name ${port_name}_feed]
+    set feed [$block findInst [get_name $feed]]
+    swap $gate [lindex [fast_sizes [regsub {^(AND|OR)} $gate_master {N\1}]] 0]
+    swap $output_buffer [lindex [fast_sizes [regsub {^BUF} $output_master INV]] 0]
+    estimate_parasitics -placement
+
+    set best ""
+    foreach gate_size [fast_sizes [[$gate getMaster] getName]] {
+      swap $gate $gate_size
+      foreach output_size [fast_sizes [[$output_buffer getMaster] getName]] {
+        swap $output_buffer $output_size
+        set slack [get_property $port slack_max]
+        if {$best eq "" || $slack > $best} {
+          lassign [list $slack $gate_size $output_size] best best_gate best_output
+        }
+      }
+    }
+    swap $gate $best_gate
+    swap $output_buffer $best_output
+    best_size $feed $port
+    best_size $input_buffer $port
+    set slack [get_property $port slack_max]
+
+    if {$slack <= $before} {
+      set feed_net [$pin getNet]
+      $pin disconnect
+      $pin connect $buffered
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+      swap $gate $gate_master
+      swap $output_buffer $output_master
+      estimate_parasitics -placement
+      continue
+    }
+    lappend kept_cells [$gate getName] [$output_buffer getName] [$feed getName] [$input_buffer getName]
+    lappend kept_nets [[$pin getNet] getName] [[$gate_driver getNet] getName] [[$bterm getNet] getName]
+    puts [format "feedthrough: %s from %s to %s by %s, %s and %s, port slack %.1f ps, before %.1f ps" \
+      [$gate getName] $port_name [$bterm getName] [[$feed getMaster] getName] [[$gate getMaster] getName] \
+      [[$output_buffer getMaster] getName] $slack $before]
+  }
+}
+if {[info exists kept_cells]} {
+  set_dont_touch [get_cells $kept_cells]
+  set_dont_touch [get_nets [lsort -unique $kept_nets]]
+}

@@ -3,7 +3,7 @@ include tools/checks_tools.mk
 
 CHECK_DIR = $(BUILD)/checks
 FAULT_DIR = $(CHECK_DIR)/faults
-SIGNOFF_LAYOUT ?= $(PNR_DIR)/6_final.gds
+SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
 OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins decoders8

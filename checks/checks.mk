@@ -115,16 +115,17 @@ slvt_share_fault:
 # RC CORRELATION
 # The fitted wire values estimate each routed signal net from its global route, against the
 # extraction of its routed metal with the kit's rules, or against sign-off's SPEF when
-# RC_REFERENCE names it.
+# RC_REFERENCE names it. Net capacitance counts the load pins, as the driver sees them.
 RC_DB ?= $(FINAL_DB)
 RC_TABLE ?= $(TECH_DIR)/rc.tcl
 RC_REFERENCE ?=
 RC_STAGE = $(basename $(notdir $(RC_DB)))
-RC_FAULT = ^FAIL rc_correlation: capacitance .*bias \+[1-9][0-9]{2}\.
+RC_FAULT = ^FAIL rc_correlation: capacitance .*bias \+([4-9][0-9]|[1-9][0-9]{2,})\.
 
 # $(call rc_run,OUT,TABLE) estimates and extracts RC_DB into OUT and compares the two.
 rc_run = mkdir -p $(1) && CHECK_DB=$(RC_DB) CHECK_OUT=$(1) RC_TABLE=$(2) $(PNR) checks/rc_correlation.tcl > $(1)/parasitics.log 2>&1 \
-  && python3 checks/rc_correlation.py $(1)/nets.txt $(1)/global_route.spef $(1)/placement.spef $(or $(RC_REFERENCE),$(1)/extracted.spef)
+  && python3 checks/rc_correlation.py $(1)/nets.txt $(1)/pins.txt $(1)/global_route.spef $(1)/placement.spef \
+  $(or $(RC_REFERENCE),$(1)/extracted.spef)
 
 rc_correlation: $(RC_DB) $(RC_TABLE)
 	@rm -f $(CHECK_DIR)/rc_correlation.txt $(CHECK_DIR)/rc_correlation/*.txt
@@ -136,9 +137,12 @@ rc_correlation_fault: $(RC_DB) $(RC_TABLE)
 	$(call fault_check,rc_correlation,1200,$(call rc_run,$(FAULT_DIR)/rc_correlation,tests/cases/rc_capacitance_doubled.tcl),$(RC_FAULT))
 
 # STAGE MARGINS
-# Each saved stage is timed alike at the slow corner in the functional mode, with the parasitics
-# that the stage itself goes by; sign-off's slack comes from its report. The routed database keeps
-# the repaired global routes as guides, so it stands for the global route too.
+# Each saved stage is timed alike by sign-off's timer at the slow corner in the functional mode, on
+# the parasitics that the stage itself went by, which the router writes beside the stage's DEF. The
+# router's own timer derates the clock latency of a port delay's reference pin early at one end of
+# a path and late at the other, and no setting of it removes that. The routed database keeps the
+# repaired global routes as guides, so it stands for the global route too. Sign-off's slack comes
+# from its report.
 STAGE_DB_placement ?= $(PNR_DIR)/4_place.odb
 STAGE_DB_clock_tree ?= $(PNR_DIR)/5_cts.odb
 STAGE_DB_global_route ?= $(PNR_DIR)/6_final.odb
@@ -147,26 +151,33 @@ STAGES = placement clock_tree global_route detailed_route
 STAGE_FAULT = ^global_route .* over$$
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+STAGE_DIR = $(CHECK_DIR)/stage_margins
 
-STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(SDC_FUNC) $(TECH_DIR)/rc.tcl \
-               checks/stage_slack.tcl checks/load_db.tcl
+STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(TECH_DIR)/rc.tcl \
+               checks/stage_parasitics.tcl checks/load_db.tcl
 
-$(CHECK_DIR)/stage_margins/%.slack: $(STAGE_INPUTS)
+$(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
 	@mkdir -p $(@D)
-	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) SDC_FUNC=$(SDC_FUNC) $(PNR) checks/stage_slack.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; exit 1; }
+	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) $(PNR) checks/stage_parasitics.tcl > $(@D)/$*_parasitics.log 2>&1 \
+	  || { tail -20 $(@D)/$*_parasitics.log; exit 1; }
+
+$(STAGE_DIR)/%.slack: $(STAGE_DIR)/%.spef $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl
+	STAGE=$* CHECK_OUT=$(@D) SDC_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  checks/stage_slack.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	awk '$$1 == "stage_slack:" { print $$2, $$3 }' $(@D)/$*.log > $@
 	test -s $@
 
-stage_margins: $(foreach stage,$(STAGES),$(CHECK_DIR)/stage_margins/$(stage).slack)
-	@rm -f $(CHECK_DIR)/stage_margins.txt $(CHECK_DIR)/stage_margins/*.txt
-	cat $^ > $(CHECK_DIR)/stage_margins/stages.txt
-	-@$(call own_check,stage_margins,60,$(CHECK_DIR)/stage_margins/losses.log,\
-	  tclsh checks/stage_margins.tcl $(CHECK_DIR)/stage_margins/stages.txt $(SIGNOFF_REPORT))
+stage_margins: $(foreach stage,$(STAGES),$(STAGE_DIR)/$(stage).slack)
+	@rm -f $(CHECK_DIR)/stage_margins.txt $(STAGE_DIR)/*.txt
+	cat $^ > $(STAGE_DIR)/stages.txt
+	-@$(call own_check,stage_margins,60,$(STAGE_DIR)/losses.log,\
+	  tclsh checks/stage_margins.tcl $(STAGE_DIR)/stages.txt $(SIGNOFF_REPORT))
 	@bash checks/verdict.sh $(CHECK_DIR) stage_margins losses
 
 stage_margins_fault:
 	$(call fault_check,stage_margins,60,tclsh checks/stage_margins.tcl tests/cases/stage_margins_loss.txt,$(STAGE_FAULT))
+
+.PRECIOUS: $(STAGE_DIR)/%.spef
 
 # EIGHT DECODERS
 # A copy of the top with eight decoders by default, since the testbench sets no parameter.

@@ -2,11 +2,11 @@
 import sys
 from collections import defaultdict
 
-UNITS = {"OHM": 1.0, "KOHM": 1e3, "FF": 1e-3, "PF": 1.0, "NF": 1e3}
+UNITS = {"OHM": 1.0, "KOHM": 1e3, "FF": 1.0, "PF": 1e3, "NF": 1e6}
 
 
 def read_spef(path):
-    """Nets by name, each with its total capacitance (pF), driver, sinks, node capacitances and resistors."""
+    """Nets by name, each with its wire capacitance (fF), driver, sinks, node capacitances and resistors."""
     names = {}
     nets = {}
     scale = {"C": 1.0, "R": 1.0}
@@ -23,8 +23,8 @@ def read_spef(path):
                 section = head
             elif head == "*D_NET":
                 name = names.get(words[1], words[1]).replace("\\", "")
-                net = {"total": float(words[2]) * scale["C"], "driver": None, "sinks": [],
-                       "caps": defaultdict(float), "edges": defaultdict(list)}
+                net = {"total": float(words[2]) * scale["C"], "driver": None, "sinks": [], "pins": set(),
+                       "caps": defaultdict(float), "edges": defaultdict(list), "id": words[1], "names": names}
                 nets[name] = net
                 section = None
             elif head in ("*CONN", "*CAP", "*RES"):
@@ -36,14 +36,19 @@ def read_spef(path):
             elif section == "*CONN":
                 # A cell output or a top input drives the net.
                 kind, node, direction = words[0], words[1], words[2]
+                net["pins"].add(node)
                 drives = (kind == "*I") == (direction == "O")
                 if drives:
                     net["driver"] = node
                 else:
                     net["sinks"].append(node)
             elif section == "*CAP":
-                # A coupling counts as capacitance to ground on this net's node.
-                net["caps"][words[1]] += float(words[-1]) * scale["C"]
+                # A coupling counts as capacitance to ground on this net's node, which sign-off's
+                # extraction may write second.
+                node = words[1]
+                if len(words) == 4 and not own_node(net, node):
+                    node = words[2]
+                net["caps"][node] += float(words[-1]) * scale["C"]
             elif section == "*RES":
                 a, b, ohms = words[1], words[2], float(words[3]) * scale["R"]
                 net["edges"][a].append((b, ohms))
@@ -51,8 +56,20 @@ def read_spef(path):
     return nets
 
 
-def worst_sink_delay(net):
-    """Elmore delay (ps) of the wire alone to the slowest sink, on a tree taken breadth first from the driver."""
+def own_node(net, node):
+    return node in net["pins"] or node.startswith(net["id"] + ":")
+
+
+def pin_name(net, node):
+    """inst:pin of a sink node, with the SPEF's name map and escapes undone."""
+    instance, _, pin = node.rpartition(":")
+    return (net["names"].get(instance, instance) + ":" + pin).replace("\\", "")
+
+
+def worst_sink_delay(net, loads):
+    """Elmore delay (ps) to the slowest sink, with each sink's pin load, on a tree taken breadth first
+    from the driver."""
+    sinks = set(net["sinks"])
     order = [net["driver"]]
     parent = {net["driver"]: (None, 0.0)}
     for node in order:
@@ -65,6 +82,8 @@ def worst_sink_delay(net):
     downstream = defaultdict(float)
     for node in reversed(order):
         downstream[node] += net["caps"][node]
+        if node in sinks:
+            downstream[node] += loads.get(pin_name(net, node), 0.0)
         up = parent[node][0]
         if up is not None:
             downstream[up] += downstream[node]
@@ -72,7 +91,7 @@ def worst_sink_delay(net):
     for node in order:
         up, ohms = parent[node]
         delay[node] = 0.0 if up is None else delay[up] + ohms * downstream[node]
-    return max(delay[sink] for sink in net["sinks"])
+    return 1e-3 * max(delay[sink] for sink in net["sinks"])
 
 
 def summary(errors):
@@ -83,19 +102,31 @@ def summary(errors):
     return mean, within, bias
 
 
+def read_loads(path):
+    """Load pins of each net, inst:pin to capacitance (fF)."""
+    loads = defaultdict(dict)
+    with open(path) as listing:
+        for line in listing:
+            net, pin, capacitance = line.split()
+            loads[net.replace("\\", "")][pin.replace("\\", "")] = float(capacitance)
+    return loads
+
+
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: rc_correlation.py NETS GLOBAL_ROUTE.spef PLACEMENT.spef EXTRACTED.spef")
-    nets_file, routed_file, placed_file, extracted_file = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: rc_correlation.py NETS PINS GLOBAL_ROUTE.spef PLACEMENT.spef EXTRACTED.spef")
+    nets_file, pins_file, routed_file, placed_file, extracted_file = sys.argv[1:]
     with open(nets_file) as listing:
         selected = [line.split()[0].replace("\\", "") for line in listing if line.strip()]
+    loads = read_loads(pins_file)
     routed = read_spef(routed_file)
     placed = read_spef(placed_file)
     extracted = read_spef(extracted_file)
 
     # COMPARE
-    cap_errors = []
-    delay_errors = []
+    # Net capacitance is the wire and the load pins, as the driver sees it. The pins are the same on
+    # both sides, so the wire alone is also reported.
+    errors = defaultdict(list)
     unmatched = []
     from_placement = 0
     for name in selected:
@@ -107,32 +138,41 @@ def main():
         if estimate is None or actual is None or estimate["driver"] is None or actual["driver"] is None:
             unmatched.append(name)
             continue
-        estimated_delay = worst_sink_delay(estimate)
-        actual_delay = worst_sink_delay(actual)
+        pins = loads.get(name, {})
+        estimated_delay = worst_sink_delay(estimate, pins)
+        actual_delay = worst_sink_delay(actual, pins)
         if estimated_delay is None or actual_delay is None or actual_delay <= 0 or actual["total"] <= 0:
             unmatched.append(name)
             continue
-        cap_errors.append(estimate["total"] / actual["total"] - 1)
-        delay_errors.append(estimated_delay / actual_delay - 1)
+        load = sum(pins.values())
+        errors["capacitance"].append((estimate["total"] + load) / (actual["total"] + load) - 1)
+        errors["delay"].append(estimated_delay / actual_delay - 1)
+        errors["wire"].append(estimate["total"] / actual["total"] - 1)
+        errors["wire delay"].append(worst_sink_delay(estimate, {}) / worst_sink_delay(actual, {}) - 1)
 
     # JUDGE
-    if not cap_errors:
+    if not errors["capacitance"]:
         print("FAIL rc_correlation: no net could be compared")
         return 1
-    cap_mean, cap_within, cap_bias = summary(cap_errors)
-    delay_mean, delay_within, delay_bias = summary(delay_errors)
-    print(f"rc_correlation: {len(selected)} signal nets over 10 um, {len(cap_errors)} compared, "
+    figures = {kind: summary(values) for kind, values in errors.items()}
+    print(f"rc_correlation: {len(selected)} signal nets over 10 um, {len(errors['capacitance'])} compared, "
           f"{from_placement} from the placement estimate, against {extracted_file}")
     for name in unmatched[:5]:
         print(f"rc_correlation: not comparable: {name}")
-    passed = (not unmatched and cap_mean <= 0.10 and cap_within >= 0.90
-              and delay_mean <= 0.10 and delay_within >= 0.90)
-    figure = (f"capacitance {100 * cap_mean:.1f} % mean error (bias {100 * cap_bias:+.1f} %), "
-              f"{100 * cap_within:.1f} % of nets within 20 %; worst sink delay {100 * delay_mean:.1f} % mean error "
-              f"(bias {100 * delay_bias:+.1f} %), {100 * delay_within:.1f} % within 20 %")
+
+    def figure(kind, label):
+        mean, within, bias = figures[kind]
+        return (f"{label} {100 * mean:.1f} % mean error (bias {100 * bias:+.1f} %), "
+                f"{100 * within:.1f} % of nets within 20 %")
+
+    print(f"rc_correlation: without pin loads, {figure('wire', 'wire capacitance')}; "
+          f"{figure('wire delay', 'wire delay')}")
+    passed = not unmatched and all(figures[kind][0] <= 0.10 and figures[kind][1] >= 0.90
+                                   for kind in ("capacitance", "delay"))
+    verdict = f"{figure('capacitance', 'capacitance')}; {figure('delay', 'worst sink delay')}"
     if unmatched:
-        figure += f"; {len(unmatched)} nets not comparable"
-    print(f"{'PASS' if passed else 'FAIL'} rc_correlation: {figure}")
+        verdict += f"; {len(unmatched)} nets not comparable"
+    print(f"{'PASS' if passed else 'FAIL'} rc_correlation: {verdict}")
     return 0 if passed else 1
 
 

@@ -9,9 +9,11 @@ estimate_parasitics -global_routing -spef_file $out/global_route.spef
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/extracted.spef
 
-# SIGNAL NETS
-# Clock nets, and gated clocks that still count as signals before the tree, are left out.
-set file [open $out/nets.txt w]
+# SIGNAL NETS AND THEIR LOADS
+# Clock nets, and gated clocks that still count as signals before the tree, are left out. Each load
+# pin is listed with its capacitance at the slow corner, as the SPEF files hold wire alone.
+set nets [open $out/nets.txt w]
+set pins [open $out/pins.txt w]
 set count 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -23,15 +25,30 @@ foreach net [$block getNets] {
     continue
   }
   set clock 0
+  set loads {}
   foreach term [$net getITerms] {
     if {[[$term getMTerm] getSigType] eq "CLOCK"} {
       set clock 1
     }
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set port [get_property [get_pins $name] liberty_port]
+    if {$port eq ""} {
+      error "no Liberty pin for $name"
+    }
+    lappend loads "[[$term getInst] getName]:[[$term getMTerm] getName]" [get_property $port capacitance]
   }
-  if {!$clock} {
-    puts $file [format "%s %.2f" [$net getName] $length]
-    incr count
+  if {$clock} {
+    continue
   }
+  puts $nets [format "%s %.2f" [$net getName] $length]
+  foreach {pin capacitance} $loads {
+    puts $pins "[$net getName] $pin $capacitance"
+  }
+  incr count
 }
-close $file
+close $nets
+close $pins
 puts "rc_correlation: $count signal nets over 10 um of routed length"

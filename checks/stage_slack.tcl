@@ -1,34 +1,39 @@
-source checks/load_db.tcl
+source flow/settings.tcl
+source $::env(TECH_DIR)/tech.tcl
 set stage $::env(STAGE)
+set out $::env(CHECK_OUT)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND LAYOUT
+suppress_message STA 1212
+foreach flavour {LVT RVT SLVT} {
+  foreach lib $tech_lib_files($flavour,SS) {
+    read_liberty $lib
+  }
+}
+foreach lib $tech_macro_lib_files {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
+  read_lef $lef
+}
+read_def $out/$stage.def
+read_spef $out/$stage.spef
 
 # CONSTRAINTS
-# Once the tree is built, the SDC times the ports from the mean clock arrival on propagated clocks.
+# Once the tree is built, the SDC times the ports from the mean clock arrival on propagated clocks,
+# which it takes from the parasitics read above. The SPEF is read again after the SDC, as its port
+# loads do not reach nets that the timer has already reduced.
 if {$stage ne "placement"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FUNC)
-source $::env(TECH_DIR)/rc.tcl
 if {$stage ne "placement"} {
   set_propagated_clock [all_clocks]
 }
+read_spef $out/$stage.spef
 
-# PARASITICS
-switch $stage {
-  placement -
-  clock_tree {
-    estimate_parasitics -placement
-  }
-  global_route {
-    estimate_parasitics -global_routing
-  }
-  detailed_route {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $::env(CHECK_OUT)/$stage.spef
-    read_spef $::env(CHECK_OUT)/$stage.spef
-  }
-  default {
-    error "unknown stage $stage"
-  }
-}
-
+# SLACK
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/$stage.rpt
 puts [format "stage_slack: %s %.1f" $stage [worst_slack -max]]

@@ -9,6 +9,7 @@ if {![info exists env(FLOW_HOME)]} {
 }
 set platform [file join $env(FLOW_HOME) platforms asap7]
 source [file join [file dirname [info script]] cells.tcl]
+source [file join [file dirname [info script]] rc_fit.tcl]
 
 # Everything is written to a scratch folder, which replaces OUT_DIR only when all checks pass
 set final_dir $out_dir
@@ -193,8 +194,20 @@ proc table_value {rows column spacing} {
   return [expr {$y0 + ($y1 - $y0) * ($spacing - $x0) / ($x1 - $x0)}]
 }
 
-# Each wire lies between the layers below and above it, with a neighbour one pitch away on either side.
-set rc_rows [list "layer,use,direction,width_um,pitch_um,spacing_um,context,resistance_kohm_per_um,ground_ff_per_um,coupling_ff_per_um,capacitance_ff_per_um"]
+# A lone wire has no neighbour and nothing above it, so it sees the ground of the layer below at the
+# widest spacing of the tables. A crowded wire lies between the layers below and above it, with a
+# neighbour at minimum spacing on either side. Each routing layer takes its fitted share of the way
+# from one to the other, and a layer without one stays crowded.
+proc context_rows {layer context} {
+  if {![dict exists $::tables $layer $context]} { return {} }
+  return [dict get $::tables $layer $context]
+}
+
+proc crowding {layer share} {
+  expr {$::layer_lone($layer) + $share * ($::layer_crowded($layer) - $::layer_lone($layer))}
+}
+
+set rc_rows [list "layer,use,direction,width_um,pitch_um,spacing_um,context,resistance_kohm_per_um,ground_ff_per_um,coupling_ff_per_um,lone_ff_per_um,crowded_ff_per_um,occupancy,capacitance_ff_per_um"]
 set layer_names [concat $signal_layers $power_layers]
 foreach layer $layer_names {
   if {![info exists pitch($layer)]} continue
@@ -205,20 +218,28 @@ foreach layer $layer_names {
   set context "OVER $below UNDER $above"
   if {$level == 1} { set context "UNDER $above" }
   if {![dict exists $tables $layer $context]} { set context "OVER $below" }
-  if {![dict exists $tables $layer $context] || ![dict exists $tables $layer "RESOVER 0"]} {
+  set lone_rows [context_rows $layer "OVER $below"]
+  if {![dict exists $tables $layer $context] || ![llength $lone_rows] || ![dict exists $tables $layer "RESOVER 0"]} {
     fail "no extraction table for $layer"
     continue
   }
   set rows [dict get $tables $layer $context]
   set coupling [expr {1000.0 * [table_value $rows 1 $spacing]}]
   set ground   [expr {2000.0 * [table_value $rows 2 $spacing]}]
+  set crowded  [expr {$ground + 2.0 * $coupling}]
+  set lone     [expr {2000.0 * [lindex [lindex $lone_rows end] 2]}]
+  set share 1.0
+  if {[dict exists $occupancy $layer]} { set share [dict get $occupancy $layer] }
+  if {$share < 0.0 || $share > 1.0} { fail "occupancy $share of $layer is outside 0 to 1" }
   set resistance [lindex [lindex [dict get $tables $layer "RESOVER 0"] 0] 3]
   set layer_r($layer) $resistance
-  set layer_c($layer) [expr {$ground + 2.0 * $coupling}]
+  set layer_lone($layer) $lone
+  set layer_crowded($layer) $crowded
+  set layer_c($layer) [crowding $layer $share]
   set use [expr {$layer in $power_layers ? "power" : "signal"}]
-  lappend rc_rows [format "%s,%s,%s,%.3f,%.3f,%.3f,%s,%.6g,%.6g,%.6g,%.6g" $layer $use \
+  lappend rc_rows [format "%s,%s,%s,%.3f,%.3f,%.3f,%s,%.6g,%.6g,%.6g,%.6g,%.6g,%.3f,%.6g" $layer $use \
     $direction($layer) $width($layer) $pitch($layer) $spacing $context \
-    $resistance $ground $coupling $layer_c($layer)]
+    $resistance $ground $coupling $lone $crowded $share $layer_c($layer)]
 }
 
 # The rules have no cuts, so via resistance comes from the platform's own RC settings
@@ -226,17 +247,10 @@ set via_r {}
 foreach {- via value} [regexp -all -inline -line {set_layer_rc\s+-via\s+(\w+)\s+-resistance\s+(\S+)} \
                           [read_text [kit_file setRC.tcl]]] {
   dict set via_r $via $value
-  lappend rc_rows [format "%s,via,,,,,,%.6g,,," $via $value]
+  lappend rc_rows [format "%s,via,,,,,,%.6g,,,,,," $via $value]
 }
 if {[dict size $via_r] != 8} { fail "expected vias V1 to V8 in the platform RC settings" }
 write_lines rc_table.csv $rc_rows
-
-proc mean_of {names values} {
-  upvar $values table
-  set sum 0.0
-  foreach name $names { set sum [expr {$sum + $table($name)}] }
-  return [expr {$sum / [llength $names]}]
-}
 
 set rc_lines {}
 foreach layer $layer_names {
@@ -249,12 +263,42 @@ dict for {via value} $via_r {
 }
 lappend rc_lines ""
 
-# Signals are estimated on M2 to M5 and the clock on M4 and M5, where most of their wire lies
+# Placement estimates have neither layers nor cuts. Their wire takes the routed mix of layers, and its
+# resistance also holds the cuts that the routed wire passes per um.
+proc wire_rc {kind shares cuts capacitances} {
+  set resistance 0.0
+  set capacitance 0.0
+  set total 0.0
+  dict for {layer share} $shares {
+    if {![dict exists $capacitances $layer]} {
+      fail "$kind wire share names $layer, which has no RC"
+      continue
+    }
+    set resistance [expr {$resistance + $share * $::layer_r($layer)}]
+    set capacitance [expr {$capacitance + $share * [dict get $capacitances $layer]}]
+    set total [expr {$total + $share}]
+  }
+  dict for {via count} $cuts {
+    if {![dict exists $::via_r $via]} {
+      fail "$kind cuts name $via, which has no resistance"
+      continue
+    }
+    set resistance [expr {$resistance + $count * [dict get $::via_r $via]}]
+  }
+  if {abs($total - 1.0) > 0.01} { fail "$kind wire shares add up to $total" }
+  return [format "set_wire_rc -%s -resistance %.6g -capacitance %.6g" $kind $resistance $capacitance]
+}
+
+# Clock wires take one occupancy on every layer.
+set signal_c {}
+set clock_c {}
+foreach layer [array names layer_c] {
+  dict set signal_c $layer $layer_c($layer)
+  dict set clock_c $layer [crowding $layer $clock_occupancy]
+}
 if {$failures == 0} {
-  lappend rc_lines [format "set_wire_rc -signal -resistance %.6g -capacitance %.6g" \
-    [mean_of {M2 M3 M4 M5} layer_r] [mean_of {M2 M3 M4 M5} layer_c]]
-  lappend rc_lines [format "set_wire_rc -clock -resistance %.6g -capacitance %.6g" \
-    [mean_of {M4 M5} layer_r] [mean_of {M4 M5} layer_c]]
+  lappend rc_lines [wire_rc signal $signal_share $signal_cuts $signal_c]
+  lappend rc_lines [wire_rc clock $clock_share $clock_cuts $clock_c]
 }
 write_lines rc.tcl $rc_lines
 

@@ -5,7 +5,7 @@ STAMP_DIR ?= $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME TECH_DIR
 
-TECH_SOURCES = flow/tech/make_tech.tcl flow/tech/cells.tcl
+TECH_SOURCES = flow/tech/make_tech.tcl flow/tech/cells.tcl flow/tech/rc_fit.tcl
 
 # The kit is read-only, so its place stands for its content in the stamp.
 $(STAMP_DIR)/tech.sha: FORCE

@@ -1,7 +1,6 @@
 set input_db $::env(PNR_DIR)/4_place.odb
 source flow/load_corners.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
 proc lib_cell_of {inst} {
@@ -105,7 +104,9 @@ foreach iterm $sram_pins {
   }
   set sram [$iterm getInst]
   set buffer [odb::dbInst_create $block [$model getMaster] "[$sram getName]_clock_buffer"]
-  set net [odb::dbNet_create $block "[$sram getName]_clock"]
+  # The net is named without the hierarchy dot: a dotted name that extends the buffer's name
+  # was read back from the parasitics as pins of the buffer, and its wire was dropped.
+  set net [odb::dbNet_create $block "sram_clock_[string map {. _} [$sram getName]]"]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} {

@@ -37,6 +37,45 @@ without the 10,174.7 um2 of SRAMs.
      - 0.099 (placer)
      - not routed
      - 8,514.5
+   * - 03 first whole sign-off
+     - 9a64920
+     - sign-off
+     - +3.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 8,979.3
+   * - 04 clean-checkout sign-off
+     - 9a64920
+     - SIGNOFF PASS
+     - +3.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 8,979.3
+   * - 05 signing run, fitted RC
+     - 9136d5c
+     - SIGNOFF PASS
+     - +4.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 8,817.1
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 18bd4c2, the last change to ``rtl/`` and
+``models/``. No run called for an RTL change: the one miss that the RTL
+decided, the reset feed-through to ``miss_valid``, was closed in the layout.
+The outline is frozen at the figures of the first synthesis (49,039 cells,
+6,945.8 um2 of cells and 10,174.7 um2 of SRAMs at 47%): a bounding rectangle
+of 262.224 x 174.960 um with a notch of 104.976 x 77.760 um at (157.248,
+97.200). It is pinned in the layout's make include. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Records
 -------
@@ -45,3 +84,6 @@ Records
 
    01_first_synthesis
    02_first_placement
+   03_first_signoff
+   04_clean_signoff
+   05_signing_run

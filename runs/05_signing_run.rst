@@ -1,0 +1,46 @@
+05 Signing run on the fitted RC
+===============================
+
+A fresh clone of commit 9136d5c was built from RTL to GDS at 8 threads and
+signed off with ``--record``; its figures are ``runs/signoff.csv``. Against
+run 04 it carries the RC table fitted to sign-off's extraction, clock wires
+estimated with the fitted clock RC, and SRAM clock nets named without the
+hierarchy dot (a dotted name that extended the buffer's name lost its wire
+when the parasitics were read back). The RC table moves synthesis too, to
+48,723 cells. The outline is the frozen one. Layout about 6 minutes, sign-off
+1,287 s.
+
+::
+
+    PASS  slack        36 of 36 items passed
+          output_setup/func/SS  0.004546 ns, rst_n to miss_valid
+          setup/func/SS         0.085702 ns, rst_n to a decoder clock gate
+          hold/func/SS          0.02216 ns, scan_in[8] to fill buffer entry 18
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           drop/VDD 0.76886 %, drop/VSS 0.79429 % (at most 3)
+    PASS  drc, lvs, routing (0 violations, 0 opens, 0 shorts, 0 nets above M7)
+    SIGNOFF PASS kokanee_txc: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+Setup WNS                   +4.5 ps (SS, func), +85.7 ps on register paths
+Hold WNS                    +3.8 ps (FF, func)
+Clock latency, skew         267 ps (SS), 24.7 ps; port skew 9.1 ps
+Clock slew                  32.5 ps at TT (at most 60)
+Placed cells                59,687 (8,817 um2)
+Wire                        491,767 um, 620,769 vias
+Power                       88.0 mW at TT on the workload (estimate)
+IR drop                     0.79% (estimate)
+==========================  ==========================================
+
+The project's own checks on the same layout are in the run table's notes and
+in the README. The lock was not applicable in the clone's folder only; it
+passes in the working tree and in CI.
+
+What was not checked: the router's own 1,032 markers at the request pins on
+the notch's edges (end-of-line spacing and shorts against the die's notch)
+are not confirmed by sign-off's routing, DRC or LVS checks, which found
+none. Hold inside the block has only 3.8 ps at FF on a scan input, and the
+reset feed-through 4.5 ps of setup.

@@ -35,8 +35,20 @@ Power                       88.0 mW at TT on the workload (estimate)
 IR drop                     0.79% (estimate)
 ==========================  ==========================================
 
-The project's own checks on the same layout are in the run table's notes and
-in the README. The lock was not applicable in the clone's folder only; it
+The project's own checks on the same layout (``make own_checks``, rebuilt
+at 8 threads to the same 59,687 cells)::
+
+    PASS scan_shift: 7_eco: 16 chains, 13005 flops, 13008 bits compared
+    PASS reset_x: rtl and synth: no unknown control output in 383 cycles
+    PASS slvt_share: synth 5.7 %, 7_eco 13.4 % (limit 25 %)
+    FAIL rc_correlation: capacitance 7.2 % mean error, 94.0 % within 20 %;
+         worst sink delay 21.4 % mean error, 56.0 % within 20 %
+    PASS stage_margins: placement 4.1, clock tree 4.1, global route 4.2,
+         detailed route 4.4, sign-off 4.5 ps; no stage lost slack
+    PASS decoders8: 500 quads per thousand cycles, hit latency 11 cycles
+
+The capacitance half of the RC correlation is met; the worst-sink-delay half
+is not, and stands in ``signoff/pending`` with its figure. The lock was not applicable in the clone's folder only; it
 passes in the working tree and in CI.
 
 What was not checked: the router's own 1,032 markers at the request pins on

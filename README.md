@@ -7,71 +7,106 @@ the L2 in order, and returns sixteen decoded RGBA8 texels a quad to the filter
 unit. It is one flat level, `kokanee_txc`, on ASAP7 at 1.067 GHz (0.937 ns),
 with ten SRAMs, inside an L-shaped outline.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of run 02: four slices of tag bank over data
-bank in the west leg, the two latency-FIFO SRAMs under the notch, texels
-leaving on the south edge.
+The picture is the routed block of run 05: four slices of tag bank over data
+bank stand in the west leg, the two latency-FIFO SRAMs sit under the notch
+that the address unit takes, and texels leave on the south edge.
 
 ## Targets and results
 
-Figures are from the runs named, at the commits given in the run table
-(`runs/runs.rst`). Timing figures rest on the SRAMs' typical-only views and
-are estimates until sign-off extracts the routed layout.
+Figures are from run 05, the signing run of commit 9136d5c, built from a
+clean checkout and signed off with `signoff run --record` (`runs/signoff.csv`,
+records in `runs/`). Timing, power and IR figures rest on the SRAMs'
+typical-only views and the specification's macro powers, so they are
+estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | WNS >= 0 | -8.6 ps placed (one endpoint, `rst_n` to `miss_valid`) | 02 |
-| Hold at SS and FF | >= 0 | not timed yet | |
-| Hit throughput | >= 990 quads per 1000 cycles | 1000 | bench `test=workload` |
-| Hit latency | <= 13 cycles | 10 | bench `test=latency` |
-| Cells | about 50,000 | 49,039 at 16 decoders (43,440 at 8) | 01 |
-| SLVT share | <= 25% of cells | 6.1% synthesized, 4.5% placed | 01, 02 |
-| Starting utilization | 47% over the L | 47.05% at the floorplan | 02 |
-| Static IR drop | <= 3% per rail | not signed off yet | |
-| RC correlation | 10% mean, 90% of nets within 20% | not measured yet | |
-| Stage margins | loss per stage within its margin | not measured yet | |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage pass; layout not routed yet | |
+| Target | Limit | Result (run 05) |
+|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed |
+| Setup at SS, 0.63 V, 100 C | WNS >= 0 | +4.5 ps (reset feed-through), +85.7 ps on register paths |
+| Hold at SS and FF | >= 0 | +3.8 ps at FF, +22.2 ps at SS |
+| Clock uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC, checked by sign-off |
+| Port budgets | 328 / 375 / 469 in, 328 / 375 / 516 out | checked by sign-off; port skew 9.1 ps (at most 30) |
+| Hit throughput | >= 990 quads per 1000 cycles | 1000 |
+| Hit latency | <= 13 cycles | 10 |
+| Cells | about 50,000 | 48,723 synthesized at 16 decoders (43,440 at 8, run 01) |
+| SLVT share | <= 25% of cells | 5.7% synthesized, 13.4% routed |
+| Starting utilization | 47% over the L | 46.81% at the frozen outline (run 02) |
+| Static IR drop | <= 3% per rail | 0.77% VDD, 0.79% VSS |
+| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 7.2% mean error, 94.0% of nets within 20% (met) |
+| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.4% mean error, 56.0% within 20% (**not met**, pending) |
+| Stage margins | loss per stage within its margin | WNS 4.1, 4.1, 4.2, 4.4 and 4.5 ps from placement to sign-off; no stage lost slack (met) |
 
 ## Status
 
-Closed: the specification, interface note and plan review table (`doc/`), the
-protocol models (`make model`), the full RTL at 16 decoders, the reference
-model and self-checking testbench (sign-off's lock, design, bench and coverage
-groups pass), synthesis and its equivalence proof, the technology set-up, the
-constraints by mode, and the flow through placement on the designed floorplan
-with scan stitched into sixteen chains, within 5% of the period at SS.
+Kokanee-TXC is **not signed off**: the sign-off command gives SIGNOFF PASS
+on run 05, but one of the specification's flow figures, the RC correlation
+of worst sink delay, misses its bars, and it stands in `signoff/pending`.
 
-Open: clock tree, routing, GDS, hand-off views and the whole sign-off run; the
-RC-correlation and stage-margin figures; the reset feed-through from `rst_n`
-to `miss_valid`, which has 63 ps of budget and missed by 8.6 ps at placement
-(run 02). The design is not signed off.
+Closed:
+- the specification, interface note, plan review table and integration
+  notes (`doc/`), and the two protocol models with their findings;
+- the full RTL at 16 decoders, frozen at commit 18bd4c2, and the outline,
+  frozen at 262.224 x 174.960 um with a 104.976 x 77.760 um notch from the
+  first synthesis's 49,039 cells (run table, section RTL freeze);
+- the reference model and testbench: ten runs, 100% of lines and branches,
+  all mutants of the default draw caught;
+- synthesis, scan (sixteen chains, checked by a shift simulation through
+  every chain), clock tree, routing, ECO stage, GDS and hand-off views, with
+  a whole sign-off that passes from a clean checkout (runs 04 and 05);
+- the project's own checks that pass on run 05: scan shift, no unknown
+  control output after reset, SLVT share, stage margins, and the 8-decoder
+  build (500 quads per thousand cycles, 11 cycles of latency).
+
+Open:
+- RC correlation of worst sink delay (figures above). The router moves wire
+  between layers after the global route, so path resistance to the worst
+  sink differs by about 18% a net, which no per-layer table foretells.
+  Capacitance passes.
+- The reset feed-through from `rst_n` to `miss_valid` closes with 4.5 ps,
+  and hold at FF with 3.8 ps; small layout changes move both by a few ps.
+- The router's timer shows the feed-through about 40 ps worse than
+  sign-off's after the clock tree (it derates the reference pin's latency
+  differently at launch and capture), so the flow's repair chases a miss
+  that sign-off does not see. The stage-margin check therefore times every
+  stage with OpenROAD's timer.
+- The router leaves 1,032 markers at the request pins on the notch's edges,
+  which sign-off's routing, DRC and LVS checks do not report.
+- A second mutant draw (`--seed 2`) leaves two survivors that do not reach
+  the ports (a fill-buffer gate enable in reset, the invalidate bit at the
+  end of the reset tag clear); they have no test.
+- `make model` runs outside CI and needs Debian's `rumur`.
 
 ## Building
 
 The flow runs on the installed tools. The sign-off command `signoff` is the
 project's sign-off and must be on the path. Synthesis, place and route, the
 simulator and the equivalence checker are named in `tools/README.rst`, with
-their versions and the step each runs. OpenROAD draws the pictures, and
-Verilator runs the testbench for sign-off.
+their versions and the step each runs. OpenROAD draws the pictures, KLayout
+merges the GDS, and Verilator runs the testbench for sign-off.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks below; this is the test command |
 | `make synth` | netlist in `build/synth/` |
-| `make place` | floorplan, power grid, scan, placement in `build/pnr/` |
+| `make build/pnr/7_eco.gds` | floorplan to routed, ECO'd and streamed layout in `build/pnr/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make own_checks` | scan shift, reset X, SLVT share, RC correlation, stage margins, 8 decoders |
 | `make equivalence`, `make equivalence_placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make floorplan_check` | the placed design against the floorplan and scan targets |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 | `make runs/layout.png` | the picture above (needs ImageMagick) |
 
-`make ci` runs sign-off's lock, design, bench and mutants checks, the flow
-through placement (it stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), the equivalence
-proof of the placed netlist, `signoff run --early` on the placed DEF, and the
-floorplan check. Each check that the project writes also runs on a bad input
-and must fail there. Every result goes under `build/`, which a clean checkout
-creates.
+`make ci` runs sign-off's lock, design, bench, mutants and coverage checks,
+the flow through placement (it stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+the equivalence proof of the placed netlist, `signoff run --early` on the
+placed DEF, and the floorplan check. Each check that the project writes also
+runs on a bad input from `tests/cases/` and must fail there. Every result goes
+under `build/`, which a clean checkout creates. Runs repeat exactly at a fixed
+thread count (`THREADS`, 8 unless given).
 
 ## Layout of the repository
 
@@ -84,8 +119,8 @@ creates.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up, stage scripts and settings |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `tools/` | everything that names the four tools |
-| `doc/` | specification, interface note, plan review |
-| `runs/` | run table and records |
+| `doc/` | specification, interface note, plan review, integration notes |
+| `runs/` | run table, records and the sign-off record |
 | `tests/cases/` | bad inputs for the project's checks |

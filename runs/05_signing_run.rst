@@ -47,7 +47,9 @@ at 8 threads to the same 59,687 cells)::
          detailed route 4.4, sign-off 4.5 ps; no stage lost slack
     PASS decoders8: 500 quads per thousand cycles, hit latency 11 cycles
 
-The capacitance half of the RC correlation is met; the worst-sink-delay half
+These steps were run one after the other (layout, ``signoff run --record``,
+``make own_checks``); ``make signoff``, which chains the same steps, was not
+run as one target. The capacitance half of the RC correlation is met; the worst-sink-delay half
 is not, and stands in ``signoff/pending`` with its figure. The lock was not applicable in the clone's folder only; it
 passes in the working tree and in CI.
 

@@ -4,16 +4,12 @@ BUILD ?= build
 THREADS ?= 8
 TOP := kokanee_txc
 CONFIG := signoff/$(TOP).toml
-DECODERS ?= 16
 
 export BUILD THREADS TOP
 
 .PHONY: all ci bench mutants early model guards_faults clean
 
 all: place
-
-$(BUILD):
-	mkdir -p $@
 
 include tools/tools.mk
 include flow/flow.mk

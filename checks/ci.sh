@@ -9,7 +9,6 @@ THREADS=${THREADS:-8}
 mkdir -p "$BUILD/ci"
 passed=0
 failed=0
-failures=""
 
 step() {
   local name=$1
@@ -21,7 +20,6 @@ step() {
     echo "PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
-    failures="$failures $name"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log"
   fi

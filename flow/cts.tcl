@@ -42,15 +42,6 @@ proc free_leaves {root} {
   return $leaves
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well before the registers. Their
 # clock pins are taken off the clock for the build and hung on the register tree afterwards.

@@ -1,14 +1,5 @@
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc is_buffer {inst} {
   get_property [get_lib_cells [[$inst getMaster] getName]] is_buffer
 }
@@ -31,6 +22,10 @@ proc input_port_net {net} {
 }
 
 # Sizes of a cell's own kind in the SLVT flavour, by the kit's names (AND2x4_ASAP7_75t_SL).
+proc swap {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 proc fast_sizes {master} {
   regexp {^(.*?)x[0-9p]+f?_(.*)_[A-Z]+$} $master -> kind suffix
   lmap cell [get_lib_cells */${kind}x*_${suffix}_SL] { get_name $cell }
@@ -41,17 +36,13 @@ proc best_size {inst port} {
   set best [[$inst getMaster] getName]
   set best_slack [get_property $port slack_max]
   foreach size [fast_sizes $best] {
-    replace_cell [$inst getName] $size
+    swap $inst $size
     set slack [get_property $port slack_max]
     if {$slack > $best_slack} {
       lassign [list $size $slack] best best_slack
     }
   }
-  replace_cell [$inst getName] $best
-}
-
-proc swap {inst master} {
-  $inst swapMaster [[ord::get_db] findMaster $master]
+  swap $inst $best
 }
 
 # PORT TO PORT GATES

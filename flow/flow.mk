@@ -21,7 +21,8 @@ define run_stage
 endef
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak, threads $(THREADS)"
 
-TECH_INPUTS = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl flow/margins.tcl flow/settings.tcl flow/load.tcl
+TECH_INPUTS = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl flow/margins.tcl flow/settings.tcl flow/load.tcl \
+  flow/guards.tcl flow/queries.tcl
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs changes, whatever their dates. Each stamp is

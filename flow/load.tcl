@@ -29,6 +29,7 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 source flow/guards.tcl
+source flow/queries.tcl
 read_constraints $::env(SDC)
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use $tech_dont_use

@@ -23,7 +23,9 @@ read_db $input_db
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-read_sdc $::env(SDC)
+source flow/guards.tcl
+source flow/queries.tcl
+read_constraints $::env(SDC)
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use $tech_dont_use
 

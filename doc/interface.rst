@@ -57,29 +57,40 @@ Bits            Field
 
 The address unit lays blocks out in 2x2 tiles, so block index bits [1:0] are
 the block-coordinate parity {y, x} and select the bank. Bits [8:2] select the
-set and bits [26:9] form the tag.
+set. The slot's two upper index bits extend the 27-bit index of every tap to
+29 bits, and the tag is those upper bits followed by index bits [26:9].
 
 Configuration packet (bit 507 = 1):
 
 =========  ================================================================
 Bits       Field
 =========  ================================================================
-[1:0]      operation: 0 sets the format of the slot, 1 invalidates the cache
+[1:0]      operation: 0 sets the format of the slot, 1 invalidates the cache,
+           2 sets the upper index bits of the slot
 [2]        format for operation 0: 0 is BC1, 1 is BC3
-[506:504]  texture slot for operation 0
+[3:2]      upper index bits for operation 2
+[506:504]  texture slot for operations 0 and 2
 =========  ================================================================
 
-Operations 2 and 3 are taken and ignored. A configuration packet gives no
-texel beat. After reset every slot is BC1.
+Operation 3 is taken and ignored. A configuration packet gives no texel beat.
+After reset every slot is BC1 with upper index bits 0.
 
 Blocks, misses and fills
 ------------------------
 
-A BC1 block is 8 bytes and a BC3 block 16 bytes. The miss address is the block
-index times 8 for BC1 and times 16 for BC3, as a byte address:
-``miss_addr = {2'b0, index, 3'b0}`` or ``{1'b0, index, 4'b0}``. A block is
-cached under its index and its format together, so one index read as BC1 and
-as BC3 occupies two lines.
+A BC1 block is 8 bytes and a BC3 block 16 bytes. The miss address is the
+29-bit block index {upper, index} times 8 for BC1 and times 16 for BC3, as a
+32-bit byte address: ``miss_addr = {upper, index, 3'b0}`` or
+``{upper[0], index, 4'b0}``. A BC1 texture can therefore lie anywhere in the
+4 GiB space and a BC3 texture anywhere in it too, but no texture may cross a
+boundary of 2^27 blocks, because the upper bits are set per slot. For a BC3
+slot upper bit 1 lies above the address and is ignored, also in the tag, so
+the two settings of it name the same lines.
+
+A block is cached under its 29-bit index and its format together, so one
+index read as BC1 and as BC3 occupies two lines. Upper bits changed in a
+slot apply to every quad behind the packet and to none ahead of it, and need
+no invalidate.
 
 Each fill carries the block of the oldest miss that has not been filled yet.
 A BC1 block stands in ``fill_data[63:0]`` (the upper half is ignored), a BC3
@@ -132,8 +143,25 @@ Throughput and latency
 With sixteen decoders, quads whose blocks all hit and whose taps need at most
 one block per bank go through at one quad a cycle while ``tex_ready`` stays
 high. The hit latency is the number of rising edges from the edge that takes
-the request to the edge that takes its beat, on an idle block with
-``tex_ready`` high. It is 10 cycles by design and may not exceed 13.
+the request to the edge that takes its beat, with ``tex_ready`` high. It is
+10 cycles by design and may not exceed 13.
+
+With sixteen decoders this holds for every quad that hits in one pass and is
+taken while no quad ahead of it waits for a fill and no quad ahead of it that
+needs more than one pass is still in flight (taken, with its beat not yet
+taken), whether the block was idle or under steady traffic. A quad waits for
+a fill from the edge that takes it through the edge after the one that takes
+the fill of its last miss. That extra edge is there because ``req_ready``
+comes from a register and can fall only one edge after the fill is seen.
+After ``tex_ready`` falls, the figure returns once the quads held up by the
+stall have left.
+
+Quads taken behind a missing quad wait for its fill in order. Once no fill is
+outstanding, ``req_ready`` stays low until the quads queued behind the miss
+have left the latency FIFO, so that the quads taken after that are on the
+short path again. Quads behind a replayed quad wait for its extra passes.
+With eight decoders a pass takes two cycles and the figure on an idle block is
+11 cycles, and the rule above is not claimed for that build.
 
 Replacement and miss order
 --------------------------
@@ -178,6 +206,12 @@ Several passes of one quad in one set
 
 Format change against quads in flight
   A format packet applies to every quad behind it and to none ahead of it.
+  So does a packet that sets a slot's upper index bits.
+
+Two slots that name the same block
+  Blocks are cached by index, upper bits and format, never by slot. Two
+  slots with the same format and upper bits share the lines of their blocks,
+  and so do two BC3 slots whose upper bits differ only in bit 1.
 
 Invalidate against quads in flight
   Quads ahead of the packet return their blocks, including blocks whose fills

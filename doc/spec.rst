@@ -39,7 +39,7 @@ Edge   Register written        Work in the cycle before
 =====  ======================  =================================================
 0      input buffer            request taken
 1      quad register           120 pairwise compares of the block indices
-2      pass register           pass formation, slot format look-up
+2      pass register           pass formation, slot format and upper bits
 3      tag SRAM read           set index from the pass register
 4      data SRAM read          tag compare, way select, data-bank address
 5      crossbar register       bank select and field extraction per tap
@@ -65,7 +65,7 @@ wrappers (``txc_tag_bank``, ``txc_data_bank``, ``txc_fifo_ram``,
 Input buffer
   A two-entry skid buffer on the request channel. ``req_ready`` comes from a
   register, so the merge compare never drives it. It takes nothing while the
-  tags are cleared after reset.
+  tags are cleared after reset or while the FIFO path drains.
 
 Merge
   The quad register holds the packet and the 120 equalities of its sixteen
@@ -73,14 +73,16 @@ Merge
   unserved tap in that bank picks the bank's block, and every unserved tap
   with the same block is served. A quad whose taps need more than one block in
   a bank is replayed, up to sixteen passes. Configuration packets act here in
-  request order: a format packet updates the slot table as it leaves the quad
-  register, and an invalidate packet leaves as a token that the tag control
+  request order: a format packet or an upper-index packet updates the slot
+  table as it leaves the quad register, and an invalidate packet leaves as a token that the tag control
   acts on. With 8 decoders the merge issues at most one pass every two cycles.
 
 Tag banks
-  One fakeram7_128x64 per bank. A word holds one set: way 0 in bits [19:0]
-  and way 1 in [39:20], each as {valid, format, tag[17:0]} from the top bit
-  down, and the victim bit in bit 40. A miss writes the whole word.
+  One fakeram7_128x64 per bank. A word holds one set: way 0 in bits [21:0]
+  and way 1 in [43:22], each as {valid, format, tag[19:0]} from the top bit
+  down, and the victim bit in bit 44. The tag is the slot's two upper index
+  bits (bit 1 taken as 0 for BC3) followed by block index bits [26:9]. A miss
+  writes the whole word.
 
 Tag control
   The pass register (with a spare entry, so that the merge sees a registered
@@ -93,7 +95,8 @@ Tag control
 Miss queue
   Two entries of one pass each. It sends a pass's misses one a cycle in bank
   order, each only while a fill-buffer credit is free, from a register to
-  ``miss_valid`` and ``miss_addr``.
+  ``miss_valid`` and ``miss_addr``. The address is the 29-bit block index
+  (tag, set and bank) shifted left by 3 for BC1 or 4 for BC3, cut to 32 bits.
 
 Fill buffer
   32 entries of 128 bits, written in arrival order from a registered copy of
@@ -159,8 +162,17 @@ was read after the last tag write.
 - A pass in the tag stage whose compare is valid leaves in one of three ways.
   It takes the bypass if every bank hits, the FIFO path is empty and the back
   end will be free in the next cycle. It enters the latency FIFO if it missed
-  in some bank, or if it hit everywhere while the FIFO path is not empty. It
-  stays otherwise (the back end is busy, or the FIFO or miss queue is full).
+  in some bank, or if it hit everywhere while the FIFO path is not empty and
+  a fill is still owed. It stays otherwise (the back end is busy, the FIFO
+  path is draining, or the FIFO or miss queue is full).
+- A fill is owed while the miss queue holds a miss or an issued miss has no
+  fill yet. A fill in its write cycle no longer counts. The FIFO path is
+  draining when it is not empty and no fill is owed. Every queued pass then
+  has its blocks, so the head empties the path while the tag stage holds its
+  hit pass and the input buffer holds ``req_ready`` low. When the path is
+  empty, the held pass takes the bypass. A missing pass in the tag stage
+  still enters the FIFO while the path drains, and the drain then ends,
+  because a fill is owed again.
 - The FIFO path is empty when no pass is anywhere from the tag stage's exit to
   the end of head control: pair register, FIFO SRAMs, a read in flight, head
   queue and head. This flag is registered, so a pass that enters the FIFO in
@@ -192,7 +204,25 @@ was read after the last tag write.
 This keeps hits on the bypass. A hit pass that finds the back end busy while
 nothing is queued waits at the tag stage and the front end stalls. It does not
 enter the FIFO, because a FIFO that fills and drains at one pass a cycle never
-empties again, and every later hit would pay its latency.
+empties again, and every later hit would pay its latency. For the same reason
+the FIFO path is drained once the last owed fill has arrived. Under steady
+traffic the passes that queued behind a miss would otherwise keep the path
+full for good, and a hit long after the miss would still take the miss
+latency.
+
+The drain has a price when misses come one at a time under steady traffic.
+Without it, the passes queued behind the first miss hide every later one,
+because a later missing pass finds its fill waiting when it reaches the head.
+With it, the path is empty when the next miss comes, so the back end waits
+for that miss's whole L2 round trip and then drains the quads that queued
+behind it while the front end waits. Each isolated miss therefore costs about
+its round trip in throughput. This follows from the latency limit and from
+returning quads in order: a hit can come back within 13 cycles only if at
+most a few passes are queued ahead of it. Two smaller costs add to it. A
+missing quad that is still in the input buffer or the merge when the drain
+starts sends its miss only after the drain, and the head takes one cycle
+more per fill for a missing pass. The all-hit workload never drains and keeps
+its rate.
 
 Misses, fills and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,10 +286,14 @@ Size
 The first estimate at 16 decoders was about 49,000 cells: decoders 21,000,
 fill buffer 8,000, crossbar 6,000, merge 6,500 and the rest 7,500. Trial
 synthesis at the slow corner counted 49,039 cells with 16 decoders (13,005
-flops) and 43,440 with 8 (12,401 flops). ``DECODERS`` is therefore 16, the
-value nearer 50,000, which is also the only one that meets the sign-off goal
-of 990 quads per thousand cycles. The 8-decoder build is kept working by the
-project's own test.
+flops) and 43,440 with 8 (12,401 flops).
+
+``DECODERS`` is 16. With 8 decoders a pass takes two cycles, so the sustained
+hit workload gives about 500 quads per thousand cycles, and the sign-off goal
+is at least 990. Only 16 can sign off, so the cell count does not choose the
+value. It sizes the outline, and the sign-off limit of cells still bounds it.
+The 8-decoder build is kept working by the project's own test, which also
+shows its throughput.
 
 =================  ========  ========================================
 Unit               Cells     Note

@@ -71,6 +71,7 @@ module kokanee_txc
   logic [BANKS-1:0][SET_BITS-1:0]   miss_set;
   logic [BANKS-1:0][TAG_BITS-1:0]   miss_tag;
   logic                             miss_room;
+  logic                             fill_owed;
   logic                             fifo_offer;
   logic                             fifo_push;
   entry_t                           fifo_entry;
@@ -100,6 +101,7 @@ module kokanee_txc
     .miss_set       (miss_set),
     .miss_tag       (miss_tag),
     .miss_room      (miss_room),
+    .fill_owed      (fill_owed),
     .fifo_offer     (fifo_offer),
     .fifo_push      (fifo_push),
     .fifo_entry     (fifo_entry),
@@ -151,6 +153,8 @@ module kokanee_txc
 
   // MISSES AND FILLS
   logic         credit_free;
+  logic         miss_busy;
+  logic         fill_pending;
   logic         miss_issue;
   logic         miss_register_valid;
   logic         fill_read;
@@ -166,6 +170,7 @@ module kokanee_txc
     .push_set    (miss_set),
     .push_tag    (miss_tag),
     .room        (miss_room),
+    .busy        (miss_busy),
     .credit_free (credit_free),
     .issue       (miss_issue),
     .miss_valid  (miss_register_valid),
@@ -173,18 +178,20 @@ module kokanee_txc
   );
 
   assign miss_valid = miss_register_valid & rst_n;
+  assign fill_owed = miss_busy | fill_pending;
 
   txc_fill_buffer u_fill_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .fill_valid  (fill_valid),
-    .fill_data   (fill_data),
-    .miss_issue  (miss_issue),
-    .credit_free (credit_free),
-    .read        (fill_read),
-    .read_valid  (fill_ready),
-    .read_data   (fill_block)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .fill_valid   (fill_valid),
+    .fill_data    (fill_data),
+    .miss_issue   (miss_issue),
+    .credit_free  (credit_free),
+    .fill_pending (fill_pending),
+    .read         (fill_read),
+    .read_valid   (fill_ready),
+    .read_data    (fill_block)
   );
 
   // LATENCY FIFO

@@ -9,6 +9,7 @@ module txc_fill_buffer
   input  logic [127:0] fill_data,
   input  logic         miss_issue,   // a miss reserves an entry
   output logic         credit_free,
+  output logic         fill_pending, // an issued miss has no fill yet
   input  logic         read,         // entry at the read pointer is written to its bank
   output logic         read_valid,
   output logic [127:0] read_data
@@ -66,6 +67,9 @@ module txc_fill_buffer
 
   assign credit_free = credits != '0;
   assign read_valid = arrived != '0;
+
+  // A fill in its write cycle no longer counts, so that req_ready can fall one edge earlier.
+  assign fill_pending = outstanding > COUNT_BITS'(write);
 
   // ENTRIES
   logic [FILL_ENTRIES-1:0][127:0] entry;

@@ -63,6 +63,7 @@ module txc_merge
   logic                            quad_needs_pass;  // quad or invalidate
   logic                            quad_invalidate;
   logic                            quad_set_format;
+  logic                            quad_set_upper;
   logic [2:0]                      quad_slot;
   logic [QUAD_ID_BITS-1:0]         quad_id;
   logic [TAPS-1:0][BLOCK_BITS-1:0] quad_block;
@@ -70,10 +71,12 @@ module txc_merge
   logic [PAIRS-1:0]                quad_same_block;
   logic [TAPS-1:0]                 unserved;
 
-  // The format bit of a configuration packet lies in the texel field of tap 0.
-  logic quad_new_format;
+  // The format and upper bits of a configuration packet lie in the texel field of tap 0.
+  logic                  quad_new_format;
+  logic [UPPER_BITS-1:0] quad_new_upper;
 
   assign quad_new_format = quad_texel[0][2];
+  assign quad_new_upper = quad_texel[0][3:2];
 
   // PASS SELECTION
   logic [TAPS-1:0][TAPS-1:0]  same_block;
@@ -155,8 +158,13 @@ module txc_merge
   end
 
   // PASS RECORD
-  logic [SLOTS-1:0] slot_format;
-  pass_t            pass_next;
+  // A BC3 address holds one upper bit, so the other one is kept out of the tag.
+  logic [SLOTS-1:0]                 slot_format;
+  logic [SLOTS-1:0][UPPER_BITS-1:0] slot_upper;
+  logic [UPPER_BITS-1:0]            upper;
+  pass_t                            pass_next;
+
+  assign upper = slot_format[quad_slot] ? {1'b0, slot_upper[quad_slot][0]} : slot_upper[quad_slot];
 
   always_comb begin
     pass_next.invalidate = quad_invalidate;
@@ -166,7 +174,7 @@ module txc_merge
     for (int b = 0; b < BANKS; b++) begin
       pass_next.bank_valid[b] = |candidate[b];
       pass_next.bank_set[b] = bank_block[b][2 +: SET_BITS];
-      pass_next.bank_tag[b] = bank_block[b][2 + SET_BITS +: TAG_BITS];
+      pass_next.bank_tag[b] = {upper, bank_block[b][2 + SET_BITS +: BLOCK_BITS - 2 - SET_BITS]};
     end
     pass_next.tap_valid = served;
     for (int t = 0; t < TAPS; t++) begin
@@ -192,6 +200,7 @@ module txc_merge
       quad_valid <= 1'b0;
       pass_valid <= 1'b0;
       slot_format <= {SLOTS{FORMAT_BC1}};
+      slot_upper <= '0;
     end else begin
       if (in_ready) begin
         quad_valid <= in_valid;
@@ -201,6 +210,9 @@ module txc_merge
       end
       if (leave && quad_set_format) begin
         slot_format[quad_slot] <= quad_new_format;
+      end
+      if (leave && quad_set_upper) begin
+        slot_upper[quad_slot] <= quad_new_upper;
       end
     end
   end
@@ -226,6 +238,7 @@ module txc_merge
       quad_needs_pass <= ~in_config | in_operation == OP_INVALIDATE;
       quad_invalidate <= in_config & in_operation == OP_INVALIDATE;
       quad_set_format <= in_config & in_operation == OP_SET_FORMAT;
+      quad_set_upper <= in_config & in_operation == OP_SET_UPPER;
       quad_slot <= in_data[SLOT_LSB +: 3];
       quad_id <= in_data[QUAD_ID_LSB +: QUAD_ID_BITS];
       quad_block <= in_block;

@@ -10,6 +10,7 @@ module txc_miss_queue
   input  logic [BANKS-1:0][SET_BITS-1:0] push_set,
   input  logic [BANKS-1:0][TAG_BITS-1:0] push_tag,
   output logic                           room,
+  output logic                           busy,
   input  logic                           credit_free,
   output logic                           issue,
   output logic                           miss_valid,
@@ -32,12 +33,13 @@ module txc_miss_queue
   end
 
   assign room = ~&entry_valid;
+  assign busy = |entry_valid;
 
   // OLDEST MISS
   logic [BANKS-1:0]      head_pending;
   logic [BANKS-1:0]      select;
   logic [1:0]            bank;
-  logic [BLOCK_BITS-1:0] block;
+  logic [TAG_BITS+SET_BITS+1:0] block;  // {upper, index}
   logic [31:0]           address;
 
   assign head_pending = pending[read_pointer];
@@ -54,7 +56,7 @@ module txc_miss_queue
   end
 
   assign block = {tag[read_pointer][bank], set[read_pointer][bank], bank};
-  assign address = format[read_pointer] ? {1'b0, block, 4'b0} : {2'b0, block, 3'b0};
+  assign address = format[read_pointer] ? {block[27:0], 4'b0} : {block, 3'b0};
   assign issue = (head_pending != '0) & credit_free;
 
   // QUEUE CONTROL

@@ -7,8 +7,9 @@ package txc_pkg;
   localparam int SETS = 128;
   localparam int WAYS = 2;
   localparam int BLOCK_BITS = 27;
-  localparam int TAG_BITS = 18;
+  localparam int UPPER_BITS = 2;   // slot's index bits above the packet's 27
   localparam int SET_BITS = 7;
+  localparam int TAG_BITS = UPPER_BITS + BLOCK_BITS - 2 - SET_BITS;
   localparam int QUAD_ID_BITS = 8;
   localparam int SLOTS = 8;
   localparam int FIFO_PAIRS = 64;
@@ -27,6 +28,7 @@ package txc_pkg;
   // CONFIGURATION OPERATIONS
   localparam logic [1:0] OP_SET_FORMAT = 2'd0;
   localparam logic [1:0] OP_INVALIDATE = 2'd1;
+  localparam logic [1:0] OP_SET_UPPER = 2'd2;
 
   // One pass from the merge to the tag stage
   typedef struct packed {

@@ -22,6 +22,7 @@ module txc_tag_ctrl
   output logic [BANKS-1:0][SET_BITS-1:0] miss_set,
   output logic [BANKS-1:0][TAG_BITS-1:0] miss_tag,
   input  logic                           miss_room,
+  input  logic                           fill_owed,    // a miss waits in the queue or for its fill
 
   output logic                           fifo_offer,
   output logic                           fifo_push,
@@ -73,7 +74,6 @@ module txc_tag_ctrl
   assign walk_last = walking & (walk_set == '1);
   assign read_stage = ~walking & ~write_pending & stage_valid & ~stage_fresh;
   assign read_incoming = ~walking & ~write_pending & ~(stage_valid & ~stage_fresh);
-  assign accept_enable = ~walk_reset;
 
   // TAG SRAM PORT
   always_comb begin
@@ -143,6 +143,7 @@ module txc_tag_ctrl
   // Everything but the all-bank hit comes from registers, so the hit is the
   // last select before the wide load enable of the tag stage.
   logic stage_ready;
+  logic draining;
   logic bypass_open;
   logic leave_on_hit;
   logic leave_on_miss;
@@ -154,15 +155,19 @@ module txc_tag_ctrl
   logic load_open;
   logic stage_load;
 
+  // Once no fill is owed, the FIFO path is drained before the next hit, because
+  // under steady traffic it would otherwise never empty after a miss.
   assign stage_ready = stage_valid & stage_fresh & ~stage.invalidate;
+  assign draining = ~fifo_empty & ~fill_owed;
   assign bypass_open = fifo_empty & stage4_free;
-  assign leave_on_hit = bypass_open | (fifo_room & ~fifo_empty);
+  assign leave_on_hit = bypass_open | (fifo_room & ~fifo_empty & fill_owed);
   assign leave_on_miss = fifo_room & miss_room;
   assign stage_leave = stage_ready & (all_hit ? leave_on_hit : leave_on_miss);
   assign bypass_go = stage_ready & all_hit & bypass_open;
   assign fifo_go = stage_leave & ~bypass_go;
   assign missing = stage_ready & ~all_hit & leave_on_miss;
   assign token_leave = stage_valid & stage.invalidate & walk_last;
+  assign accept_enable = ~walk_reset & ~draining;
 
   // A pass enters the tag stage only in a cycle that reads its own sets.
   assign load_open = incoming_valid & read_incoming;

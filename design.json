@@ -52,7 +52,8 @@
    "+test=backpressure",
    "+test=reset",
    "+test=fifo",
-   "+test=order"
+   "+test=order",
+   "+test=drain"
   ]
  },
  "spec": "doc/spec.rst",

@@ -6,6 +6,9 @@ package txc_ref_pkg;
   localparam int SETS = 128;
   localparam int WAYS = 2;
   localparam int SLOTS = 8;
+  localparam int UPPER_BITS = 2;
+  localparam int INDEX_BITS = 29;         // upper bits over the packet's 27
+  localparam int TAG_BITS = 20;
 
   localparam bit BC1 = 1'b0;
   localparam bit BC3 = 1'b1;
@@ -76,13 +79,14 @@ package txc_ref_pkg;
   class txc_ref_model;
     txc_memory memory;
 
-    bit          slot_format[SLOTS];
-    bit          tag_valid[BANKS][SETS][WAYS];
-    bit          tag_format[BANKS][SETS][WAYS];
-    logic [17:0] tag[BANKS][SETS][WAYS];
-    bit          victim[BANKS][SETS];
-    logic [127:0] line[BANKS][SETS][WAYS];  // block each line holds, in pass order
-    longint      line_quad[BANKS][SETS][WAYS];
+    bit                    slot_format[SLOTS];
+    logic [UPPER_BITS-1:0] slot_upper[SLOTS];
+    bit                    tag_valid[BANKS][SETS][WAYS];
+    bit                    tag_format[BANKS][SETS][WAYS];
+    logic [TAG_BITS-1:0]   tag[BANKS][SETS][WAYS];
+    bit                    victim[BANKS][SETS];
+    logic [127:0]          line[BANKS][SETS][WAYS];  // block each line holds, in pass order
+    longint                line_quad[BANKS][SETS][WAYS];
 
     miss_t misses[$];
     beat_t beats[$];
@@ -95,6 +99,7 @@ package txc_ref_pkg;
     longint victim_evictions;               // misses that replaced a valid line
     longint invalidates;
     longint format_writes;
+    longint upper_writes;
     longint ignored_operations;
     int     max_passes;
 
@@ -113,13 +118,16 @@ package txc_ref_pkg;
       victim_evictions = 0;
       invalidates = 0;
       format_writes = 0;
+      upper_writes = 0;
       ignored_operations = 0;
       max_passes = 0;
     endfunction
 
     function void reset();
-      foreach (slot_format[s])
+      foreach (slot_format[s]) begin
         slot_format[s] = BC1;
+        slot_upper[s] = '0;
+      end
       invalidate_tags();
       misses.delete();
       beats.delete();
@@ -138,10 +146,16 @@ package txc_ref_pkg;
         end
     endfunction
 
-    static function logic [31:0] miss_address(logic [26:0] index, bit format);
+    // The index is {upper, packet index}. The top bit falls off the BC3 address.
+    static function logic [31:0] miss_address(logic [INDEX_BITS-1:0] index, bit format);
       if (format == BC3)
-        return {1'b0, index, 4'b0};
-      return {2'b0, index, 3'b0};
+        return {index[27:0], 4'b0};
+      return {index, 3'b0};
+    endfunction
+
+    // A BC3 slot drops upper bit 1, so both of its settings name one line.
+    static function logic [UPPER_BITS-1:0] cache_upper(logic [UPPER_BITS-1:0] upper, bit format);
+      return (format == BC3) ? {1'b0, upper[0]} : upper;
     endfunction
 
     // TEXEL DECODING
@@ -212,13 +226,13 @@ package txc_ref_pkg;
     // TAG LOOKUP
     // Returns the way that holds the block after the lookup, allocating and
     // queueing a miss when it is absent.
-    function int lookup(int bank, logic [26:0] index, bit format, ref int pass_misses);
-      int          set;
-      logic [17:0] block_tag;
-      int          way;
+    function int lookup(int bank, logic [INDEX_BITS-1:0] index, bit format, ref int pass_misses);
+      int                  set;
+      logic [TAG_BITS-1:0] block_tag;
+      int                  way;
 
       set = index[8:2];
-      block_tag = index[26:9];
+      block_tag = index[INDEX_BITS-1:9];
       for (int w = 0; w < WAYS; w++)
         if (tag_valid[bank][set][w] && tag_format[bank][set][w] == format && tag[bank][set][w] == block_tag) begin
           hit_count++;
@@ -264,22 +278,28 @@ package txc_ref_pkg;
             invalidate_tags();
             invalidates++;
           end
+          2'd2: begin
+            slot_upper[packet[506:504]] = packet[3:2];
+            upper_writes++;
+          end
           default: ignored_operations++;
         endcase
         return result;
       end
 
       begin
-        logic [26:0] index[TAPS];
-        int          texel[TAPS];
-        bit          served[TAPS];
-        logic [511:0] data;
-        bit          format;
-        int          left;
+        logic [INDEX_BITS-1:0] index[TAPS];
+        int                    texel[TAPS];
+        bit                    served[TAPS];
+        logic [511:0]          data;
+        bit                    format;
+        logic [UPPER_BITS-1:0] upper;
+        int                    left;
 
         format = slot_format[packet[506:504]];
+        upper = cache_upper(slot_upper[packet[506:504]], format);
         for (int t = 0; t < TAPS; t++) begin
-          index[t] = packet[31 * t + 4 +: 27];
+          index[t] = {upper, packet[31 * t + 4 +: 27]};
           texel[t] = 4 * packet[31 * t + 2 +: 2] + packet[31 * t +: 2];
           served[t] = 1'b0;
         end
@@ -298,8 +318,8 @@ package txc_ref_pkg;
 
           for (int b = 0; b < BANKS; b++) begin
             if (pick[b] >= 0) begin
-              logic [26:0] block_index;
-              int          way;
+              logic [INDEX_BITS-1:0] block_index;
+              int                    way;
               block_index = index[pick[b]];
               way = lookup(b, block_index, format, result.misses);
               for (int t = 0; t < TAPS; t++)

@@ -90,6 +90,13 @@ package txc_stimulus_pkg;
       return packet;
     endfunction
 
+    function logic [511:0] upper_packet(int upper, int slot);
+      logic [511:0] packet;
+      packet = config_packet(2, upper % 2, slot);
+      packet[3] = 1'(upper / 2);
+      return packet;
+    endfunction
+
     function quad_t new_quad(int slot);
       quad_t quad;
       quad = '0;
@@ -118,6 +125,14 @@ package txc_stimulus_pkg;
       for (int t = 0; t < 16; t++)
         quad.index[t] = index;
       return quad_packet(quad);
+    endfunction
+
+    // The same taps through another slot, under a new ID
+    function logic [511:0] through_slot(logic [511:0] packet, int slot);
+      packet[506:504] = 3'(slot);
+      packet[503:496] = next_id;
+      next_id++;
+      return packet;
     endfunction
 
     function logic [511:0] new_block_quad(int slot);

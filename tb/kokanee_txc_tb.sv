@@ -67,6 +67,21 @@ module kokanee_txc_tb;
     longint       due;
   } fill_t;
 
+  // What the hit latency rule makes of a quad, decided as it is taken
+  typedef enum int {
+    TAKEN_OTHER,                      // replayed or missing
+    TAKEN_JUDGED,
+    TAKEN_BEHIND_FILL,                // a quad ahead still waits for a fill
+    TAKEN_LAST_FILL,                  // in the edge of the last fill or the one after it
+    TAKEN_BEHIND_REPLAY               // a replayed quad ahead is still in flight
+  } taken_kind_t;
+
+  typedef struct {
+    longint      accepted;
+    int          passes;
+    taken_kind_t kind;
+  } taken_t;
+
   request_t     request_queue[$];
   bit           offering;
   int           gap_left;
@@ -107,7 +122,7 @@ module kokanee_txc_tb;
   longint       progress_edge;
   int           errors;
 
-  longint       accept_edges[$];
+  taken_t       taken_quads[$];
   logic [31:0]  recent_misses[$];     // cleared by the case that reads it
   int           beat_latency[$];
   longint       beat_edge[$];
@@ -117,12 +132,24 @@ module kokanee_txc_tb;
   longint       quads_taken;
   longint       beats_seen;
   longint       misses_seen;
+  longint       quarter_misses[4];    // by miss_addr[31:30]
   longint       fills_sent;
   longint       stray_sent;
   longint       reset_fills;
   longint       stall_cycles;
   longint       resets;
   int           max_outstanding;
+
+  // LATENCY RULE STATE
+  longint       last_fill_edge;       // sampled the fill that left nothing owed
+  int           replays_in_flight;
+  bit           ready_dropped;        // tex_ready low since the last reset
+  longint       ready_drop_edge;
+  longint       rule_count[5];
+  int           rule_worst[5];
+  longint       phase_count[5];
+  int           phase_worst[5];
+  longint       rule_violations;
 
   bit           tex_stalled;
   logic [511:0] stalled_data;
@@ -132,11 +159,16 @@ module kokanee_txc_tb;
   function automatic void finish_run();
     $display("STATS cycles %0d requests %0d quads %0d passes %0d max_passes %0d beats %0d",
              cycle, requests_taken, model.quads, model.passes, model.max_passes, beats_seen);
-    $display("STATS misses %0d hits %0d recent_hits %0d evictions %0d invalidates %0d format_writes %0d ignored %0d",
+    $display("STATS misses %0d hits %0d recent_hits %0d evictions %0d invalidates %0d format_writes %0d upper_writes %0d ignored %0d",
              misses_seen, model.hit_count, model.recent_hits, model.victim_evictions,
-             model.invalidates, model.format_writes, model.ignored_operations);
+             model.invalidates, model.format_writes, model.upper_writes, model.ignored_operations);
     $display("STATS fills %0d stray_fills %0d reset_fills %0d max_outstanding %0d stalls %0d resets %0d",
              fills_sent, stray_sent, reset_fills, max_outstanding, stall_cycles, resets);
+    report_rule("run", rule_count, rule_worst);
+    if (rule_violations > 1)
+      $display("NOTE %0d quads over the hit latency limit in all", rule_violations);
+    if (ready_dropped)
+      $display("NOTE latency rule judged only up to edge %0d, where tex_ready first fell", ready_drop_edge);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -171,6 +203,57 @@ module kokanee_txc_tb;
           shown++;
         end
     end
+  endfunction
+
+  // HIT LATENCY RULE
+  // A quad that hits in one pass is judged unless a quad ahead of it still
+  // waits for a fill or needs more than one pass. A quad waits from the edge
+  // that takes it through the edge after the one that samples the fill of its
+  // last miss, because req_ready can fall only one edge after that fill.
+  function automatic bit fill_owed();
+    return model.misses.size() > 0 || l2_queue.size() > 0;
+  endfunction
+
+  function automatic taken_kind_t taken_kind();
+    if (fill_owed())
+      return TAKEN_BEHIND_FILL;
+    if (cycle <= last_fill_edge + 1)
+      return TAKEN_LAST_FILL;
+    if (replays_in_flight > 0)
+      return TAKEN_BEHIND_REPLAY;
+    return TAKEN_JUDGED;
+  endfunction
+
+  function automatic void judge_latency(taken_t taken, logic [7:0] quad, int latency);
+    if (decoders < 16 || ready_dropped || taken.kind == TAKEN_OTHER)
+      return;
+    rule_count[taken.kind]++;
+    phase_count[taken.kind]++;
+    if (latency > rule_worst[taken.kind])
+      rule_worst[taken.kind] = latency;
+    if (latency > phase_worst[taken.kind])
+      phase_worst[taken.kind] = latency;
+    if (taken.kind == TAKEN_JUDGED && latency > 13) begin
+      rule_violations++;
+      if (rule_violations == 1)
+        fail($sformatf("hit quad %h taken at edge %0d with no fill owed took %0d cycles, limit 13 (last fill at edge %0d)",
+                       quad, taken.accepted, latency, last_fill_edge));
+    end
+  endfunction
+
+  function automatic void clear_phase();
+    foreach (phase_count[k]) begin
+      phase_count[k] = 0;
+      phase_worst[k] = 0;
+    end
+  endfunction
+
+  function automatic void report_rule(string scope, longint counts[5], int worst[5]);
+    if (decoders < 16)
+      return;
+    $display("NOTE %s: %0d one-pass hits judged, worst %0d cycles; excluded %0d behind a fill (worst %0d), %0d at the last fill (worst %0d), %0d behind a replay (worst %0d)",
+             scope, counts[TAKEN_JUDGED], worst[TAKEN_JUDGED], counts[TAKEN_BEHIND_FILL], worst[TAKEN_BEHIND_FILL],
+             counts[TAKEN_LAST_FILL], worst[TAKEN_LAST_FILL], counts[TAKEN_BEHIND_REPLAY], worst[TAKEN_BEHIND_REPLAY]);
   endfunction
 
   // L2 LATENCY
@@ -272,7 +355,8 @@ module kokanee_txc_tb;
       if (!in_reset) begin
         model.reset();
         l2_queue.delete();
-        accept_edges.delete();
+        taken_quads.delete();
+        replays_in_flight = 0;
         if (flush_on_reset) begin
           request_queue.delete();
           offering = 1'b0;
@@ -282,6 +366,7 @@ module kokanee_txc_tb;
       end
       in_reset = 1'b1;
       reset_seen = 1'b1;
+      ready_dropped = 1'b0;
       tex_stalled = 1'b0;
       since_release = 0;
       ready_seen = 1'b0;
@@ -295,6 +380,10 @@ module kokanee_txc_tb;
 
     in_reset = 1'b0;
     since_release++;
+    if (tex_ready !== 1'b1 && !ready_dropped) begin
+      ready_dropped = 1'b1;
+      ready_drop_edge = cycle;
+    end
 
     if ($isunknown({req_ready, tex_valid, miss_valid}))
       fail($sformatf("unknown control output: req_ready %b tex_valid %b miss_valid %b", req_ready, tex_valid, miss_valid));
@@ -325,6 +414,8 @@ module kokanee_txc_tb;
     if (fill_valid && fill_is_real) begin
       void'(l2_queue.pop_front());
       fills_sent++;
+      if (!fill_owed())
+        last_fill_edge = cycle;
     end
 
     // Miss
@@ -333,6 +424,8 @@ module kokanee_txc_tb;
       progress_edge = cycle;
       if ($isunknown(miss_addr))
         fail("unknown miss_addr");
+      if (!$isunknown(miss_addr))
+        quarter_misses[miss_addr[31:30]]++;
       if (model.misses.size() == 0)
         fail($sformatf("miss to %h that the model does not expect", miss_addr));
       else begin
@@ -361,22 +454,31 @@ module kokanee_txc_tb;
         fail($sformatf("beat for quad %h that the model does not expect", tex_quad));
       else begin
         beat_t  expected;
-        longint accepted;
+        taken_t taken;
         expected = model.beats.pop_front();
-        accepted = accept_edges.pop_front();
+        taken = taken_quads.pop_front();
         compare_beat(expected);
-        last_latency = int'(cycle - accepted);
+        last_latency = int'(cycle - taken.accepted);
         beat_latency.push_back(last_latency);
         beat_edge.push_back(cycle);
+        if (taken.passes > 1)
+          replays_in_flight--;
+        judge_latency(taken, expected.quad, last_latency);
       end
     end
 
     // Request
     if (req_valid === 1'b1 && req_ready === 1'b1) begin
-      accept_t result;
+      accept_t     result;
+      taken_kind_t kind;
+      kind = taken_kind();
       result = model.accept(request_queue[0].packet);
       if (result.is_quad) begin
-        accept_edges.push_back(cycle);
+        if (result.passes > 1 || result.misses > 0)
+          kind = TAKEN_OTHER;
+        taken_quads.push_back('{accepted: cycle, passes: result.passes, kind: kind});
+        if (result.passes > 1)
+          replays_in_flight++;
         quads_taken++;
       end
       else if (request_queue[0].packet[1:0] == 2'd1) begin
@@ -490,17 +592,26 @@ module kokanee_txc_tb;
     send(stimulus.config_packet(1, stimulus.random_below(2), stimulus.random_below(8)), gap);
   endfunction
 
-  function automatic void ignored_operation(int gap = 0);
-    send(stimulus.config_packet(2 + stimulus.random_below(2), stimulus.random_below(2), stimulus.random_below(8)), gap);
+  function automatic void set_upper(int slot, int upper, int gap = 0);
+    send(stimulus.upper_packet(upper, slot), gap);
   endfunction
 
+  function automatic void ignored_operation(int gap = 0);
+    send(stimulus.config_packet(3, stimulus.random_below(2), stimulus.random_below(8)), gap);
+  endfunction
+
+  // One error for a scenario at most, since the model has already reported
+  // every wrong address
   function automatic void expect_misses(logic [31:0] addresses[$], string scenario);
-    if (recent_misses.size() != addresses.size())
+    if (recent_misses.size() != addresses.size()) begin
       fail($sformatf("%s: %0d misses, %0d expected", scenario, recent_misses.size(), addresses.size()));
-    else
-      foreach (addresses[m])
-        if (recent_misses[m] !== addresses[m])
-          fail($sformatf("%s: miss %0d to %h, expected %h", scenario, m, recent_misses[m], addresses[m]));
+      return;
+    end
+    foreach (addresses[m])
+      if (recent_misses[m] !== addresses[m]) begin
+        fail($sformatf("%s: miss %0d to %h, expected %h", scenario, m, recent_misses[m], addresses[m]));
+        return;
+      end
   endfunction
 
   function automatic logic [26:0] same_set_block(logic [26:0] index, logic [17:0] flip);
@@ -510,6 +621,15 @@ module kokanee_txc_tb;
   function automatic void random_formats();
     for (int s = 0; s < 8; s++)
       set_format(s, stimulus.random_below(2));
+  endfunction
+
+  // Every upper setting on two slots, so that misses reach all four quarters
+  // of the address space
+  function automatic void spread_uppers();
+    int offset;
+    offset = stimulus.random_below(4);
+    for (int s = 0; s < 8; s++)
+      set_upper(s, (s + offset) % 4);
   endfunction
 
   function automatic void split_formats();
@@ -701,6 +821,7 @@ module kokanee_txc_tb;
     stray_percent = 20;
 
     random_formats();
+    spread_uppers();
     for (int t = 0; t < 3; t++)
       textures[t] = stimulus.make_texture(stimulus.random_below(128), stimulus.random_range(2, 6),
                                           stimulus.random_range(2, 6), stimulus.random_below(8));
@@ -720,14 +841,22 @@ module kokanee_txc_tb;
         send(stimulus.new_block_quad(slot), gap);
       else if (kind < 96)
         send(stimulus.pair_quad(stimulus.pool_block(), stimulus.random_block(), slot), gap);
-      else if (kind < 99)
+      else if (kind < 97)
         set_format(slot, stimulus.random_below(2), gap);
+      else if (kind < 99)
+        set_upper(slot, stimulus.random_below(4), gap);
       else
         ignored_operation(gap);
       if (q == count / 2)
         stimulus.make_pool(64, stimulus.random_below(128), 24, 3);
     end
     wait_idle(40);
+
+    $display("NOTE misses by quarter of the address space: %0d %0d %0d %0d",
+             quarter_misses[0], quarter_misses[1], quarter_misses[2], quarter_misses[3]);
+    foreach (quarter_misses[q])
+      if (quarter_misses[q] == 0)
+        fail($sformatf("no miss in quarter %0d of the address space", q));
   endtask
 
   // Replays up to sixteen passes, and several passes of one quad in one set
@@ -736,6 +865,7 @@ module kokanee_txc_tb;
     int           kind;
 
     random_formats();
+    spread_uppers();
     l2_min_latency = 1;
     l2_max_latency = 30;
     stimulus.make_pool(40, stimulus.random_below(128), 4, 6);
@@ -781,6 +911,103 @@ module kokanee_txc_tb;
       fail($sformatf("no quad took sixteen passes (at most %0d)", model.max_passes));
   endtask
 
+  // UPPER INDEX BITS
+  function automatic logic [31:0] upper_address(int upper, logic [26:0] index, bit format);
+    return txc_ref_model::miss_address({txc_ref_model::cache_upper(2'(upper), format), index}, format);
+  endfunction
+
+  // True when the taps of the packet decode to the same texels from both blocks
+  function automatic bit same_texels(logic [511:0] packet, logic [31:0] first, logic [31:0] second, bit format);
+    int texel;
+    for (int t = 0; t < 16; t++) begin
+      texel = 4 * packet[31 * t + 2 +: 2] + packet[31 * t +: 2];
+      if (txc_ref_model::decode_texel(memory.block(first), format, texel) !==
+          txc_ref_model::decode_texel(memory.block(second), format, texel))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The cases that cost the fewest errors where the upper bits are lost come
+  // first, so that a run which stops at its error limit still shows each.
+  task automatic upper_cases();
+    logic [511:0] packet;
+    logic [26:0]  block;
+    logic [31:0]  addresses[$];
+
+    set_format(2, BC1);
+    set_format(4, BC3);
+    set_format(5, BC3);
+    set_upper(2, 3);
+    set_upper(4, 1);
+    set_upper(5, 3);
+    l2_min_latency = 10;
+    l2_max_latency = 20;
+
+    // 3 GiB as BC1 and 2 GiB as BC3. Slots 4 and 5 differ only in upper bit
+    // 1, which a BC3 address does not hold, so they share the line.
+    recent_misses.delete();
+    send(stimulus.single_block_quad('0, 2));
+    send(stimulus.single_block_quad('0, 4));
+    send(stimulus.single_block_quad('0, 5));
+    wait_idle(5);
+    addresses = {32'hC000_0000, 32'h8000_0000};
+    expect_misses(addresses, "index 0 at 3 GiB as BC1 and 2 GiB as BC3");
+
+    for (int round = 0; round < 2; round++) begin
+      block = stimulus.random_block();
+      set_upper(4, 1 - round);
+      set_upper(5, 3 - round);
+      recent_misses.delete();
+      send(stimulus.single_block_quad(block, 4 + round));
+      send(stimulus.single_block_quad(block, 5 - round), 2 * round);
+      wait_idle(5);
+      addresses = {upper_address(1 - round, block, BC3)};
+      expect_misses(addresses, "one block through two BC3 slots whose upper bits differ in bit 1");
+    end
+
+    // Block index 0 at 1 GiB and at 0, two lines of one set. The two quads
+    // read the same texels, so each beat shows which block it came from.
+    set_format(0, BC1);
+    set_upper(0, 0);
+    set_upper(2, 1);
+    invalidate();
+    wait_idle(5);
+    packet = stimulus.single_block_quad('0, 2);
+    if (memory.block(32'h4000_0000) === memory.block(32'h0) ||
+        same_texels(packet, 32'h4000_0000, 32'h0, BC1))
+      fail("blocks at 0 and 1 GiB give the same texels, so the case proves nothing");
+    recent_misses.delete();
+    send(packet);
+    send(stimulus.through_slot(packet, 0));
+    wait_idle(5);
+    addresses = {32'h4000_0000, 32'h0000_0000};
+    expect_misses(addresses, "index 0 with upper bits 1 and 0");
+    recent_misses.delete();
+    send(stimulus.through_slot(packet, 0));
+    send(stimulus.through_slot(packet, 2));
+    send(stimulus.through_slot(packet, 0), 3);
+    wait_idle(5);
+    addresses.delete();
+    expect_misses(addresses, "index 0 again through both slots");
+
+    // Upper bits changed between two quads of one slot in flight, with no
+    // invalidate between them
+    for (int round = 0; round < 4; round++) begin
+      block = stimulus.random_block();
+      set_upper(2, round);
+      recent_misses.delete();
+      send(stimulus.single_block_quad(block, 2));
+      set_upper(2, (round + 1) % 4);
+      send(stimulus.single_block_quad(block, 2));
+      set_upper(2, round);
+      send(stimulus.single_block_quad(block, 2));
+      wait_idle(5);
+      addresses = {upper_address(round, block, BC1), upper_address((round + 1) % 4, block, BC1)};
+      expect_misses(addresses, "upper bits changed between quads in flight");
+    end
+  endtask
+
   // Configuration packets between quads in flight
   task automatic test_config();
     texture_t    textures[2];
@@ -793,6 +1020,7 @@ module kokanee_txc_tb;
     logic [127:0] contents;
     logic [31:0] addresses[$];
     int          latencies[4];
+    longint      upper_writes;
 
     // Every invalidate stands for a texture update, so a line kept over an
     // invalidate returns old contents and fails the compare.
@@ -840,6 +1068,8 @@ module kokanee_txc_tb;
     end
     wait_idle(5);
 
+    upper_cases();
+
     // One index read through a slot whose format flips
     for (int b = 0; b < 4; b++)
       alias_blocks.push_back(stimulus.block_index(stimulus.random_tag(), stimulus.random_below(128), b));
@@ -867,7 +1097,9 @@ module kokanee_txc_tb;
     invalidate();
     wait_idle(20);
 
-    // Every slot and every operation
+    // Every slot and every operation, with the upper bits of all slots
+    // rewritten back to back halfway through
+    upper_writes = model.upper_writes;
     for (int q = 0; q < 260; q++) begin
       kind = stimulus.random_below(100);
       gap = random_gap(80, 30);
@@ -877,17 +1109,24 @@ module kokanee_txc_tb;
         send(stimulus.bilinear_quad(textures[stimulus.random_below(2)], stimulus.random_below(8)), gap);
       else if (kind < 65)
         send(stimulus.spread_quad(alias_blocks, stimulus.random_below(8)), gap);
-      else if (kind < 82)
+      else if (kind < 76)
         set_format(stimulus.random_below(8), stimulus.random_below(2), gap);
+      else if (kind < 82)
+        set_upper(stimulus.random_below(8), stimulus.random_below(4), gap);
       else if (kind < 88)
         invalidate(gap);
       else
         ignored_operation(gap);
+      if (q == 130)
+        for (int s = 0; s < 8; s++)
+          set_upper(s, stimulus.random_below(4));
     end
     wait_idle(40);
 
     if (model.invalidates < 10 || model.ignored_operations < 10)
       fail("too few invalidates or ignored operations reached");
+    if (model.upper_writes - upper_writes < 16)
+      fail($sformatf("only %0d upper-bit packets in the mixed stream", model.upper_writes - upper_writes));
   endtask
 
   // Random tex_ready patterns against hits and misses
@@ -898,6 +1137,7 @@ module kokanee_txc_tb;
 
     percents = '{80, 50, 20, 95};
     split_formats();
+    spread_uppers();
     l2_min_latency = 1;
     l2_max_latency = 16;
     textures[0] = stimulus.make_texture(stimulus.random_below(128), 6, 6, stimulus.random_below(4));
@@ -1020,6 +1260,7 @@ module kokanee_txc_tb;
     l2_min_latency = 1;
     l2_max_latency = 4;
     random_formats();
+    spread_uppers();
     stimulus.make_pool(40, stimulus.random_below(128), 12, 4);
 
     reset_with_held_fill();
@@ -1058,6 +1299,7 @@ module kokanee_txc_tb;
     wait_walk();
 
     random_formats();
+    spread_uppers();
     reset_traffic(60);
     wait_idle(30);
 
@@ -1336,6 +1578,130 @@ module kokanee_txc_tb;
     wait_idle(20);
   endtask
 
+  // DRAIN OF THE FIFO PATH
+  texture_t stream_textures[2];
+  int       held_cycles;              // request offered and not taken
+
+  // Missing blocks go to the sets that the stream textures leave free, so
+  // that no texture line is evicted and every later hit stays a hit.
+  function automatic logic [26:0] spare_block();
+    return stimulus.block_index(stimulus.random_tag(), (stream_textures[0].base[8:2] + 96 + stimulus.random_below(32)) % 128,
+                                stimulus.random_below(4));
+  endfunction
+
+  // Two blocks of one bank from tiles two blocks apart
+  function automatic logic [511:0] two_pass_quad(texture_t texture);
+    int block_x;
+    int block_y;
+    block_x = stimulus.random_below(2 * texture.tiles_x);
+    block_y = stimulus.random_below(2 * texture.tiles_y);
+    return stimulus.pair_quad(stimulus.texture_block(texture, block_x, block_y),
+                              stimulus.texture_block(texture, (block_x + 2) % (2 * texture.tiles_x), block_y),
+                              texture.slot);
+  endfunction
+
+  // One request offered in every cycle
+  task automatic stream_step(int replay_percent);
+    texture_t texture;
+    while (request_queue.size() < 4) begin
+      texture = stream_textures[stimulus.random_below(2)];
+      if (stimulus.chance(replay_percent))
+        send(two_pass_quad(texture));
+      else
+        send(stimulus.bilinear_quad(texture));
+    end
+    if (offering && req_ready !== 1'b1)
+      held_cycles++;
+    run_cycle();
+  endtask
+
+  task automatic stream_until(longint last, int replay_percent);
+    while (cycle < last)
+      stream_step(replay_percent);
+  endtask
+
+  // A warm hit stream at one quad a cycle meets misses. After the last fill
+  // every one-pass hit must be back at the hit latency, however long the
+  // stream runs.
+  task automatic test_drain();
+    longint fills_before;
+    longint fill_edge;
+    longint window_beats;
+    longint window_edge;
+    int     rate;
+    int     latencies[8];
+    int     count;
+    int     slot;
+    longint taken_target;
+
+    split_formats();
+    stream_textures[0] = stimulus.make_texture(stimulus.random_below(128), 8, 8, 1);
+    stream_textures[1] = stimulus.make_texture(stream_textures[0].base[8:2] + 32, 8, 8, 6);
+    l2_min_latency = 4;
+    l2_max_latency = 12;
+    warm_texture(stream_textures[0]);
+    warm_texture(stream_textures[1]);
+    wait_idle(20);
+
+    // One miss, filled 100 cycles after it is sent
+    clear_phase();
+    stream_until(cycle + 300, 0);
+    l2_slow_next = 1;
+    l2_long_latency = 100;
+    fills_before = fills_sent;
+    send(stimulus.single_block_quad(spare_block(), 1));
+    while (fills_sent == fills_before)
+      stream_step(0);
+    fill_edge = last_fill_edge;
+    held_cycles = 0;
+    stream_until(fill_edge + 500, 0);
+    $display("NOTE req_ready low for %0d cycles of the drain after the fill at edge %0d", held_cycles, fill_edge);
+    window_beats = beats_seen;
+    window_edge = cycle;
+    stream_until(fill_edge + 10100, 0);
+    rate = int'((beats_seen - window_beats) * 1000 / (cycle - window_edge));
+    wait_idle(20);
+    report_rule("one miss filled after 100 cycles", phase_count, phase_worst);
+    $display("NOTE %0d quads per thousand cycles in the stream from 500 to 10100 cycles after the fill, the last quad in %0d cycles",
+             rate, last_latency);
+    if (phase_count[TAKEN_BEHIND_FILL] < 50)
+      fail($sformatf("only %0d hits queued behind the miss", phase_count[TAKEN_BEHIND_FILL]));
+    if (phase_count[TAKEN_JUDGED] < 9000)
+      fail($sformatf("only %0d hits judged after the fill", phase_count[TAKEN_JUDGED]));
+    if (rate < 900)
+      fail($sformatf("%0d quads per thousand cycles after the drain", rate));
+
+    // Several misses in a row, some replayed, with two-pass hits in the
+    // stream until the last fill
+    latencies = '{100, 60, 25, 8, 2, 100, 40, 12};
+    clear_phase();
+    for (int round = 0; round < 8; round++) begin
+      stream_until(cycle + 100, 10);
+      l2_min_latency = latencies[round];
+      l2_max_latency = latencies[round] + round;
+      count = 2 + round % 3;
+      slot = stream_textures[round % 2].slot;
+      taken_target = requests_taken + request_queue.size();
+      for (int m = 0; m < count; m++) begin
+        case ((round + m) % 3)
+          0: send(stimulus.single_block_quad(spare_block(), slot));
+          1: send(stimulus.pair_quad(spare_block(), stimulus.random_texture_block(stream_textures[round % 2]), slot));
+          default: send(stimulus.pair_quad(spare_block(), spare_block(), slot));
+        endcase
+        if (m % 2 == 0)
+          send(two_pass_quad(stream_textures[round % 2]));
+        taken_target += (m % 2 == 0) ? 2 : 1;
+      end
+      while (requests_taken < taken_target || fill_owed())
+        stream_step(20);
+      stream_until(cycle + 600, 0);
+    end
+    wait_idle(20);
+    report_rule("misses in a row with two-pass quads", phase_count, phase_worst);
+    if (phase_count[TAKEN_JUDGED] < 3000 || phase_count[TAKEN_BEHIND_FILL] < 200)
+      fail($sformatf("only %0d hits judged and %0d behind a fill", phase_count[TAKEN_JUDGED], phase_count[TAKEN_BEHIND_FILL]));
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
@@ -1403,12 +1769,23 @@ module kokanee_txc_tb;
     quads_taken = 0;
     beats_seen = 0;
     misses_seen = 0;
+    quarter_misses = '{0, 0, 0, 0};
     fills_sent = 0;
     stray_sent = 0;
     reset_fills = 0;
     stall_cycles = 0;
     resets = 0;
     max_outstanding = 0;
+    last_fill_edge = -1000;
+    replays_in_flight = 0;
+    ready_dropped = 1'b0;
+    ready_drop_edge = 0;
+    foreach (rule_count[k]) begin
+      rule_count[k] = 0;
+      rule_worst[k] = 0;
+    end
+    clear_phase();
+    rule_violations = 0;
     tex_stalled = 1'b0;
     stalled_data = '0;
     stalled_quad = '0;
@@ -1438,6 +1815,7 @@ module kokanee_txc_tb;
       "reset":        test_reset();
       "fifo":         test_fifo();
       "order":        test_order();
+      "drain":        test_drain();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -100,3 +100,109 @@ passes, three passes of one quad in one set, a second miss to a pending line,
 the squashed pass after a miss, an invalidate while fills are pending, fill
 credits, format changes, fills with no miss outstanding, a full FIFO under long
 backpressure, scan shift, and the packet layout and address arithmetic.
+
+Second review
+-------------
+
+A second review of the plan against the specification's targets worked three
+more cases through it. Two were faults of the design as frozen, and the third
+was a fault of the plan's sizing rule that the build had escaped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R8
+     - high
+     - 16 decoders, warm cache, one hit quad taken every cycle. One pass
+       misses and its fill takes 100 cycles, so about 100 hits queue behind
+       it. Afterwards the head removes one pass a cycle while one enters a
+       cycle, the FIFO path never empties, and a hit taken long after the
+       miss, with nothing outstanding, still takes about 110 cycles against
+       the limit of 13. R1 kept hits out of the FIFO only while nothing was
+       queued.
+     - Once no fill is owed, a hit pass waits at the tag stage and
+       ``req_ready`` is held low until the FIFO path is empty, and hits then
+       take the bypass again. The interface states which quads the 13-cycle
+       limit covers.
+     - Bench run ``test=drain`` (one miss filled after 100 cycles, then
+       10,100 cycles of hits, and rounds of misses in a row with two-pass
+       quads) and the latency rule, checked in every run while
+       ``tex_ready`` stays high. The frozen design took 115 cycles there.
+   * - R9
+     - high
+     - The 27-bit block index times 8 reaches 1 GiB for BC1 and times 16
+       reaches 2 GiB for BC3, so ``miss_addr[31]`` was always 0. A BC1
+       texture at 0x4000_0000 needs index 0x800_0000, which the address unit
+       could only cut to 0, and the block at address 0 came back as its
+       texels without an error.
+     - A configuration packet (operation 2) sets two upper index bits per
+       slot. The tag holds them, and the miss address is the 29-bit index
+       times 8 or 16, cut to 32 bits. A texture must not cross a boundary of
+       2^27 blocks.
+     - Upper-bit cases of ``test=config`` (0x4000_0000 beside 0,
+       0x8000_0000, 0xC000_0000, BC3 slots that share lines) and upper bits
+       in every random run. The frozen design sent address 0 for
+       0x4000_0000.
+   * - R10
+     - medium
+     - The plan chose ``DECODERS`` as the value nearer 50,000 cells. A trial
+       synthesis of 56,000 cells at 16 and 45,500 at 8 would have chosen 8,
+       which gives about 500 quads per thousand cycles against the goal of
+       990, and the outline would have been sized for a build that cannot
+       sign off.
+     - ``DECODERS`` is 16, because only 16 meets the throughput goal. The
+       cell count sizes the outline and stays under its own limit. Our
+       build was 16 already (49,039 cells at 16 and 43,440 at 8).
+     - ``test=workload`` at 16 decoders and its goal, and the project's
+       8-decoder test, which reports 500 quads per thousand cycles.
+
+The R8 and R9 changes were reviewed in turn, against the specification's
+targets and the changed plan, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R11
+     - high
+     - Steady hit traffic with one quad in every 200 missing one block and an
+       L2 round trip of about 110 cycles. The drain leaves the FIFO path
+       empty, so each miss stalls the back end for its whole round trip,
+       and throughput falls well below one quad a cycle. Without the drain,
+       the passes queued behind the first miss hide every later one.
+     - No change. A hit can return within 13 cycles only if at most a few
+       passes are queued ahead of it, and quads return in order, so each
+       isolated miss must cost about its round trip. The specification
+       states the cost.
+     - Isolated-miss phases of ``test=drain`` at an L2 latency of 100
+       cycles: 653 quads per thousand cycles with one quad in 200 missing,
+       902 with one in 1,000.
+   * - R12
+     - medium
+     - A one-pass hit taken right behind a quad of sixteen all-hit passes
+       takes 25 cycles, while the first wording of the latency rule covered
+       it.
+     - The interface excludes quads behind a replayed quad still in flight,
+       which wait for its extra passes.
+     - The latency rule in the bench, which counts these quads apart
+       (worst 12 cycles in ``test=drain``).
+   * - R13
+     - low
+     - Quads taken in the two edges after the edge that takes the last fill
+       are held for the whole drain (116 cycles), because ``req_ready``
+       comes from a register.
+     - A fill in its write cycle no longer counts as owed, so ``req_ready``
+       falls one edge earlier. The interface counts the edge after the
+       fill's edge as still waiting for it.
+     - The latency rule in the bench, which counts these quads apart.

@@ -216,7 +216,9 @@ because a later missing pass finds its fill waiting when it reaches the head.
 With it, the path is empty when the next miss comes, so the back end waits
 for that miss's whole L2 round trip and then drains the quads that queued
 behind it while the front end waits. Each isolated miss therefore costs about
-its round trip in throughput. This follows from the latency limit and from
+its round trip in throughput. The bench's drain run measures 653 quads per
+thousand cycles with one quad in 200 missing and 902 with one in 1,000, at an
+L2 latency of 100 cycles. This follows from the latency limit and from
 returning quads in order: a hit can come back within 13 cycles only if at
 most a few passes are queued ahead of it. Two smaller costs add to it. A
 missing quad that is still in the input buffer or the merge when the drain

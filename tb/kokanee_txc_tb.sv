@@ -1620,6 +1620,49 @@ module kokanee_txc_tb;
       stream_step(replay_percent);
   endtask
 
+  // One quad in every spacing misses a block of its own, and the rest hit.
+  // The rate is taken over whole spacings, from the beat ahead of the
+  // first quad of the phase to the beat of its last.
+  task automatic isolated_misses(int spacing, int misses, int latency);
+    longint first;
+    longint misses_before;
+    int     count;
+    int     sent;
+    int     rate;
+
+    l2_min_latency = latency;
+    l2_max_latency = latency;
+    clear_phase();
+    stream_until(cycle + 300, 0);
+    first = quads_taken + request_queue.size();
+    misses_before = misses_seen;
+    count = spacing * misses;
+    sent = 0;
+
+    // Missing quad in the middle of each spacing
+    while (sent < count) begin
+      while (request_queue.size() < 4 && sent < count) begin
+        if (sent % spacing == spacing / 2)
+          send(stimulus.single_block_quad(spare_block(), stream_textures[0].slot));
+        else
+          send(stimulus.bilinear_quad(stream_textures[stimulus.random_below(2)]));
+        sent++;
+      end
+      run_cycle();
+    end
+    while (beats_seen < first + count)
+      stream_step(0);
+    rate = int'(longint'(count) * 1000 / (beat_edge[first + count - 1] - beat_edge[first - 1]));
+    wait_idle(20);
+
+    report_rule($sformatf("one miss in every %0d quads", spacing), phase_count, phase_worst);
+    $display("NOTE %0d quads per thousand cycles over %0d quads with one in every %0d missing, %0d misses filled after %0d cycles",
+             rate, count, spacing, misses_seen - misses_before, latency);
+    if (misses_seen - misses_before != misses)
+      fail($sformatf("%0d misses in the phase with one miss in every %0d quads, %0d expected",
+                     misses_seen - misses_before, spacing, misses));
+  endtask
+
   // A warm hit stream at one quad a cycle meets misses. After the last fill
   // every one-pass hit must be back at the hit latency, however long the
   // stream runs.
@@ -1700,6 +1743,10 @@ module kokanee_txc_tb;
     report_rule("misses in a row with two-pass quads", phase_count, phase_worst);
     if (phase_count[TAKEN_JUDGED] < 3000 || phase_count[TAKEN_BEHIND_FILL] < 200)
       fail($sformatf("only %0d hits judged and %0d behind a fill", phase_count[TAKEN_JUDGED], phase_count[TAKEN_BEHIND_FILL]));
+
+    // Isolated misses under steady traffic
+    isolated_misses(200, 20, 100);
+    isolated_misses(1000, 5, 100);
   endtask
 
   // MAIN

@@ -218,13 +218,15 @@ own_faults: $(addsuffix _fault,$(OWN_CHECKS))
 # Rebuilds every stage to the GDS, runs sign-off and every own check on the final layout, and lists
 # the own checks in build/signoff/own_checks.txt. An own check that fails must have a row in
 # signoff/pending, as sign-off's own misses do. The kit has one set of extraction rules, so the
-# SPEF of any corner of sign-off serves the RC correlation.
+# SPEF of any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(CHECK_DIR)/*.txt
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/full.exit; tail -n 1 $(BUILD)/signoff/full.log
 	-$(MAKE) -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DB) RC_REFERENCE=$$(ls $(SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
 	bash checks/own_summary.sh $(CHECK_DIR) signoff/pending $(OWN_CHECKS) > $(BUILD)/signoff/own_checks.txt; \

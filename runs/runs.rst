@@ -64,13 +64,28 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 0
      - 8,817.1
+   * - 06 RC delay study
+     - 9136d5c
+     - analysis of run 05, one trial route
+     - as run 05
+     - as run 05
+     - as run 05
+     - as run 05
+     - as run 05
+     - as run 05
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 18bd4c2, the last change to ``rtl/`` and
-``models/``. No run called for an RTL change: the one miss that the RTL
-decided, the reset feed-through to ``miss_valid``, was closed in the layout.
+The RTL was frozen at commit 18bd4c2. No run called for an RTL change: the
+one miss that the RTL decided, the reset feed-through to ``miss_valid``, was
+closed in the layout. A second review of the plan then found two faults that
+failing bench cases confirmed on the frozen RTL (R8 and R9 in the plan review
+table), and commit 6923f17 changed the RTL for them: the FIFO path is drained
+after the last owed fill, and each slot has two upper index bits. The change
+added 373 cells (49,096 at the next synthesis, against 48,723 in run 05), and
+the outline stayed frozen, at 46.84% utilization.
+
 The outline is frozen at the figures of the first synthesis (49,039 cells,
 6,945.8 um2 of cells and 10,174.7 um2 of SRAMs at 47%): a bounding rectangle
 of 262.224 x 174.960 um with a notch of 104.976 x 77.760 um at (157.248,
@@ -87,3 +102,4 @@ Records
    03_first_signoff
    04_clean_signoff
    05_signing_run
+   06_rc_delay_study

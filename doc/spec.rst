@@ -170,9 +170,9 @@ was read after the last tag write.
   draining when it is not empty and no fill is owed. Every queued pass then
   has its blocks, so the head empties the path while the tag stage holds its
   hit pass and the input buffer holds ``req_ready`` low. When the path is
-  empty, the held pass takes the bypass. A missing pass in the tag stage
-  still enters the FIFO while the path drains, and the drain then ends,
-  because a fill is owed again.
+  empty, the held pass takes the bypass as soon as the back end is free. A
+  missing pass in the tag stage still enters the FIFO while the path drains,
+  and the drain then ends, because a fill is owed again.
 - The FIFO path is empty when no pass is anywhere from the tag stage's exit to
   the end of head control: pair register, FIFO SRAMs, a read in flight, head
   queue and head. This flag is registered, so a pass that enters the FIFO in
@@ -259,13 +259,17 @@ Protocol models
 
 Two Murphi models in ``formal/`` check the miss and fill protocol and the tag,
 FIFO and head pipeline at the smallest size where requests collide. ``make
-model`` runs them in about four minutes. Their sizes, results, the five
+model`` runs them in about five minutes. Their sizes, results, the six
 counterexamples found by taking one rule out at a time, the decisions taken
 where this specification was silent, and what the models leave out are in
 the note Protocol model findings. The rules above that say "only in the
 cycle it enters the FIFO", "no write is scheduled" and "keeps the next pass
-out of the bypass" come from those counterexamples. Each
-counterexample is replayed at the ports by a bench case.
+out of the bypass" come from those counterexamples, and so does the drain.
+Each counterexample is replayed at the ports by a bench case. With the drain
+in place the registered-flag rule no longer decides any case in the model,
+because a hit enters the FIFO only while the pass that waits for the owed
+fill is still in it. We keep the rule, so that order does not rest on a rule
+made for latency.
 
 The models leave out timing of the miss and fill ports, reset in the
 pipeline model, more than one set, quads and the back end beyond a free or

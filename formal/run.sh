@@ -53,8 +53,14 @@ configure txc_pipeline_no_squash txc_pipeline "pass read another block" \
 configure txc_pipeline_token_first txc_pipeline \
   "pass read a block from before an invalidate" \
   HEAD_PAIRS=1 PROGRESS_CYCLES=0 INVALIDATES=true TOKEN_WAITS_FOR_TAG_WRITE=false
+# With the drain a hit enters the FIFO only behind a pass that waits for its
+# fill, so a late flag shows only with the drain and its check taken out too.
 configure txc_pipeline_late_flag txc_pipeline "pass left out of order" \
-  HEAD_PAIRS=1 PROGRESS_CYCLES=0 FLAG_SEES_ENTERING_PASS=false
+  HEAD_PAIRS=1 PROGRESS_CYCLES=0 FLAG_SEES_ENTERING_PASS=false \
+  DRAIN_WHEN_NO_FILL_OWED=false CHECK_DRAIN=false
+configure txc_pipeline_no_drain txc_pipeline \
+  "hit queued behind passes that have their blocks" \
+  HEAD_PAIRS=1 PROGRESS_CYCLES=0 DRAIN_WHEN_NO_FILL_OWED=false
 configure txc_pipeline_short_progress txc_pipeline "no pass leaves" \
   HEAD_PAIRS=1 PROGRESS_CYCLES=7
 

@@ -7,11 +7,13 @@ const
   INVALIDATES: false;
 
   PROGRESS_CYCLES: 8;           -- 0 turns the progress check off
+  CHECK_DRAIN: true;            -- false turns the drain check off
 
   TAG_WRITE_ON_LEAVE: true;     -- false writes the tags of a missing pass that stays
   SQUASH_BEHIND_TAG_WRITE: true;
   TOKEN_WAITS_FOR_TAG_WRITE: true;
   FLAG_SEES_ENTERING_PASS: true; -- false registers the FIFO path of the current cycle
+  DRAIN_WHEN_NO_FILL_OWED: true; -- false lets a hit enter a path that is only draining
 
   MASKS: 2 * BANKS - 1;         -- one or two banks
   IN_FLIGHT: 6 + 2 * (FIFO_PAIRS + HEAD_PAIRS);
@@ -38,6 +40,7 @@ type
     way: array [bank_t] of way_t;
     fill: array [bank_t] of boolean;    -- fill still to be written by the head
     epoch: boolean;                     -- invalidates ahead of the pass, modulo 2
+    held: boolean;                      -- kept at the tag stage for a drain
   end;
 
   pair_t: array [slot_t] of entry_t;
@@ -266,6 +269,12 @@ begin
   return pair_count() < 2 | write_cycle & fifo_count < FIFO_PAIRS;
 end;
 
+-- Miss queued, or issued without its fill yet
+function fill_owed(): boolean;
+begin
+  return !miss_queue_empty() | l2_count > 0;
+end;
+
 -- CYCLE DECISIONS
 
 function port_action(): port_t;
@@ -294,7 +303,9 @@ begin
   hit := all_hit();
   if hit & path_empty & backend_free then
     return BYPASS;
-  elsif (!hit | !path_empty) & pair_room() & (hit | miss_queue_empty()) then
+  elsif pair_room()
+        & (hit & !path_empty & (fill_owed() | !DRAIN_WHEN_NO_FILL_OWED)
+           | !hit & miss_queue_empty()) then
     return ENTER;
   else
     return STAY;
@@ -466,6 +477,43 @@ begin
     end;
   end;
   return n;
+end;
+
+-- DRAIN CHECK
+
+function entry_fills(e: entry_t): 0..BANKS;
+begin
+  if !isundefined(e.kind) then
+    if e.kind = PASS then
+      return fills(e);
+    end;
+  end;
+  return 0;
+end;
+
+-- Fills arrive in pass order, so some pass on the FIFO path still waits for
+-- its block when the path holds more fills than the buffer.
+function path_waits_for_fill(): boolean;
+var n: 0..IN_FLIGHT * BANKS;
+begin
+  n := 0;
+  for s: slot_t do
+    n := n + entry_fills(pair_register[s]);
+    for i := 0 to FIFO_PAIRS - 1 do
+      if i < fifo_count then
+        n := n + entry_fills(fifo[i][s]);
+      end;
+    end;
+    if read_busy then
+      n := n + entry_fills(read_data[s]);
+    end;
+    for i := 0 to HEAD_PAIRS - 1 do
+      if i < head_count then
+        n := n + entry_fills(head_queue[i][s]);
+      end;
+    end;
+  end;
+  return n > fill_count;
 end;
 
 -- RESET STATE AFTER THE TAG WALK
@@ -718,6 +766,8 @@ var
   credits_at_start: fill_count_t;
   head_count_at_start: head_count_t;
   path_empty_at_start: boolean;
+  drain_hold: boolean;
+  held: boolean;
 begin
   undefine new_word;
   port := port_action();
@@ -728,9 +778,21 @@ begin
   credits_at_start := credits;
   head_count_at_start := head_count;
   path_empty_at_start := pair_count() = 0 & fifo_count = 0 & !read_busy & head_count = 0;
+  drain_hold := action = STAY & !path_empty & all_hit() & !fill_owed();
+  held := false;
+  if action != WAIT then
+    held := !isundefined(tag_stage.held);
+  end;
 
   -- The bypass read and the head share the data bank address.
   assert action != BYPASS | head = HEAD_IDLE "bypass and head drive one data bank";
+
+  -- A hit that joins the FIFO path takes the miss latency, which is only
+  -- worth it behind a pass that does too.
+  assert !CHECK_DRAIN | action != ENTER | misses | path_waits_for_fill()
+    "hit queued behind passes that have their blocks";
+  assert !CHECK_DRAIN | !held | action = STAY | action = BYPASS
+    "pass held for the drain left through the FIFO";
 
   -- HEAD CONTROL
   if head = HEAD_FILL then
@@ -783,6 +845,7 @@ begin
         leaving.fill[b] := !bank_hit(b);
       end;
     end;
+    undefine leaving.held;
   end;
 
   -- Tag words are built from the SRAM output the pass compared against.
@@ -808,6 +871,10 @@ begin
   cover "one pass with two fills" BANKS = 1 | action = ENTER & fills(leaving) = 2;
   cover "hold at the tag stage for the back end"
     action = STAY & path_empty & all_hit() & !backend_free;
+  cover "hold at the tag stage for the drain" drain_hold;
+  cover "bypass after a hold for the drain" action = BYPASS & held;
+  cover "miss enters a draining path"
+    action = ENTER & misses & !path_empty & !fill_owed();
   cover "stall on a full FIFO path" action = STAY & !pair_room();
   cover "stall on a full miss queue"
     action = STAY & pair_room() & !all_hit() & !miss_queue_empty();
@@ -968,6 +1035,10 @@ begin
   elsif incoming.kind = TOKEN then
     pass_register := incoming;
     epoch := !epoch;
+  end;
+
+  if drain_hold then
+    tag_stage.held := true;
   end;
 
   if FLAG_SEES_ENTERING_PASS then

@@ -38,6 +38,20 @@ holds no rows, cells, pins, wires or straps. Requests enter on the notch's
 west and south edges, texels leave on the south edge in tap order, and misses
 and fills face the L2 on the lower west edge.
 
+Requests and misses
+-------------------
+
+- The address unit sends a 27-bit block index a tap. A texture above the first
+  1 GiB (BC1) or 2 GiB (BC3) needs its slot's two upper index bits, set by a
+  configuration packet with operation 2 before its first quad. A texture may
+  not cross a boundary of 2^27 blocks, because the upper bits belong to the
+  slot.
+- After a miss, once its last fill has arrived, ``req_ready`` stays low while
+  the quads that queued behind it drain, for about one cycle per queued pass
+  (at most 128 passes). Quads taken after that come back in 10 cycles. The shader
+  core's return queue sees the 13-cycle latency only for such quads; quads
+  taken behind a miss wait for its fill.
+
 Supplies and clock
 ------------------
 
@@ -66,7 +80,7 @@ has only a few picoseconds to spare.
 Scan
 ----
 
-Sixteen chains of 812 or 813 flops run from ``scan_in[i]`` to
+Sixteen chains of 816 or 817 flops run from ``scan_in[i]`` to
 ``scan_out[i]`` at up to 100 MHz with ``scan_en`` high. The flops store the
 inverted value, so a chain inverts when it holds an odd number of them; the
 chain file ``build/pnr/chains.txt`` lists the order and the inversion of each

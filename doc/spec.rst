@@ -74,8 +74,9 @@ Merge
   with the same block is served. A quad whose taps need more than one block in
   a bank is replayed, up to sixteen passes. Configuration packets act here in
   request order: a format packet or an upper-index packet updates the slot
-  table as it leaves the quad register, and an invalidate packet leaves as a token that the tag control
-  acts on. With 8 decoders the merge issues at most one pass every two cycles.
+  table as it leaves the quad register, and an invalidate packet leaves as a
+  token that the tag control acts on. With 8 decoders the merge issues at most
+  one pass every two cycles.
 
 Tag banks
   One fakeram7_128x64 per bank. A word holds one set: way 0 in bits [21:0]
@@ -301,19 +302,23 @@ value. It sizes the outline, and the sign-off limit of cells still bounds it.
 The 8-decoder build is kept working by the project's own test, which also
 shows its throughput.
 
+The drain and the upper index bits (review rows R8 and R9) came after the
+outline was frozen. The synthesis of run 07 counts 49,096 cells (13,062
+flops), which fills the frozen outline to 46.84%:
+
 =================  ========  ========================================
 Unit               Cells     Note
 =================  ========  ========================================
-back end           24,321    crossbar, 16 decoders, output
-merge              7,685     120 compares, pass formation
-fill buffer        4,566     32 x 128 bits in flip-flops
-top level glue     4,647     port logic and shared nets
-input buffer       2,634     two 512-bit entries
-FIFO control       1,468     pair register, head queue
-tag control        1,375
-head control       1,180     stage 4 and holding registers
-miss queue         758
-SRAM wrappers      404
+back end           24,322    crossbar, 16 decoders, output
+merge              7,690     120 compares, pass formation, slot table
+fill buffer        4,554     32 x 128 bits in flip-flops
+top level glue     4,659     port logic and shared nets
+input buffer       2,636     two 512-bit entries
+FIFO control       1,460     pair register, head queue
+tag control        1,432
+head control       1,182     stage 4 and holding registers
+miss queue         756
+SRAM wrappers      405
 =================  ========  ========================================
 
 Clocking, modes and scan

@@ -52,8 +52,12 @@ if {$changed} {
   puts "eco: [expr {[llength $after] - [llength $before]}] cells more, routed again"
 } else {
   global_route -end_incremental
-  file copy -force $::env(PNR_DIR)/6_final.odb $::env(PNR_DIR)/7_eco.odb
-  file copy -force $::env(PNR_DIR)/6_final.def $::env(PNR_DIR)/7_eco.def
+  # The copies take the time of the copy, since make would otherwise find them older than the
+  # stage's stamp and run the stage again.
+  foreach kind {odb def} {
+    file copy -force $::env(PNR_DIR)/6_final.$kind $::env(PNR_DIR)/7_eco.$kind
+    file mtime $::env(PNR_DIR)/7_eco.$kind [clock seconds]
+  }
   puts "eco: nothing to repair, the routed database goes through"
 }
 report_corners eco

@@ -73,6 +73,15 @@ without the 10,174.7 um2 of SRAMs.
      - as run 05
      - as run 05
      - as run 05
+   * - 07 signing run, drain and upper bits
+     - f58acca
+     - SIGNOFF PASS
+     - +4.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 8,805.5
 
 RTL freeze
 ----------
@@ -103,3 +112,4 @@ Records
    04_clean_signoff
    05_signing_run
    06_rc_delay_study
+   07_signing_run

@@ -9,73 +9,87 @@ with ten SRAMs, inside an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run 05: four slices of tag bank over data
+The picture is the routed block of run 07: four slices of tag bank over data
 bank stand in the west leg, the two latency-FIFO SRAMs sit under the notch
 that the address unit takes, and texels leave on the south edge.
 
 ## Targets and results
 
-Figures are from run 05, the signing run of commit 9136d5c, built from a
-clean checkout and signed off with `signoff run --record` (`runs/signoff.csv`,
-records in `runs/`). Timing, power and IR figures rest on the SRAMs'
-typical-only views and the specification's macro powers, so they are
-estimates.
+Figures are from run 07, a clean checkout of commit f58acca built from RTL to
+GDS and signed off by one `make signoff SIGNOFF_FLAGS=--record`
+(`runs/signoff.csv`, records in `runs/`). Timing, power and IR figures rest on
+the SRAMs' typical-only views and the specification's macro powers, so they
+are estimates. The only flow change since, at 9a7f95b, gives the ECO stage's
+pass-through copy the time of the copy so that make does not run the stage
+again; it leaves the database byte for byte as it was.
 
-| Target | Limit | Result (run 05) |
+| Target | Limit | Result (run 07) |
 |---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed |
-| Setup at SS, 0.63 V, 100 C | WNS >= 0 | +4.5 ps (reset feed-through), +85.7 ps on register paths |
-| Hold at SS and FF | >= 0 | +3.8 ps at FF, +22.2 ps at SS |
+| Setup at SS, 0.63 V, 100 C | WNS >= 0 | +4.5 ps (reset feed-through), +74.8 ps on register paths |
+| Hold at SS and FF | >= 0 | +6.4 ps at FF, +27.3 ps at SS |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC, checked by sign-off |
-| Port budgets | 328 / 375 / 469 in, 328 / 375 / 516 out | checked by sign-off; port skew 9.1 ps (at most 30) |
+| Port budgets | 328 / 375 / 469 in, 328 / 375 / 516 out | checked by sign-off; port skew 9.6 ps (at most 46.9) |
 | Hit throughput | >= 990 quads per 1000 cycles | 1000 |
-| Hit latency | <= 13 cycles | 10 |
-| Cells | about 50,000 | 48,723 synthesized at 16 decoders (43,440 at 8, run 01) |
-| SLVT share | <= 25% of cells | 5.7% synthesized, 13.4% routed |
-| Starting utilization | 47% over the L | 46.81% at the frozen outline (run 02) |
-| Static IR drop | <= 3% per rail | 0.77% VDD, 0.79% VSS |
-| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 7.2% mean error, 94.0% of nets within 20% (met) |
-| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.4% mean error, 56.0% within 20% (**not met**, pending) |
+| Hit latency | <= 13 cycles | 10 on an idle block; 11 at worst for the hits that the latency rule covers under steady traffic after misses (`test=drain`) |
+| Cells | about 50,000 | 49,096 synthesized at 16 decoders (43,440 at 8, run 01) |
+| SLVT share | <= 25% of cells | 4.6% synthesized, 10.2% routed |
+| Starting utilization | 47% over the L | 46.84% at the frozen outline |
+| Static IR drop | <= 3% per rail | 0.77% VDD, 0.80% VSS |
+| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 8.1% mean error, 91.5% of nets within 20% (met) |
+| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.3% mean error, 53.0% within 20% (**not met**, pending) |
 | Stage margins | loss per stage within its margin | WNS 4.1, 4.1, 4.2, 4.4 and 4.5 ps from placement to sign-off; no stage lost slack (met) |
 
 ## Status
 
 Kokanee-TXC is **not signed off**: the sign-off command gives SIGNOFF PASS
-on run 05, but one of the specification's flow figures, the RC correlation
+on run 07, but one of the specification's flow figures, the RC correlation
 of worst sink delay, misses its bars, and it stands in `signoff/pending`.
 
 Closed:
-- the specification, interface note, plan review table and integration
-  notes (`doc/`), and the two protocol models with their findings;
-- the full RTL at 16 decoders, frozen at commit 18bd4c2, and the outline,
-  frozen at 262.224 x 174.960 um with a 104.976 x 77.760 um notch from the
-  first synthesis's 49,039 cells (run table, section RTL freeze);
-- the reference model and testbench: ten runs, 100% of lines and branches,
-  all mutants of the default draw caught;
+- the specification, interface note, plan review table (R1 to R13) and
+  integration notes (`doc/`), and the two protocol models with their
+  findings;
+- the full RTL at 16 decoders. It was frozen at commit 18bd4c2 and changed
+  once since, at 6923f17, for two faults that a second review found and
+  failing bench cases confirmed: the FIFO path now drains after the last
+  owed fill, so that hits under steady traffic return to the 10-cycle
+  latency, and each slot has two upper index bits, so that misses reach the
+  whole 32-bit address space. The outline stayed frozen at 262.224 x 174.960
+  um with a 104.976 x 77.760 um notch (run table, section RTL freeze);
+- the reference model and testbench: eleven runs, 100% of lines and
+  branches, all mutants of the default draw caught;
 - synthesis, scan (sixteen chains, checked by a shift simulation through
   every chain), clock tree, routing, ECO stage, GDS and hand-off views, with
-  a whole sign-off that passes from a clean checkout (runs 04 and 05);
-- the project's own checks that pass on run 05: scan shift, no unknown
+  a whole sign-off that passes from a clean checkout (runs 04, 05 and 07);
+- the project's own checks that pass on run 07: scan shift, no unknown
   control output after reset, SLVT share, stage margins, and the 8-decoder
   build (500 quads per thousand cycles, 11 cycles of latency).
 
 Open:
-- RC correlation of worst sink delay (figures above). The router moves wire
-  between layers after the global route, so path resistance to the worst
-  sink differs by about 18% a net, which no per-layer table foretells.
-  Capacitance passes.
+- RC correlation of worst sink delay (figures above). The router keeps the
+  global route's footprint but picks the layer of each run itself (62% of
+  the wire lies on the guide's layer) and adds vias, so path resistance to
+  the worst sink differs by about 19% a net. Four levers gained two points at
+  most (run 06). Capacitance passes.
+- Draining the FIFO path costs throughput when misses come one at a time:
+  653 quads per thousand cycles with one quad in 200 missing, and 902 with
+  one in 1,000, at an L2 latency of 100 cycles (`test=drain`). It follows
+  from the 13-cycle limit and in-order return (plan review R11).
 - The reset feed-through from `rst_n` to `miss_valid` closes with 4.5 ps,
-  and hold at FF with 3.8 ps; small layout changes move both by a few ps.
+  and hold at FF with 6.4 ps; small layout changes move both by a few ps.
 - The router's timer shows the feed-through about 40 ps worse than
   sign-off's after the clock tree (it derates the reference pin's latency
   differently at launch and capture), so the flow's repair chases a miss
   that sign-off does not see. The stage-margin check therefore times every
   stage with OpenROAD's timer.
-- The router leaves 1,032 markers at the request pins on the notch's edges,
-  which sign-off's routing, DRC and LVS checks do not report.
-- A second mutant draw (`--seed 2`) leaves two survivors that do not reach
-  the ports (a fill-buffer gate enable in reset, the invalidate bit at the
-  end of the reset tag clear); they have no test.
+- The router leaves 1,032 markers at the request pins on the notch's edges
+  (it takes the notch for an obstruction that the pins touch), which
+  sign-off's routing, DRC and LVS checks do not report.
+- A second mutant draw (`--seed 2`) leaves one survivor, the reset term of a
+  fill-buffer entry's clock-gate enable. The entries hold data only, which
+  is never read before a fill writes it, so no port shows the mutant, and it
+  has no test.
 - `make model` runs outside CI and needs Debian's `rumur`.
 
 ## Building
@@ -92,7 +106,7 @@ merges the GDS, and Verilator runs the testbench for sign-off.
 | `make synth` | netlist in `build/synth/` |
 | `make build/pnr/7_eco.gds` | floorplan to routed, ECO'd and streamed layout in `build/pnr/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own_checks` | scan shift, reset X, SLVT share, RC correlation, stage margins, 8 decoders |
 | `make equivalence`, `make equivalence_placed` | equivalence of the synthesized and placed netlists with the RTL |
 | `make floorplan_check` | the placed design against the floorplan and scan targets |

@@ -21,11 +21,11 @@ proc input_port_net {net} {
   return 0
 }
 
-# Sizes of a cell's own kind in the SLVT flavour, by the kit's names (AND2x4_ASAP7_75t_SL).
 proc swap {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
+# Sizes of a cell's own kind in the SLVT flavour, by the kit's names (AND2x4_ASAP7_75t_SL).
 proc fast_sizes {master} {
   regexp {^(.*?)x[0-9p]+f?_(.*)_[A-Z]+$} $master -> kind suffix
   lmap cell [get_lib_cells */${kind}x*_${suffix}_SL] { get_name $cell }

@@ -68,8 +68,9 @@ module txc_fill_buffer
   assign credit_free = credits != '0;
   assign read_valid = arrived != '0;
 
-  // A fill in its write cycle no longer counts, so that req_ready can fall one edge earlier.
-  assign fill_pending = outstanding > COUNT_BITS'(write);
+  // A fill in its write cycle no longer counts, so that req_ready can fall one edge earlier. The
+  // port register stands for the write, which keeps rst_n off the path into the tag stage.
+  assign fill_pending = outstanding > COUNT_BITS'(port_valid);
 
   // ENTRIES
   logic [FILL_ENTRIES-1:0][127:0] entry;

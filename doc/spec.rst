@@ -303,21 +303,21 @@ The 8-decoder build is kept working by the project's own test, which also
 shows its throughput.
 
 The drain and the upper index bits (review rows R8 and R9) came after the
-outline was frozen. The synthesis of run 07 counts 49,096 cells (13,062
+outline was frozen. The synthesis of run 08 counts 48,955 cells (13,062
 flops), which fills the frozen outline to 46.84%:
 
 =================  ========  ========================================
 Unit               Cells     Note
 =================  ========  ========================================
-back end           24,322    crossbar, 16 decoders, output
-merge              7,690     120 compares, pass formation, slot table
-fill buffer        4,554     32 x 128 bits in flip-flops
-top level glue     4,659     port logic and shared nets
-input buffer       2,636     two 512-bit entries
-FIFO control       1,460     pair register, head queue
-tag control        1,432
-head control       1,182     stage 4 and holding registers
-miss queue         756
+back end           24,295    crossbar, 16 decoders, output
+merge              7,655     120 compares, pass formation, slot table
+fill buffer        4,567     32 x 128 bits in flip-flops
+top level glue     4,730     port logic and shared nets
+input buffer       2,634     two 512-bit entries
+FIFO control       1,466     pair register, head queue
+tag control        1,423
+head control       1,022     stage 4 and holding registers
+miss queue         758
 SRAM wrappers      405
 =================  ========  ========================================
 

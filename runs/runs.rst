@@ -82,6 +82,15 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 0
      - 8,805.5
+   * - 08 signing run, owed fill from the port register
+     - 89265cf
+     - SIGNOFF PASS
+     - +4.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 8,870.1
 
 RTL freeze
 ----------
@@ -93,7 +102,9 @@ failing bench cases confirmed on the frozen RTL (R8 and R9 in the plan review
 table), and commit 6923f17 changed the RTL for them: the FIFO path is drained
 after the last owed fill, and each slot has two upper index bits. The change
 added 373 cells (49,096 at the next synthesis, against 48,723 in run 05), and
-the outline stayed frozen, at 46.84% utilization.
+the outline stayed frozen, at 46.84% utilization. Commit 89265cf then took
+``rst_n`` off the owed-fill count that run 07's worst register path went
+through, without a change of behaviour (48,955 cells).
 
 The outline is frozen at the figures of the first synthesis (49,039 cells,
 6,945.8 um2 of cells and 10,174.7 um2 of SRAMs at 47%): a bounding rectangle
@@ -113,3 +124,4 @@ Records
    05_signing_run
    06_rc_delay_study
    07_signing_run
+   08_signing_run

@@ -9,41 +9,40 @@ with ten SRAMs, inside an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run 07: four slices of tag bank over data
+The picture is the routed block of run 08: four slices of tag bank over data
 bank stand in the west leg, the two latency-FIFO SRAMs sit under the notch
 that the address unit takes, and texels leave on the south edge.
 
 ## Targets and results
 
-Figures are from run 07, a clean checkout of commit f58acca built from RTL to
-GDS and signed off by one `make signoff SIGNOFF_FLAGS=--record`
-(`runs/signoff.csv`, records in `runs/`). Timing, power and IR figures rest on
-the SRAMs' typical-only views and the specification's macro powers, so they
-are estimates. The only flow change since, at 9a7f95b, gives the ECO stage's
-pass-through copy the time of the copy so that make does not run the stage
-again; it leaves the database byte for byte as it was.
+Figures are from run 08, a clean checkout of commit 89265cf built from RTL to
+GDS and signed off by one `make signoff SIGNOFF_FLAGS=--record`, followed by
+`make handoff` (`runs/signoff.csv`, records in `runs/`). Later commits change
+documents and run records only. Timing, power and IR figures rest on the
+SRAMs' typical-only views and the specification's macro powers, so they are
+estimates.
 
-| Target | Limit | Result (run 07) |
+| Target | Limit | Result (run 08) |
 |---|---|---|
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed |
-| Setup at SS, 0.63 V, 100 C | WNS >= 0 | +4.5 ps (reset feed-through), +74.8 ps on register paths |
-| Hold at SS and FF | >= 0 | +6.4 ps at FF, +27.3 ps at SS |
+| Setup at SS, 0.63 V, 100 C | WNS >= 0 | +4.7 ps (reset feed-through), +72.0 ps on register paths |
+| Hold at SS and FF | >= 0 | +6.3 ps at FF, +26.9 ps at SS |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC, checked by sign-off |
-| Port budgets | 328 / 375 / 469 in, 328 / 375 / 516 out | checked by sign-off; port skew 9.6 ps (at most 46.9) |
+| Port budgets | 328 / 375 / 469 in, 328 / 375 / 516 out | checked by sign-off; port skew 6.9 ps (at most 46.9) |
 | Hit throughput | >= 990 quads per 1000 cycles | 1000 |
 | Hit latency | <= 13 cycles | 10 on an idle block; 11 at worst for the hits that the latency rule covers under steady traffic after misses (`test=drain`) |
-| Cells | about 50,000 | 49,096 synthesized at 16 decoders (43,440 at 8, run 01) |
-| SLVT share | <= 25% of cells | 4.6% synthesized, 10.2% routed |
+| Cells | about 50,000 | 48,955 synthesized at 16 decoders (43,440 at 8, run 01) |
+| SLVT share | <= 25% of cells | 5.2% synthesized, 9.5% routed |
 | Starting utilization | 47% over the L | 46.84% at the frozen outline |
 | Static IR drop | <= 3% per rail | 0.77% VDD, 0.80% VSS |
-| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 8.1% mean error, 91.5% of nets within 20% (met) |
-| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.3% mean error, 53.0% within 20% (**not met**, pending) |
-| Stage margins | loss per stage within its margin | WNS 4.1, 4.1, 4.2, 4.4 and 4.5 ps from placement to sign-off; no stage lost slack (met) |
+| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 8.2% mean error, 91.7% of nets within 20% (met) |
+| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.7% mean error, 51.8% within 20% (**not met**, pending) |
+| Stage margins | loss per stage within its margin | WNS 3.5, 4.2, 4.3, 4.6 and 4.7 ps from placement to sign-off; no stage lost slack (met) |
 
 ## Status
 
 Kokanee-TXC is **not signed off**: the sign-off command gives SIGNOFF PASS
-on run 07, but one of the specification's flow figures, the RC correlation
+on run 08, but one of the specification's flow figures, the RC correlation
 of worst sink delay, misses its bars, and it stands in `signoff/pending`.
 
 Closed:
@@ -51,18 +50,21 @@ Closed:
   integration notes (`doc/`), and the two protocol models with their
   findings;
 - the full RTL at 16 decoders. It was frozen at commit 18bd4c2 and changed
-  once since, at 6923f17, for two faults that a second review found and
-  failing bench cases confirmed: the FIFO path now drains after the last
-  owed fill, so that hits under steady traffic return to the 10-cycle
-  latency, and each slot has two upper index bits, so that misses reach the
-  whole 32-bit address space. The outline stayed frozen at 262.224 x 174.960
-  um with a 104.976 x 77.760 um notch (run table, section RTL freeze);
+  since, at 6923f17, for two faults that a second review found and failing
+  bench cases confirmed: the FIFO path now drains after the last owed fill,
+  so that hits under steady traffic return to the 10-cycle latency, and each
+  slot has two upper index bits, so that misses reach the whole 32-bit
+  address space. The outline stayed frozen at 262.224 x 174.960
+  um with a 104.976 x 77.760 um notch (run table, section RTL freeze).
+  Commit 89265cf then took `rst_n` off the owed-fill count without a change
+  of behaviour;
 - the reference model and testbench: eleven runs, 100% of lines and
   branches, all mutants of the default draw caught;
 - synthesis, scan (sixteen chains, checked by a shift simulation through
   every chain), clock tree, routing, ECO stage, GDS and hand-off views, with
-  a whole sign-off that passes from a clean checkout (runs 04, 05 and 07);
-- the project's own checks that pass on run 07: scan shift, no unknown
+  a whole sign-off that passes from a clean checkout (runs 04, 05, 07 and
+  08);
+- the project's own checks that pass on run 08: scan shift, no unknown
   control output after reset, SLVT share, stage margins, and the 8-decoder
   build (500 quads per thousand cycles, 11 cycles of latency).
 
@@ -76,8 +78,8 @@ Open:
   653 quads per thousand cycles with one quad in 200 missing, and 902 with
   one in 1,000, at an L2 latency of 100 cycles (`test=drain`). It follows
   from the 13-cycle limit and in-order return (plan review R11).
-- The reset feed-through from `rst_n` to `miss_valid` closes with 4.5 ps,
-  and hold at FF with 6.4 ps; small layout changes move both by a few ps.
+- The reset feed-through from `rst_n` to `miss_valid` closes with 4.7 ps,
+  and hold at FF with 6.3 ps; small layout changes move both by a few ps.
 - The router's timer shows the feed-through about 40 ps worse than
   sign-off's after the clock tree (it derates the reference pin's latency
   differently at launch and capture), so the flow's repair chases a miss

@@ -15,7 +15,7 @@ request bits listed and the outline pinned) was built from RTL to GDS with
     PASS  lvs          7 of 7 items passed
     PASS  ir           2 of 2 items passed
     ...
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS kokanee_txc: 27 passed; not applicable: lock, frozen,
     antenna, rebuilt, levels, faults, record

@@ -78,3 +78,8 @@ min = 990
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# FROZEN OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 45878.8

@@ -34,6 +34,7 @@ estimates.
 | Cells | about 50,000 | 48,955 synthesized at 16 decoders (43,440 at 8, run 01) |
 | SLVT share | <= 25% of cells | 5.2% synthesized, 9.5% routed |
 | Starting utilization | 47% over the L | 46.84% at the frozen outline |
+| Die area (goal) | at most 45,878.8 um2, the bounding rectangle of the frozen L | 45,878.7 um2 (262.224 x 174.960 um) |
 | Static IR drop | <= 3% per rail | 0.77% VDD, 0.80% VSS |
 | RC correlation, capacitance | 10% mean, 90% of nets within 20% | 8.2% mean error, 91.7% of nets within 20% (met) |
 | RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.7% mean error, 51.8% within 20% (**not met**, pending) |

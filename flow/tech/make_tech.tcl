@@ -1,8 +1,8 @@
-if {[llength $argv] != 1} {
-  puts stderr "usage: tclsh flow/tech/make_tech.tcl OUT_DIR"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+  puts stderr "usage: tclsh flow/tech/make_tech.tcl OUT_DIR ?CHANGES.tcl?"
   exit 2
 }
-set out_dir [lindex $argv 0]
+lassign $argv out_dir changes
 if {![info exists env(FLOW_HOME)]} {
   puts stderr "FLOW_HOME is not set"
   exit 2
@@ -10,6 +10,9 @@ if {![info exists env(FLOW_HOME)]} {
 set platform [file join $env(FLOW_HOME) platforms asap7]
 source [file join [file dirname [info script]] cells.tcl]
 source [file join [file dirname [info script]] rc_fit.tcl]
+
+# Changes of a fault test, read over the lists
+if {$changes ne ""} { source $changes }
 
 # Everything is written to a scratch folder, which replaces OUT_DIR only when all checks pass
 set final_dir $out_dir
@@ -114,6 +117,7 @@ foreach cell [concat [list $tap_cell] $fill_cells] { check_cell $cell 0 }
 set all_cells [lsort -unique [concat $lef_cells [dict keys $liberty_cells]]]
 set dont_use_lines {}
 set dont_use_cells {}
+set barred_by [dict create]
 foreach {pattern reason} $dont_use {
   set matches [lsearch -all -inline -glob $all_cells $pattern]
   if {![llength $matches]} { fail "don't-use pattern $pattern matches no cell of the kit" }
@@ -122,11 +126,21 @@ foreach {pattern reason} $dont_use {
   }
   lappend dont_use_lines [format "%-18s %s" $pattern $reason]
   foreach cell [concat $used_lef_cells [dict keys $liberty_cells]] {
-    if {[string match $pattern $cell]} { lappend dont_use_cells $cell }
+    if {[string match $pattern $cell]} {
+      lappend dont_use_cells $cell
+      dict lappend barred_by $cell $pattern
+    }
   }
 }
 set dont_use_cells [lsort -unique $dont_use_cells]
 write_lines dont_use.txt $dont_use_lines
+
+# Every barred cell of the lists read, with the pattern that bars it
+set barred_lines {}
+foreach cell $dont_use_cells {
+  lappend barred_lines [format "%-28s %s" $cell [join [lsort -unique [dict get $barred_by $cell]]]]
+}
+write_lines dont_use_cells.txt $barred_lines
 
 # CELL LISTS
 write_lines clock_cells.txt [concat $clock_buffers $clock_inverters [list $clock_gate]]
@@ -334,4 +348,5 @@ if {$failures} {
 }
 file delete -force $final_dir
 file rename $out_dir $final_dir
+puts "tech: [llength $dont_use_cells] cells barred by [expr {[llength $dont_use] / 2}] don't-use patterns"
 puts "tech: wrote [llength [glob -directory $final_dir *]] files to $final_dir"

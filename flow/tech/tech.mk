@@ -18,6 +18,24 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl &: $(STAMP_DIR)/tech.sha
 
 tech: $(TECH_DIR)/tech.tcl
 
+# FAULT TEST
+# The set-up must refuse its bad input from tests/cases, name each fault and leave no folder behind.
+TECH_FAULT_DIR = $(BUILD)/tech_fault
+TECH_FAULT_CASE = tests/cases/tech_unmatched_dont_use.tcl
+TECH_FAULTS = "don't-use pattern NAND6x\*_ASAP7_75t_\* matches no cell" "BUFx16f_ASAP7_75t_L is listed for use but BUFx16f_\* bars it"
+
+tech_fault:
+	rm -rf $(TECH_FAULT_DIR) && mkdir -p $(TECH_FAULT_DIR)
+	@if tclsh flow/tech/make_tech.tcl $(TECH_FAULT_DIR)/tech $(TECH_FAULT_CASE) > $(TECH_FAULT_DIR)/make_tech.log 2>&1; then \
+	  echo "the technology set-up passed its bad input"; exit 1; fi
+	@for fault in $(TECH_FAULTS); do \
+	  grep -q "$$fault" $(TECH_FAULT_DIR)/make_tech.log || { echo "fault not reported: $$fault"; exit 1; }; \
+	done
+	@test ! -e $(TECH_FAULT_DIR)/tech && test ! -e $(TECH_FAULT_DIR)/tech.partial \
+	  || { echo "the failed set-up left a folder in $(TECH_FAULT_DIR)"; exit 1; }
+	@cat $(TECH_FAULT_DIR)/make_tech.log
+	@echo "the technology set-up fails on its bad input, as it must"
+
 FORCE:
 
-.PHONY: tech FORCE
+.PHONY: tech tech_fault FORCE

@@ -151,6 +151,23 @@ $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/handoff.sha
 	done
 	@grep -h '^handoff:' $(PNR_DIR)/handoff.log
 
+$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_chains.txt: $(PNR_DIR)/chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# MANIFEST
+# The manifest is written again on every call, so that it names the commit that the views were last
+# checked against. It fails on a missing or empty view.
+$(HANDOFF_DIR)/$(TOP)_manifest.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_chains.txt \
+                                     flow/handoff_manifest.py FORCE
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) $(TOP) $@
+
+handoff: $(HANDOFF_DIR)/$(TOP)_manifest.txt
+
 # PICTURES
 INPUTS_pictures = $(PNR_DIR)/4_place.def flow/picture.tcl flow/settings.tcl $(TECH_DIR)/tech.tcl
 $(PICTURE_DIR)/placed.png: $(PNR_DIR)/pictures.sha

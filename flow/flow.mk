@@ -149,7 +149,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/handoff.sha
 	  HANDOFF_DIR=$(HANDOFF_DIR) FINAL_DB=$(PNR_DIR)/7_eco.odb HANDOFF_CORNER=$$corner \
 	    $(call run_stage,flow/handoff.tcl,handoff_$$corner) || exit 1; \
 	done
-	@grep -h '^handoff:' $(PNR_DIR)/handoff.log
+	@grep -h '^handoff:' $(PNR_DIR)/handoff.log $(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/handoff_$(corner).log)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
 	@mkdir -p $(@D)
@@ -159,14 +159,40 @@ $(HANDOFF_DIR)/$(TOP)_chains.txt: $(PNR_DIR)/chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# MANIFEST
+# MANIFEST AND PORT TIMING
 # The manifest is written again on every call, so that it names the commit that the views were last
 # checked against. It fails on a missing or empty view.
 $(HANDOFF_DIR)/$(TOP)_manifest.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_chains.txt \
                                      flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) $(TOP) $@
 
-handoff: $(HANDOFF_DIR)/$(TOP)_manifest.txt
+$(HANDOFF_DIR)/$(TOP)_port_timing.rst: $(HANDOFF_DIR)/$(TOP)_manifest.txt flow/port_timing.py
+	python3 flow/port_timing.py $(HANDOFF_DIR) $(TOP) > $@.new
+	mv $@.new $@
+	@cat $@
+
+handoff: $(HANDOFF_DIR)/$(TOP)_manifest.txt $(HANDOFF_DIR)/$(TOP)_port_timing.rst
+
+# FAULTS
+# The manifest must fail on an empty view, and port timing on a slow view without setup arcs.
+HANDOFF_FAULT_DIR = $(BUILD)/handoff_faults
+HANDOFF_LINKED = $(TOP).v $(TOP).lef $(TOP)_ff.lib $(TOP)_ss.spef $(TOP)_ff.spef $(TOP)_func.sdc \
+                 $(TOP)_shift.sdc $(TOP).gds $(TOP)_chains.txt $(TOP)_manifest.txt
+handoff_faults: $(HANDOFF_DIR)/$(TOP)_manifest.txt
+	rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)
+	for name in $(HANDOFF_LINKED); do ln -s $(abspath $(HANDOFF_DIR))/$$name $(HANDOFF_FAULT_DIR)/$$name; done
+	sed 's/setup_rising/setup_removed/' $(HANDOFF_DIR)/$(TOP)_ss.lib > $(HANDOFF_FAULT_DIR)/$(TOP)_ss.lib
+	if python3 flow/port_timing.py $(HANDOFF_FAULT_DIR) $(TOP) > $(HANDOFF_FAULT_DIR)/port_timing.log 2>&1; then \
+	  echo "port timing passed a view without setup arcs"; exit 1; fi
+	grep 'request inputs have no setup_rising arc at ss' $(HANDOFF_FAULT_DIR)/port_timing.log
+	rm $(HANDOFF_FAULT_DIR)/$(TOP).lef && touch $(HANDOFF_FAULT_DIR)/$(TOP).lef
+	if python3 flow/handoff_manifest.py $(HANDOFF_FAULT_DIR) $(TOP) $(HANDOFF_FAULT_DIR)/manifest.txt \
+	  > $(HANDOFF_FAULT_DIR)/manifest.log 2>&1; then echo "manifest passed an empty view"; exit 1; fi
+	grep 'abstract view $(TOP).lef is empty' $(HANDOFF_FAULT_DIR)/manifest.log
+	test ! -e $(HANDOFF_FAULT_DIR)/manifest.txt
+	@echo "handoff_faults: both fail on their bad inputs, as they must"
+
+.PHONY: handoff_faults
 
 # PICTURES
 INPUTS_pictures = $(PNR_DIR)/4_place.def flow/picture.tcl flow/settings.tcl $(TECH_DIR)/tech.tcl

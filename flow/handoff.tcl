@@ -23,6 +23,12 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   set_propagated_clock [all_clocks]
   read_spef $handoff/${top}_$corner.spef
   write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+
+  # CLOCK LATENCY
+  # The views time every arc from the clk pin, while the port budgets count from the mean arrival at
+  # the registers, so the level above needs the latency to balance its own tree to.
+  report_clock_latency
+  puts [format "handoff: %s clock latency, mean arrival at the registers %.1f ps" $corner [mean_clock_arrival clk]]
   exit
 }
 

@@ -1,42 +1,272 @@
 Kokanee-TXC integration notes
 =============================
 
-These notes are for the chip team that places Kokanee-TXC beside the address
-unit, the filter unit and the L2. The ports and their behaviour are in the
-interface note (Kokanee-TXC interface).
+Kokanee-TXC is the texel cache of one texture unit, built flat as
+``kokanee_txc`` on ASAP7 at 1.067 GHz (0.937 ns) with one clock, ten SRAMs
+and about 49,000 cells. It is an L of 262.224 x 174.960 um whose north-east
+notch of 104.976 x 77.760 um is taken by the address unit. Requests come from
+the address unit, texels go to the filter unit, and misses and fills go to
+and from the L2. The ports and their behaviour are in the interface note
+(Kokanee-TXC interface). These notes are for the chip team that places the
+block and state what the level above must keep to.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into
-``build/handoff/``. ``make`` rebuilds them from a clean checkout.
+``make handoff`` writes the views of the routed block into ``handoff/`` of
+the build folder. It stops when any view is missing or empty, so a folder
+that it finished holds all of them.
 
-=========================  =================================================
-File                       Contents
-=========================  =================================================
-``kokanee_txc.v``          final netlist, scan stitched, without fill cells
-``kokanee_txc.lef``        abstract with the L outline; the notch is free
-``kokanee_txc_ss.lib``     timing view at the slow corner
-``kokanee_txc_ff.lib``     timing view at the fast corner
-``kokanee_txc_ss.spef``    parasitics of the final layout
-``kokanee_txc_ff.spef``    the same extraction (the kit has one RC set)
-``kokanee_txc_func.sdc``   constraints of the ``func`` mode as timed
-``kokanee_txc_shift.sdc``  constraints of the ``shift`` mode as timed
-``7_eco.gds``              the GDS, in ``build/pnr/``
-=========================  =================================================
+===============================  =============================================
+File                             Contents
+===============================  =============================================
+``kokanee_txc.v``                final netlist, scan stitched, without fill,
+                                 decap and tap cells
+``kokanee_txc.lef``              abstract, whose SIZE is the bounding
+                                 rectangle and whose pins and obstructions
+                                 cover the L only
+``kokanee_txc_ss.lib``           timing view at SS (0.63 V, 100 C)
+``kokanee_txc_ff.lib``           timing view at FF (0.77 V, 0 C)
+``kokanee_txc_ss.spef``          parasitics of the final layout
+``kokanee_txc_ff.spef``          the same extraction (the kit has one RC set)
+``kokanee_txc_func.sdc``         constraints of the ``func`` mode as timed
+``kokanee_txc_shift.sdc``        constraints of the ``shift`` mode as timed
+``kokanee_txc.gds``              layout, with the SRAMs as empty cells
+``kokanee_txc_chains.txt``       scan chains in shift order
+``kokanee_txc_manifest.txt``     size and SHA-256 of each view above, and the
+                                 commit they were written at, flagged when the
+                                 work tree had changes
+``kokanee_txc_port_timing.rst``  port timing read from the two timing views
+                                 (section Port timing)
+===============================  =============================================
 
 Each timing view is written in a session of its own, from the functional SDC
 without its driving cell, so that the fast view has the fast clock-to-output
-and the port driver is not counted twice.
+and the port driver is not counted twice. The SRAMs have a typical view only,
+which serves both corners, so every figure that passes through an SRAM is an
+estimate.
 
-Placement beside the address unit
----------------------------------
+The SDCs give each port delay against the clock pin of one register near the
+mean clock arrival (``-reference_pin``). They are meant for flat timing of the
+block with its netlist and SPEF. The level above times the block from the
+timing views.
 
-The block is an L of 262.224 x 174.960 um with a notch of 104.976 x
-77.760 um at the north-east corner, which the address unit takes. The notch
-holds no rows, cells, pins, wires or straps. Requests enter on the notch's
-west and south edges, texels leave on the south edge in tap order, and misses
-and fills face the L2 on the lower west edge.
+Outline and pins
+----------------
+
+The die is drawn as a polygon, with the notch from (157.248, 97.200) to the
+north-east corner. The notch holds no rows, cells, pins, wires or straps.
+Requests enter on the notch's west and south edges, texels leave on the
+south edge in tap order, and misses and fills face the L2 on the lower west
+edge. Every pin is 0.5 um deep and one track wide (0.024 um), on M4 on the
+west and east edges and M5 on the south and north edges. Neighbouring pins
+stand 0.336 to 0.384 um apart on the notch and the lower west edge, and 0.480
+to 0.528 um apart on the south edge.
+
+=======================  =====  ================================================  ===================
+Edge                     Layer  Ports, in order                                   Centres (um)
+=======================  =====  ================================================  ===================
+notch west, x = 157.248  M4     ``req_data[511]`` down to ``req_data[293]``,      y = 172.764 to
+                                north to south                                    97.260
+notch south, y = 97.2    M5     ``req_data[292]`` down to ``req_data[256]``,      x = 157.500 to
+                                ``req_valid``, ``req_ready``, ``clk``,            260.028
+                                ``scan_en``, ``req_data[255]`` down to
+                                ``req_data[0]``, west to east
+south, y = 0             M5     ``tex_valid``, ``tex_ready``, ``tex_quad[0]``     x = 2.268 to
+                                to ``[7]``, ``tex_data[0]`` to ``[511]``,         259.980
+                                west to east
+west, lower              M4     ``rst_n``, ``miss_valid``, ``miss_addr[0]`` to    y = 63.708 to
+                                ``[31]``, ``fill_valid``, ``fill_data[0]`` to     2.172
+                                ``[127]``, north to south
+west, upper              M4     ``scan_in[0]``, ``scan_out[0]`` to                y = 71.388 to
+                                ``scan_in[4]``, ``scan_out[4]``, south to north   170.844
+north, y = 174.96        M5     ``scan_in[5]``, ``scan_out[5]`` to                x = 10.908 to
+                                ``scan_in[11]``, ``scan_out[11]``, west to east   154.524
+east, x = 262.224        M4     ``scan_in[12]``, ``scan_out[12]`` to              y = 84.876 to
+                                ``scan_in[15]``, ``scan_out[15]``, north to       7.500
+                                south
+=======================  =====  ================================================  ===================
+
+The pins of the notch lie inside the block, against its edges. Their M4
+shapes run from x = 156.748 to 157.248 um and their M5 shapes from y = 96.7 to
+97.2 um. The address unit's wires reach them from inside the notch. The two
+edges meet between ``req_data[293]`` and ``req_data[292]``, and ``clk`` stands
+13.8 um east of that corner, next to ``scan_en``.
+
+Clock
+-----
+
+``clk`` drives one tree inside the block, to the registers and, through a
+buffer each, to the SRAMs. The hand-off sessions measured it on the extracted
+layout described under Port timing:
+
+======  ==========================  ======================================
+Corner  Mean arrival at registers   Earliest to latest arrival, rising
+======  ==========================  ======================================
+SS      265.8 ps                    239.6 to 294.8 ps
+FF      166.5 ps                    148.3 to 185.4 ps
+======  ==========================  ======================================
+
+The earliest and latest figures carry the SDC's early and late derates, so
+their spread is wider than the skew of the tree. The port budgets count from
+the mean arrival at the registers. The parent's tree must therefore take the
+block's ``clk`` pin as a sink with an insertion delay of 265.8 ps at SS and
+166.5 ps at FF. The timing views hold the tree as minimum and maximum clock
+tree paths, which the clock latency rows of the port timing table read at
+20 ps of transition on ``clk``.
+
+Port timing
+-----------
+
+Every port meets a register within one or two gates, and ``rst_n`` also
+reaches three outputs without a register (section Reset). The budgets of the
+``func`` SDC are what the level above must keep to:
+
+- an input must arrive at its pin no later than its budget after the mean
+  clock arrival at the block's registers, and change no earlier than that
+  arrival (the minimum input delay is 0),
+- an output leaves the block no later than the period less 30 ps of
+  uncertainty less its budget after the mean arrival, and the logic after it
+  must take it within its budget,
+- the budgets assume a BUFx4 driver on every input and 5 fF on every output,
+  the SDC's driving cell and load. A slower driver or a heavier load comes
+  out of the block's slack.
+
+Seen from the ``clk`` pin at SS, a request input with its 328 ps budget must
+therefore arrive by 265.8 + 328 = 593.8 ps after the clock edge at the pin.
+
+The table below was written by ``make handoff`` from the timing views of the
+layout that the flow built at commit c03e17d. That layout has run 08's flow
+inputs, since the commits after 89265cf changed documents and limits only,
+and its detailed route has 492,941 um of wire against 492,942 um in run 08's
+sign-off record. It was not signed off again. The views were written from
+that layout and its own technology set-up at commit 14dba8b. The table will
+be taken again from the final signing run.
+
+Each figure is the worst over the interface's ports, read at 20 ps of
+transition on ``clk`` and on the inputs and at 5 fF on the outputs. Setup and
+hold are the constraints of an input against the ``clk`` edge at the pin.
+Max and Min are the latest and earliest delay from the ``clk`` pin to an
+output, and for the feed-throughs from ``rst_n``. The gap of a feed-through
+is the period less the setup uncertainty less the two budgets. ``scan_en``
+is a constant in the ``func`` mode, so it has no arcs.
+
+.. Generated by flow/port_timing.py from the hand-off timing views of commit 14dba8b
+   (work tree with changes), at 20 ps of transition on clk and the inputs and 5 fF
+   on the outputs. Times in ps, budgets from the hand-off func SDC.
+
+==============================  =====  =====
+Clock latency                   SS     FF
+==============================  =====  =====
+clk to the registers, earliest  258.1  160.5
+clk to the registers, latest    301.6  191.2
+==============================  =====  =====
+
+===========  ======  ========  ========  ========  ========
+Inputs       Budget  Setup SS  Setup FF  Hold SS   Hold FF
+===========  ======  ========  ========  ========  ========
+request      328     140.2     29.7      195.2     134.8
+texel ready  375     52.0      22.7      206.2     136.9
+fill         469     -41.1     -64.9     192.8     135.5
+reset        328     206.0     108.4     117.0     85.6
+scan enable  328     constant  constant  constant  constant
+scan in      328     -24.7     -30.6     202.3     137.4
+===========  ======  ========  ========  ========  ========
+
+===================  =========  ======  ======  ======  ======
+Outputs              Budget     Max SS  Max FF  Min SS  Min FF
+===================  =========  ======  ======  ======  ======
+request ready        328        544.7   296.6   506.2   284.9
+texel                375        584.3   319.7   396.1   226.3
+miss                 516        531.9   295.3   406.6   236.0
+scan out             328        595.3   341.4   425.0   240.2
+rst_n to miss_valid  63 (gap)   40.4    24.4    32.7    20.4
+rst_n to req_ready   251 (gap)  133.6   88.0    122.9   80.7
+rst_n to tex_valid   204 (gap)  88.0    53.6    81.6    48.9
+===================  =========  ======  ======  ======  ======
+
+The flat sign-off of run 08 timed the same SDC on the whole block, with the
+driving cells, and gave these figures (run record 08, Signing run with the
+owed fill counted from the port register, and the sign-off record of that
+run). They are estimates, since they rest on the SRAMs' typical views.
+
+=================================  ===========================================
+Figure                             Run 08
+=================================  ===========================================
+Setup WNS at SS, all paths         +4.7 ps, ``rst_n`` to ``miss_valid``
+Setup WNS at SS, register paths    +72.0 ps, ``rst_n`` to a clock gate's enable
+Hold WNS at FF                     +6.3 ps, between two fill-buffer entries
+Hold WNS at SS                     +26.9 ps
+Port skew                          6.9 ps
+=================================  ===========================================
+
+The feed-through from ``rst_n`` to ``miss_valid`` is the block's worst path.
+The view gives it 40.4 ps of its 63 ps gap at SS, and flat sign-off, which
+also counts the BUFx4 driver, leaves 4.7 ps. Sign-off records only the worst
+path of each check, so there is no flat slack per interface.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS are the block's M9 straps, 1.6 um wide and running north to south.
+From the block's origin, VSS straps stand at x = 6.28 + 13.5 k um and VDD
+straps at x = 13.03 + 13.5 k um, 19 of each. West of x = 154 um they run from
+y = 1.071 to 173.889 um, and east of it they stop at y = 96.2 um, below the
+notch. An M8 mesh of the same width and pitch runs east to west under them,
+and the M7, M6 and M5 straps and the M1 and M2 rails carry the supply down
+to the cells and SRAMs.
+
+The parent's grid lands on the M9 straps, either from straps on the Pad layer
+through V9 where they cross, or with M9 straps of its own on the same x
+positions. A parent mesh of the same 13.5 um pitch and offsets lines up with
+them when the block's origin is placed on that pitch. Nothing of the block's
+grid lies in the notch.
+
+The specification limits static IR drop to 3% per rail. Run 08 measured the
+drop inside the block at the sustained workload's activity, with the
+specification's SRAM powers, so its figures are estimates:
+
+====  ===========  =====================  ===============================
+Rail  Block drop   Share of the 3% limit  Left for the levels above
+====  ===========  =====================  ===============================
+VDD   0.77%        26%                    2.23%
+VSS   0.80%        27%                    2.20%
+====  ===========  =====================  ===============================
+
+If the chip holds the same 3% per rail from the bumps to the cells, the
+parent's grid and the package share what is left.
+
+Blockages and routing over the block
+------------------------------------
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power
+only. The abstract obstructs each shape of the block on its own layer, cut
+back to the L, rather than each layer as a whole, and the notch is free on
+every layer.
+
+=====  ==================================================  ==================
+Layer  Use in the block                                    L obstructed
+=====  ==================================================  ==================
+M1     cell pins and rails                                 89%
+M2     signals and rails                                   90%
+M3     signals                                             74%
+M4     signals, clock, pins on the west, east and notch    78%
+       west edges
+M5     signals, clock, straps every 2.16 um, pins on the   62%
+       south, north and notch south edges
+M6     signals, clock, straps every 4.32 um                73%
+M7     signals, clock, straps every 10.8 um                38%
+M8     supply mesh, east to west                           22%
+M9     supply mesh and supply pins, north to south         23%
+Pad    not used                                            0%
+=====  ==================================================  ==================
+
+- The parent must not route over the L on M1 to M7. The abstract leaves gaps
+  between the block's shapes there, so the parent adds a routing blockage of
+  its own on those layers over the L.
+- Signals of the parent may cross the L on M8 and M9 between the mesh straps,
+  which leave 5.15 um between neighbours, and on Pad.
+- The notch belongs to the address unit on every layer.
 
 Requests and misses
 -------------------
@@ -48,40 +278,57 @@ Requests and misses
   slot.
 - After a miss, once its last fill has arrived, ``req_ready`` stays low while
   the quads that queued behind it drain, for about one cycle per queued pass
-  (at most 128 passes). Quads taken after that come back in 10 cycles. The shader
-  core's return queue sees the 13-cycle latency only for such quads; quads
-  taken behind a miss wait for its fill.
-
-Supplies and clock
-------------------
-
-- VDD and VSS are the M9 straps of the block's mesh, 1.6 um wide at a 13.5
-  um pitch. The parent's grid lands on them. Signals use M2 to M7 only.
-- ``clk`` enters at the notch's inner corner. The tree's latency is about
-  0.27 ns at the slow corner and 0.17 ns at the fast one. The port budgets
-  count from the mean clock arrival at the registers, so the parent's tree
-  should balance to that latency.
+  (at most 128 passes). Quads taken after that come back in 10 cycles. The
+  shader core's return queue sees the 13-cycle latency only for such quads.
+  Quads taken behind a miss wait for its fill.
 
 Reset
 -----
 
-The reset is synchronous and shared with the L2. The L2 must discard every
-outstanding miss of this block on the same reset. A fill that the L2 sends
-for a miss from before the reset is taken as the answer to the next miss, and
-the block cannot tell it from a new one. A fill already on its way when reset
-rises must arrive within the 128 cycles of the tag clear, where it is
-dropped.
+The reset is synchronous and active low, and it is shared with the L2.
+``rst_n`` is taken at a rising edge of ``clk``, so it must stay low across at
+least one edge. While it is low, ``req_ready``, ``tex_valid`` and
+``miss_valid`` are low from the first cycle on, and fills are dropped.
 
-``rst_n`` reaches ``miss_valid`` through one NAND gate and one inverter in
-63 ps of budget. The parent must deliver ``rst_n`` within the specification's
-input delay (328 ps after the mean clock arrival), because the feed-through
-has only a few picoseconds to spare.
+- The L2 must discard every outstanding miss of this block on the same reset.
+  A fill that the L2 sends for a miss from before the reset is taken as the
+  answer to the next miss, and the block cannot tell it from a new one.
+- A fill already on its way when reset rises must arrive within the 128
+  cycles of the tag clear, where it is dropped.
+- ``req_ready`` first rises at most 132 cycles after the first cycle with
+  ``rst_n`` high.
+
+``rst_n`` gates the three control outputs after their registers, so it
+reaches them combinationally. To ``miss_valid`` it passes its own buffer, one
+NAND gate and the output inverter, in 40.4 ps at SS against a gap of 63 ps
+between the two budgets. The parent must deliver ``rst_n`` within its input
+budget (328 ps after the mean clock arrival) with a driver no weaker than
+BUFx4, because the feed-through has only a few picoseconds to spare in flat
+sign-off. The paths to ``req_ready`` and ``tex_valid`` have 251 ps and
+204 ps.
 
 Scan
 ----
 
-Sixteen chains of 816 or 817 flops run from ``scan_in[i]`` to
-``scan_out[i]`` at up to 100 MHz with ``scan_en`` high. The flops store the
-inverted value, so a chain inverts when it holds an odd number of them; the
-chain file ``build/pnr/chains.txt`` lists the order and the inversion of each
-chain. ``scan_en`` is also the test enable of every clock gate.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en``
+high, at up to 100 MHz (the ``shift`` mode's 10 ns clock). ``scan_en`` is
+also the test enable of every clock gate, so the gates are open while it is
+high. In functional operation ``scan_en`` is held at 0 and ``scan_in`` is
+ignored.
+
+The flops are ASAP7 SDFH cells, which have only a QN output, and each flop
+passes QN to the scan input of the next. A bit is therefore inverted once per
+flop that it passes. A chain of even length gives at ``scan_out`` the bits as
+they were shifted in, and a chain of odd length inverts them. The k-th flop
+from ``scan_in`` holds the shifted bit inverted k - 1 times.
+
+===============================  =====  ===========================
+Chains                           Flops  ``scan_out`` to ``scan_in``
+===============================  =====  ===========================
+0 to 7, 12 and 13                816    same polarity
+8 to 11, 14 and 15               817    inverted
+===============================  =====  ===========================
+
+The 13,062 flops of the layout above are listed in ``kokanee_txc_chains.txt``,
+chain by chain in shift order from ``scan_in`` to ``scan_out``, each chain
+headed by a line with its number, its two ports and its length.

@@ -155,9 +155,10 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_chains.txt: $(PNR_DIR)/chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
+# The chain file comes from the scan stitch, which has no rule of its own, so it is taken once the
+# views are up to date.
+$(HANDOFF_DIR)/$(TOP)_chains.txt: $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/chains.txt $@
 
 # MANIFEST AND PORT TIMING
 # The manifest is written again on every call, so that it names the commit that the views were last

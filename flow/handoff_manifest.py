@@ -59,7 +59,8 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     if changes:
-        tree = f"work tree has changes ({len(changes)} paths), views may not match the commit"
+        paths = "1 path" if len(changes) == 1 else f"{len(changes)} paths"
+        tree = f"work tree has changes ({paths}), views may not match the commit"
     else:
         tree = "work tree clean"
 

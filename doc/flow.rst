@@ -1,0 +1,345 @@
+Kokanee-TXC flow note
+=====================
+
+Kokanee-TXC is built flat as one level, ``kokanee_txc``, on the ASAP7 kit at
+1.067 GHz (0.937 ns). It has about 49,000 standard cells and ten SRAMs in an
+L-shaped outline. The flow that was brought up for it is meant to build the
+next block on the same kit as well. The technology set-up, its cell lists, the
+RC table and the stage margins carry over to it, while the outline,
+floorplan, pins, macros, power grid and layer plan are this block's own and
+are redone. Which tool runs each step, with its version, is given in Tools
+(sections Versions and Steps), the note kept in ``tools/``.
+
+Running the flow
+----------------
+
+Every rule writes below one build folder, given as ``BUILD=folder`` on each
+``make`` command (``build`` when none is given). Each engineer works in a
+folder of their own, and a signing run starts from a clean checkout and an
+empty folder (runs 04, 05, 07 and 08). A target builds whatever it needs
+first, so ``make eco`` alone goes from the RTL to the routed GDS. In order:
+
+=====================  ====================================================
+Target                 Result
+=====================  ====================================================
+``make tech``          technology set-up in ``tech/``
+``make synth``         netlist ``synth/kokanee_txc.v``
+``make floorplan``     outline, SRAMs, pins, taps and scan flops
+``make pdn``           power grid
+``make global_place``  global placement and scan stitch
+``make place``         detailed placement and repair at the slow corner
+``make cts``           clock tree and repair at the slow and fast corners
+``make route``         global route, repair, detailed route and fill
+``make gds``           GDS of the routed layout
+``make eco``           repair on extracted wires, routed again, and its GDS
+``make handoff``       views for the level above in ``handoff/``
+``make signoff``       the layout to the GDS, the sign-off command and the
+                       project's own checks
+=====================  ====================================================
+
+The equivalence checks (``make equivalence`` after synthesis, ``make
+equivalence_placed`` after placement) and ``make floorplan_check`` run
+beside these. ``make ci`` is the landing test, which takes the flow through
+placement.
+
+- ``THREADS`` pins the thread count of every step (8 unless given). It is
+  part of every stage's stamp, so a new count reruns the layout. The layout
+  repeats exactly at a fixed count, as run 04 gave the figures of run 03 to
+  the last digit. A signing run and its reruns therefore keep one count.
+- Each stage has a content stamp, ``pnr/NAME.sha``, which holds the SHA-256
+  of every input (scripts, settings, set-up files and the previous stage's
+  database) and its setting words, such as ``THREADS`` and ``OUTLINE``. A
+  stage runs again only when its stamp changes, whatever the file dates. The
+  stamp is rewritten only when its content changes.
+- The set-up's stamp, ``stamps/tech.sha``, holds the hashes of the three
+  set-up sources and the kit's path. The kit is installed read-only, so its
+  path stands for its content. A new kit in the same place must be followed
+  by a clean build folder.
+- When the ECO stage finds nothing to repair, it passes the routed database
+  through as a copy with the time of the copy, so that make does not run it
+  again (run 07).
+
+Each stage saves its database and writes its log, its time (elapsed, peak
+memory and threads) and its reports beside it in ``pnr/``:
+
+=================  ==================================  =============================================
+Stage              Saved                               Reports
+=================  ==================================  =============================================
+synthesis          ``synth/kokanee_txc.v``             ``synth/cell_count.txt``, ``timing.txt``,
+                                                       ``paths.txt``, ``synth.log``
+floorplan          ``1_floorplan.odb``                 ``outline.rpt``, ``1_floorplan.log``
+power grid         ``2_pdn.odb``                       ``2_pdn.log``
+global placement   ``3_gpl.odb``                       ``chains.txt``, ``3_gpl.log``
+placement          ``4_place.odb``, ``.def``           ``4_place_paths.rpt``, ``4_place_timing.rpt``,
+                                                       static IR drop in ``4_place.log``
+clock tree         ``5_cts.odb``, ``.def``             ``5_cts_paths.rpt``, ``5_cts_timing.rpt``
+route              ``6_final.odb``, ``.def``,          ``6_route_drc.rpt``, ``6_antenna.rpt``,
+                   ``.gds``                            ``6_route_paths.rpt``, ``6_route_timing.rpt``,
+                                                       congestion in ``6_route.log``
+ECO                ``7_eco.odb``, ``.def``, ``.gds``   ``7_eco_paths.rpt``, ``7_eco_timing.rpt``,
+                                                       ``7_eco_drc.rpt`` when routed again
+hand-off           ``handoff/``                        ``handoff.log``, ``handoff_ss.log``,
+                                                       ``handoff_ff.log``, and the manifest
+                                                       and port timing in ``handoff/``
+sign-off                                               ``signoff/full.log``,
+                                                       ``signoff/full/report.json``,
+                                                       ``signoff/own_checks.txt``,
+                                                       ``checks/NAME.txt``
+=================  ==================================  =============================================
+
+Make prints the key lines of each stage log as it goes (``outline:``,
+``place:``, ``cts:``, ``route:``, ``eco:``). Note that the clock tree and
+later stages print setup slack as the router's timer sees it, which shows
+the reset feed-through worse than sign-off does (44 ps worse in run 03). The
+stage-margin check below times every stage as sign-off does.
+
+Kit and block settings
+----------------------
+
+The settings below come with the kit and the flow. The next block takes them
+as they are, and a change to one of them is a change for every block on the
+kit.
+
+=====================================  ==============================================
+Setting                                Kept in
+=====================================  ==============================================
+Liberty flavours, corners, releases    ``flow/tech/cells.tcl``
+Don't-use patterns and reasons         ``flow/tech/cells.tcl``
+Clock, hold, tie, tap and fill cells   ``flow/tech/cells.tcl``
+Port driver that the SDC names         ``flow/tech/cells.tcl``, for the check
+RC table                               ``flow/tech/make_tech.tcl``, with the fitted
+                                       figures in ``flow/tech/rc_fit.tcl``
+Setup margin of each stage             ``flow/margins.tcl``
+Hold margin, 5 ps at FF                ``flow/settings.tcl``, CLOCK TREE
+Site, tap distance, scan flop twins    ``flow/settings.tcl``
+Via cut pitch, M6 to M7 and M8 to M9   ``flow/settings.tcl``, POWER
+=====================================  ==============================================
+
+The wider cut pitch is kept because the default via arrays break the kit's
+cut spacing (Kokanee-TXC specification, section Power grid). Taps stand every
+25 um, inside the 30 um that the kit allows.
+
+These settings belong to this block and are redone for the next one:
+
+=====================================  ==============================================
+Setting                                Kept in
+=====================================  ==============================================
+Outline, pinned at RTL freeze          ``OUTLINE`` in ``flow/flow.mk``
+Utilization, notch and grids           ``flow/settings.tcl``, FLOORPLAN
+SRAMs, slices, halos and channels      ``flow/settings.tcl``, MACROS, and the SRAM
+                                       list in ``flow/tech/cells.tcl``
+Pins                                   ``flow/settings.tcl``, PINS
+Power grid                             ``flow/settings.tcl``, POWER, and
+                                       ``flow/pdn.tcl``
+Layer plan                             ``flow/settings.tcl``, ROUTING (signals M2 to
+                                       M7, clock M4 to M7, power M8 and M9), and
+                                       the layer lists in ``flow/tech/make_tech.tcl``
+Placement density, scan chains         ``flow/settings.tcl``
+Clock-tree skew and slew targets       ``flow/settings.tcl``, CLOCK TREE
+Constraints and port budgets           ``constraints/``
+Reset feed-through repair              ``flow/feedthrough.tcl``
+=====================================  ==============================================
+
+Three items of the set-up are this block's as well. The SRAM list and the
+layer lists name this block's macros and layer plan, and the figures of
+``rc_fit.tcl`` were fitted on this block's first routed layout. The next block
+should start from them and fit the RC table again on its own first route.
+
+Technology set-up
+-----------------
+
+``make tech`` reads the installed kit (``$FLOW_HOME/platforms/asap7``) and
+writes the set-up into ``tech/`` of the build folder. Nothing of the kit is
+copied into the repository. Every list is made at build time and only
+narrows the kit down.
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``lib_<vt>_<corner>.list``      Liberty files of LVT, RVT and SLVT at SS, TT
+                                and FF, five groups each
+``lib_macros.list``             the three SRAMs' Liberty, a typical view only
+``lef.list``                    technology LEF, the three cell LEFs and the
+                                SRAM LEFs
+``dont_use.txt``                each don't-use pattern with its reason
+``dont_use_cells.txt``          each barred cell of the lists read, with the
+                                pattern that bars it
+``clock_cells.txt``             clock buffers, inverters and the clock gate
+``hold_cells.txt``              cells that hold repair may use
+``tie_cells.txt``               tie-high and tie-low cells with their pins
+``tap_cell.txt``                the tap cell
+``fill_cells.txt``              decap and filler cells
+``rc_table.csv``                each layer's geometry, resistance and
+                                capacitance, and each via's resistance
+``rc.tcl``                      layer, via and wire RC as the stages read it
+``tech.tcl``                    all lists as variables for synthesis and
+                                the stages
+==============================  ===============================================
+
+The set-up checks the kit as it writes. It fails, and names every problem,
+when a kit file is missing, a listed cell has no LEF or lacks a corner in
+Liberty, a don't-use pattern matches no cell of the kit, a pattern bars a
+listed clock or tie cell, a layer lacks a pitch, width, direction or
+extraction table, an occupancy lies outside 0 to 1, or the wire mix does not
+add up. It then leaves the previous ``tech/`` as it was. ``make tech_fault``
+runs the set-up on a test case that adds a pattern that matches no cell and
+one that bars a clock buffer, and passes only when the set-up refuses it and
+names both faults.
+
+The patterns bar 189 cells at present, which ``make tech`` prints. Two of
+them, the multi-bit flops and the SRAM flavour, bar none of the libraries
+read. They stay in the list so that a block that adds those libraries does
+not pick the cells up by accident. The delay cells (``HB*``) are barred and
+freed for hold repair only.
+
+Synthesis and every layout stage hash ``tech.tcl`` and ``rc.tcl``. The
+clock tree and later stages also hash ``hold_cells.txt`` and
+``fill_cells.txt``, and the GDS merge ``lef.list``. A change to any of them
+reruns synthesis or the layout from that stage on. When a set-up change should
+leave the layout alone, we compare these files with ``cmp`` against the
+previous build. The stage-margin check's rules follow ``tech.tcl`` and
+``rc.tcl`` by date, so they run again whenever the set-up is rebuilt.
+
+The SRAMs have one typical view, which serves both corners. Every timing
+figure that involves them is an estimate.
+
+RC table
+--------
+
+The stages estimate wires before the detailed route from the RC table, so the
+table decides how much the later stages lose. It is derived from the kit's
+extraction rules as follows:
+
+- Width and pitch of each layer come from the technology LEF, and the
+  spacing is the pitch less the width.
+- A crowded wire lies between the layers below and above, with a neighbour at
+  minimum spacing on either side. A lone wire has no neighbour and only the
+  layer below. Both capacitances come from the rules' tables.
+- Each layer takes a fitted share, its occupancy, of the way from lone to
+  crowded. A layer without a fitted share stays crowded.
+- Wire resistance comes from the rules. The rules have no cuts, so via
+  resistance comes from the kit's own RC settings, which are the values that
+  sign-off extracts with.
+- Placement estimates have neither layers nor cuts. Their wire takes the
+  routed mix of layers, and its resistance holds the cuts that a routed wire
+  passes per um.
+
+The occupancies and the mix were fitted with ``flow/tech/fit_rc.py`` against
+sign-off's extraction at SS, on the first routed layout, which came before
+run 03 added the feed-through's own buffer (9,808 signal nets over 10 um and
+1,263 clock nets). It fits each signal net's extracted capacitance on its
+routed length by layer, by least squares, and fits clock wires as one. A refit on run 03 came within 4% of these figures. The script
+is run as ``fit_rc.py ROUTED.def REFERENCE.spef tech/rc_table.csv``, and its
+Tcl lines replace those of ``rc_fit.tcl``. A fitted occupancy outside 0 to 1
+is clipped, and the script says so. M2 runs over the cells' pins and rails,
+so it comes out nearly crowded.
+
+The RC correlation check (``make rc_correlation``) estimates every routed
+signal net over 10 um from its global route with the table, and compares it
+with the extraction of its routed metal, or with sign-off's SPEF within
+``make signoff``. Net capacitance counts the load pins, as the driver sees
+them, and delay is the Elmore delay to the slowest sink. Both must have a mean
+error within 10% and 90% of nets within 20%.
+
+===========================  =================  ===============  ====
+Figure                       Mean error         Within 20%       Run
+===========================  =================  ===============  ====
+Capacitance                  8.2%               91.7%            08
+Worst sink delay             21.7% (not met)    51.8% (not met)  08
+===========================  =================  ===============  ====
+
+The delay half is open and stands in ``signoff/pending``. Run 06 traced it to
+the router. It keeps the global route's footprint but picks each run's layer
+itself, so that only 62% of the wire lies on the guide's layer, and it adds
+pin-access and jog vias. The path resistance to the worst sink then differs
+by about 19% a net. With the routed wires fed in as the global route, the same
+table gives 10.9% with 85.3% within 20%, so even a perfect route prediction
+would not quite meet the bars. Layer adjustments matched to the router's
+totals, signal layers M2 to M6 and a refit of each layer on global-route
+lengths gained two points at most, and no setting of the global router moved
+its layer choice. Meeting the bars needs a router that keeps the guides'
+layers, or an estimate that models the router's layer choice.
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin beyond the SDC, which already holds the
+30 ps of uncertainty and the derates. The margin is what the later stages are
+expected to lose, so it shrinks as estimates turn into wires. Synthesis
+applies its margin to paths to and from registers, and each layout stage
+passes its own to the setup repair. The detailed-route margin is used by the
+ECO stage, on extracted wires. The derivation of each margin is in the
+Kokanee-TXC specification, section Stage margins.
+
+The stage-margin check (``make stage_margins``) times each saved stage alike,
+at the slow corner in the ``func`` mode with sign-off's timer, on the
+parasitics that the stage itself went by. Those are placement estimates up to
+the clock tree, global-route estimates from the routed database's guides, and
+extraction once routed. Sign-off's figure comes from its report. The WNS that
+a stage loses to the next must stay within the margin that the stage
+carried. A negative loss is a gain.
+
+=================  ======  ==============  ===================
+Stage              Margin  WNS, run 08     Lost to next stage
+=================  ======  ==============  ===================
+synthesis          80 ps   not checked
+placement          50 ps   +3.5 ps         -0.7 ps
+clock tree         40 ps   +4.2 ps         -0.1 ps
+global route       25 ps   +4.3 ps         -0.3 ps
+detailed route     10 ps   +4.6 ps         -0.1 ps
+sign-off           0 ps    +4.7 ps
+=================  ======  ==============  ===================
+
+The check compares worst slack only. On this block that is the reset
+feed-through from ``rst_n`` to ``miss_valid`` at every stage, while register
+paths keep far more (+72.0 ps at sign-off in run 08). The check therefore
+says little about register paths here. The next block should look at its
+stage reports too.
+
+What failed and how it was met
+------------------------------
+
+Kit and flow:
+
+- The first RC table took every wire as crowded and put estimates 64% over
+  sign-off's extraction (run 03). The fitted occupancies met the capacitance
+  bars from run 05 on.
+- The worst sink delay has missed its bars on every signing run (runs 05, 07
+  and 08), for the cause found in run 06.
+- The router's timer derates the clock latency of a port delay's reference
+  pin early at one end of a path and late at the other. After the clock tree
+  it showed the reset feed-through 44 ps worse than sign-off did, and the
+  stage-margin check, then timed by the router, lost 52.9 ps from placement
+  to the clock tree against 50 ps (run 03). The flow's repair still chases
+  that miss. The check now times every stage with sign-off's timer.
+- The clock tree put the SRAMs on a copy of the nearest leaf buffer, and tag
+  bank 3 was clocked 59 ps after the mean (run 03). The SRAM clock pins are
+  now taken off before the tree and hung back with buffers sized to their
+  neighbours' arrival.
+- A branch of the ``scan_en`` tree had 380 ps of slew against 320 ps, because
+  repair takes a net held by case analysis for a constant (run 03). Repair
+  now runs with that case analysis lifted.
+- SRAM clock nets whose names carried the hierarchy dot lost their wire when
+  the parasitics were read back (found before run 05). They are named without
+  the dot.
+- The ECO stage copied the routed database with the source's file time, and
+  ``make handoff`` then ran the stage again (run 07). The copies take the time
+  of the copy since commit 9a7f95b.
+- Sign-off's record check stops with an error while ``runs/signoff.csv`` has
+  no row for the block (run 03). Signing runs therefore pass ``SIGNOFF_FLAGS=--record``.
+- The router leaves 1,032 markers at the request pins on the notch's edges,
+  as it takes the notch for an obstruction that the pins touch (runs 05, 07
+  and 08). Sign-off's routing, DRC and LVS checks do not report them, and they
+  are not checked otherwise.
+
+This block:
+
+- The reset feed-through from ``rst_n`` to ``miss_valid`` has 63 ps for the
+  port, an input buffer, the gate and an output buffer. It missed by 40.7 ps
+  at synthesis (run 01) and 8.6 ps at placement (run 02). Feeding the gate
+  straight from the port met timing but failed sign-off's port-buffer rule
+  (run 03). The path now has its own buffer on the port net, a NAND and an
+  inverter at the port, and closes with 3.9 ps to 4.7 ps (runs 03 to 08).
+- The request packet's four reserved bits failed sign-off's structure check
+  as unread inputs (run 03). They are allowed in the sign-off configuration
+  with the interface note's reason.

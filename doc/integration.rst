@@ -93,6 +93,18 @@ shapes run from x = 156.748 to 157.248 um and their M5 shapes from y = 96.7 to
 edges meet between ``req_data[293]`` and ``req_data[292]``, and ``clk`` stands
 13.8 um east of that corner, next to ``scan_en``.
 
+The router that lays out the block fills the notch with an obstruction on
+every routing layer. It therefore reports two markers at each of the 516
+notch pins, a short and an end-of-line spacing against the notch, 1,032 in
+all. These are not faults of the layout. The same pin shape on the outer
+edges is not marked, the router's own check with fixed shapes paired off
+finds nothing, and sign-off's routing, DRC and LVS checks report nothing at
+these pins. Run 09 shows it on a small case: the same pins on a rectangle's
+edge leave no marker and on an L's notch two each. A chip-level router that
+models the notch in the same way will mark them too. Pins set 0.072 um back
+from the edge clear the markers, but they would no longer lie on the edge
+that the address unit abuts, so the pins stay on the edge.
+
 Clock
 -----
 

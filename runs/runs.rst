@@ -91,6 +91,15 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 0
      - 8,870.1
+   * - 09 router markers at the notch's pins
+     - 2929762
+     - route, with small cases
+     - -42.3 (router's timer)
+     - -42.3
+     - not timed
+     - 0
+     - 1,032 markers (notch pins)
+     - as run 08
 
 RTL freeze
 ----------
@@ -125,3 +134,4 @@ Records
    06_rc_delay_study
    07_signing_run
    08_signing_run
+   09_notch_pins

@@ -10,6 +10,9 @@ EQCHECK = eqcheck
 
 include flow/tech/tech.mk
 
+# The router's message that the route stage's summary shows: markers left after the last round
+PNR_ROUTE_MESSAGES = DRT-9910
+
 # $(call tool_stamp,FILES,WORDS) rewrites the stamp $@ only when the hash of FILES or WORDS changes.
 define tool_stamp
 	@mkdir -p $(@D)

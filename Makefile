@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/trials.mk
 -include checks/checks.mk
 
 # LANDING CHECKS

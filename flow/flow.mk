@@ -91,7 +91,7 @@ INPUTS_6_route = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/5_cts.odb flow/route.tc
 SETTINGS_6_route = $(THREADS)
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_route.sha
 	$(call run_stage,flow/route.tcl,6_route)
-	@grep -a -E '^route: |^(global route|repaired global route): |^Total (wire length|number of vias) =|DRT-9910' \
+	@grep -a -E '^route: |^(global route|repaired global route): |^Total (wire length|number of vias) =|$(PNR_ROUTE_MESSAGES)' \
 	  $(PNR_DIR)/6_route.log
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb

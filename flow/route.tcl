@@ -4,6 +4,16 @@ source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# TRIALS
+# A trial of the correlation work adds its commands before the global route and to the detailed
+# route. The signed flow runs none.
+proc route_trial_before_global_route {} {}
+proc route_trial_detailed_route_args {} { return {} }
+if {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL) ne ""} {
+  source $::env(ROUTE_TRIAL_HOOKS)
+}
+route_trial_before_global_route
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(PNR_DIR)/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -34,9 +44,10 @@ set antennas [check_antennas]
 puts "route: $antennas antenna violations on global routes"
 
 # DETAILED ROUTE
-# The router leaves two markers at each pin on the notch's edges (DRT-9950), as it takes the notch for
-# an obstruction that the pin touches. Sign-off's routing check, which reads the die as drawn, passes them.
-detailed_route -output_drc $::env(PNR_DIR)/6_route_drc.rpt -verbose 1
+# The router leaves two markers at each pin on the notch's edges, as it takes the notch for an
+# obstruction that the pin touches (run 09). Sign-off's routing check, which reads the die as drawn,
+# passes them.
+detailed_route {*}[route_trial_detailed_route_args] -output_drc $::env(PNR_DIR)/6_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $::env(PNR_DIR)/6_antenna.rpt]
 puts "route: $antennas antenna violations on detailed routes"
 

@@ -429,3 +429,10 @@ global route       25 ps   vias, jogs and coupling of detailed routing
 detailed route     10 ps   the router's extraction against sign-off's
 sign-off           0 ps    sign-off judges the SDC alone
 =================  ======  ================================================
+
+Hold is repaired at the fast corner to 10 ps beyond the SDC's 8 ps of hold
+uncertainty, from the clock tree on. The worst hold path at sign-off is a scan
+input next to its chain neighbour, which the flow times with the same cells
+and wires. With a margin of 5 ps it kept only 6.3 ps at sign-off (run 08),
+which a few ps of layout change can take away. The extra buffers cost nothing
+on setup, where register paths keep about 70 ps.

@@ -80,4 +80,4 @@ set scan_column 3.0               ;# width of a column within a band
 # CLOCK TREE
 set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
 set cts_max_slew 45               ;# ps at SS on register clock pins, for sign-off's 60 ps at TT
-set hold_margin 5                 ;# ps at FF, on top of the SDC's 8 ps of hold uncertainty
+set hold_margin 10                ;# ps at FF, on top of the SDC's 8 ps of hold uncertainty

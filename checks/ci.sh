@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's function groups, the flow through placement with its guards,
-# equivalence of the placed netlist, the early sign-off run and the floorplan check.
+# Landing checks: the set-up's fault case, sign-off's function groups, the flow through placement
+# with its guards, equivalence of the placed netlist, the early sign-off run, the floorplan check
+# and the router cases of the notch's pins.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,9 @@ step() {
 # TOOLS
 step tools make tools_present
 
+# TECHNOLOGY SET-UP
+step tech_faults make tech_fault
+
 # FUNCTION
 step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci"
@@ -40,6 +44,7 @@ step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def"
   --out "$BUILD/signoff/early"
 step floorplan make THREADS="$THREADS" floorplan_check
 step floorplan_faults make THREADS="$THREADS" floorplan_check_faults
+step notch_pins make -f tests/cases/notch_pins/Makefile BUILD="$BUILD" THREADS="$THREADS" notch_pins
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -206,3 +206,36 @@ targets and the changed plan, with these results.
        falls one edge earlier. The interface counts the edge after the
        fill's edge as still waiting for it.
      - The latency rule in the bench, which counts these quads apart.
+
+Equivalent mutants
+------------------
+
+A mutant that survives a sign-off draw is listed here when no legal stimulus
+can show it at a port. The RTL and the draw stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 46 24
+
+   * - #
+     - Mutant
+     - Reason
+     - Checked by
+   * - E1
+     - ``!rst_n`` stuck at 0 in the clock-gate enable of fill-buffer entry 6
+       (``u_fill_buffer.g_entry[6].u_gate.enable``), mutant 104 of the draw
+       with seed 2.
+     - The fill write already carries ``rst_n``, so the two enables differ
+       only in reset, where the mutant keeps an older stale block in entry 6
+       instead of loading the registered fill data. Reset clears both
+       pointers and the count of arrived fills, entries are read in the order
+       they are written, and head control reads only while that count is
+       nonzero, so entry 6 is written by a fill after reset before its block
+       can reach a data bank. A scan shift after reset would show a different
+       stale block, but the interface gives no value for it. The same holds
+       for the term in every entry, since no entry holds a valid bit.
+     - The seed-2 draw, where every bench run passes with the mutant. A
+       k-induction proof of the fill buffer alone, kept outside the project,
+       gives equal ``credit_free``, ``fill_pending``, ``read_valid`` and read
+       data after reset. With the term inverted, the same miter on a 2-bit
+       data path fails in ten cycles.

@@ -235,7 +235,8 @@ can show it at a port. The RTL and the draw stay as they are.
        stale block, but the interface gives no value for it. The same holds
        for the term in every entry, since no entry holds a valid bit.
      - The seed-2 draw, where every bench run passes with the mutant. A
-       k-induction proof of the fill buffer alone, kept outside the project,
-       gives equal ``credit_free``, ``fill_pending``, ``read_valid`` and read
-       data after reset. With the term inverted, the same miter on a 2-bit
-       data path fails in ten cycles.
+       one-off k-induction proof of the fill buffer alone, which was run
+       outside the repository and is not kept, gave equal ``credit_free``,
+       ``fill_pending``, ``read_valid`` and read data after reset. With the
+       term inverted, the same miter on a 2-bit data path failed in ten
+       cycles. The row rests on the argument, not on that proof.

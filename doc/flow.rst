@@ -257,8 +257,14 @@ table gives 10.9% with 85.3% within 20%, so even a perfect route prediction
 would not quite meet the bars. Layer adjustments matched to the router's
 totals, signal layers M2 to M6 and a refit of each layer on global-route
 lengths gained two points at most, and no setting of the global router moved
-its layer choice. Meeting the bars needs a router that keeps the guides'
-layers, or an estimate that models the router's layer choice.
+its layer choice. Run 10 routed every net first and without timing, which
+should hold nets to their guides' layers, and run 11 held each length class
+to one layer pair from the global route on. Neither came near the bars
+(19.4% with 61.9% within 20% at best, with estimates that follow the kit's
+extraction rules), and the layer plan broke the capacitance bar and took 29
+times as long to route. ``make route_trial TRIAL=NAME`` reruns each trial.
+Meeting the bars needs a router whose wires follow the global route closely
+enough for a per-layer table, which the router used here does not.
 
 Stage margins
 -------------

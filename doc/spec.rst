@@ -404,7 +404,9 @@ via arrays between M6 and M7 and between M8 and M9 are given a wider cut
 pitch, since the default arrays break the kit's cut spacing. The M7 pitch is
 denser than first planned: at 21.6 um the drop of a trial netlist was 5.2%.
 Signals route on M2 to M7 (M1 carries the cells' pins and rails), and M8 and
-M9 carry power only.
+M9 carry power only. Nets are not held to layers by length: such a plan
+lengthened the wire by 6.4% and the detailed route 29 times, and did not
+bring the worst-sink-delay estimate closer to extraction (run 11).
 
 The IR-drop limit is 3% per rail, at the activity of the bench's sustained
 workload, with 3 mW per data bank, 1.5 mW per tag bank and 2 mW per FIFO SRAM

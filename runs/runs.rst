@@ -100,6 +100,24 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 1,032 markers (notch pins)
      - as run 08
+   * - 10 router held to the guides' layers (trials)
+     - ca371e4
+     - route, three trials
+     - -47.9 (router's timer)
+     - -47.9
+     - -16.1 (FF, router's timer)
+     - 0
+     - 1,032 markers (notch pins)
+     - as run 08
+   * - 11 layer plan by length class (trial)
+     - ca371e4
+     - route
+     - -41.9 (router's timer)
+     - -41.9
+     - -10.6 (FF, router's timer)
+     - 0 (1,222 and 129 in two variants)
+     - 1,032 markers (notch pins)
+     - as run 08
 
 RTL freeze
 ----------
@@ -135,3 +153,5 @@ Records
    07_signing_run
    08_signing_run
    09_notch_pins
+   10_rc_guide_layers
+   11_rc_layer_plan

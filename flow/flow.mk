@@ -49,7 +49,7 @@ $(PNR_DIR)/routed_picture.sha: $(PNR_DIR)/7_eco.def
 $(PNR_DIR)/pictures.sha: $(PNR_DIR)/4_place.def
 
 # FLOORPLAN
-INPUTS_1_floorplan = $(TECH_INPUTS) $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/scan_swap.tcl
+INPUTS_1_floorplan = $(TECH_INPUTS) $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
 SETTINGS_1_floorplan = $(OUTLINE) $(THREADS)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)

@@ -252,33 +252,10 @@ Blockages and routing over the block
 ------------------------------------
 
 Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power
-only. The abstract obstructs each shape of the block on its own layer, cut
-back to the L, rather than each layer as a whole, and the notch is free on
-every layer.
-
-=====  ==================================================  ==================
-Layer  Use in the block                                    L obstructed
-=====  ==================================================  ==================
-M1     cell pins and rails                                 89%
-M2     signals and rails                                   90%
-M3     signals                                             74%
-M4     signals, clock, pins on the west, east and notch    78%
-       west edges
-M5     signals, clock, straps every 2.16 um, pins on the   62%
-       south, north and notch south edges
-M6     signals, clock, straps every 4.32 um                73%
-M7     signals, clock, straps every 10.8 um                38%
-M8     supply mesh, east to west                           22%
-M9     supply mesh and supply pins, north to south         23%
-Pad    not used                                            0%
-=====  ==================================================  ==================
-
-- The parent must not route over the L on M1 to M7. The abstract leaves gaps
-  between the block's shapes there, so the parent adds a routing blockage of
-  its own on those layers over the L.
-- Signals of the parent may cross the L on M8 and M9 between the mesh straps,
-  which leave 5.15 um between neighbours, and on Pad.
-- The notch belongs to the address unit on every layer.
+only. The abstract blocks every layer of the kit, from the wells and M1 up to
+Pad, over the whole L, and leaves the pins as the only shapes that the
+parent can reach. The notch is free on every layer and belongs to the
+address unit. The parent routes around the L.
 
 Requests and misses
 -------------------

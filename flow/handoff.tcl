@@ -73,10 +73,10 @@ foreach corner {ss ff} {
 }
 
 # ABSTRACT
-# The writer blocks the notch like the rest of the bounding box. Each obstruction is cut back to the L,
-# so that the level above can place and route in the notch. The kit's LEF has no OVERLAP layer to state
-# the outline with.
-write_abstract_lef $handoff/${top}_box.lef
+# Every layer that the block uses is blocked whole, over the bounding box, and each obstruction is then
+# cut back to the L, so that the level above can place and route in the notch. The kit's LEF has no
+# OVERLAP layer to state the outline with.
+write_abstract_lef -bloat_occupied_layers $handoff/${top}_box.lef
 set report [open $::env(PNR_DIR)/outline.rpt]
 array set outline [read $report]
 close $report

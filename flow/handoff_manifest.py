@@ -59,8 +59,10 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     if changes:
-        paths = "1 path" if len(changes) == 1 else f"{len(changes)} paths"
-        tree = f"work tree has changes ({paths}), views may not match the commit"
+        names = ", ".join(line[3:] for line in changes[:5])
+        if len(changes) > 5:
+            names += f" and {len(changes) - 5} more"
+        tree = f"work tree has changes ({names}), views may not match the commit"
     else:
         tree = "work tree clean"
 

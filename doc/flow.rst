@@ -16,7 +16,7 @@ Running the flow
 Every rule writes below one build folder, given as ``BUILD=folder`` on each
 ``make`` command (``build`` when none is given). Each engineer works in a
 folder of their own, and a signing run starts from a clean checkout and an
-empty folder (runs 04, 05, 07 and 08). A target builds whatever it needs
+empty folder (runs 04, 05, 07, 08 and 12). A target builds whatever it needs
 first, so ``make eco`` alone goes from the RTL to the routed GDS. In order:
 
 =====================  ====================================================
@@ -244,8 +244,8 @@ error within 10% and 90% of nets within 20%.
 ===========================  =================  ===============  ====
 Figure                       Mean error         Within 20%       Run
 ===========================  =================  ===============  ====
-Capacitance                  8.2%               91.7%            08
-Worst sink delay             21.7% (not met)    51.8% (not met)  08
+Capacitance                  8.0%               91.8%            12
+Worst sink delay             21.5% (not met)    52.3% (not met)  12
 ===========================  =================  ===============  ====
 
 The delay half is open and stands in ``signoff/pending``. Run 06 traced it to
@@ -286,19 +286,19 @@ a stage loses to the next must stay within the margin that the stage
 carried. A negative loss is a gain.
 
 =================  ======  ==============  ===================
-Stage              Margin  WNS, run 08     Lost to next stage
+Stage              Margin  WNS, run 12     Lost to next stage
 =================  ======  ==============  ===================
 synthesis          80 ps   not checked
 placement          50 ps   +3.5 ps         -0.7 ps
-clock tree         40 ps   +4.2 ps         -0.1 ps
-global route       25 ps   +4.3 ps         -0.3 ps
+clock tree         40 ps   +4.2 ps         -0.2 ps
+global route       25 ps   +4.4 ps         -0.2 ps
 detailed route     10 ps   +4.6 ps         -0.1 ps
 sign-off           0 ps    +4.7 ps
 =================  ======  ==============  ===================
 
 The check compares worst slack only. On this block that is the reset
 feed-through from ``rst_n`` to ``miss_valid`` at every stage, while register
-paths keep far more (+72.0 ps at sign-off in run 08). The check therefore
+paths keep far more (+49.7 ps at sign-off in run 12). The check therefore
 says little about register paths here. The next block should look at its
 stage reports too.
 
@@ -310,8 +310,13 @@ Kit and flow:
 - The first RC table took every wire as crowded and put estimates 64% over
   sign-off's extraction (run 03). The fitted occupancies met the capacitance
   bars from run 05 on.
-- The worst sink delay has missed its bars on every signing run (runs 05, 07
-  and 08), for the cause found in run 06.
+- The worst sink delay has missed its bars on every signing run (runs 05, 07,
+  08 and 12), for the cause found in run 06. Holding the router to its
+  guides' layers (run 10) and a layer plan by length class (run 11) did not
+  bring it closer.
+- Hold at FF kept only 6.3 ps at sign-off with 5 ps of repair margin (run
+  08). The margin is 10 ps since run 12, which gave 8.6 ps for about 900 more
+  cells.
 - The router's timer derates the clock latency of a port delay's reference
   pin early at one end of a path and late at the other. After the clock tree
   it showed the reset feed-through 44 ps worse than sign-off did, and the
@@ -334,9 +339,9 @@ Kit and flow:
 - Sign-off's record check stops with an error while ``runs/signoff.csv`` has
   no row for the block (run 03). Signing runs therefore pass ``SIGNOFF_FLAGS=--record``.
 - The router leaves 1,032 markers at the request pins on the notch's edges,
-  as it takes the notch for an obstruction that the pins touch (runs 05, 07
-  and 08). Sign-off's routing, DRC and LVS checks do not report them, and they
-  are not checked otherwise.
+  as it takes the notch for an obstruction that the pins touch (run 09, with
+  small cases in ``tests/cases/notch_pins``). Sign-off's routing, DRC and LVS
+  checks do not report them.
 
 This block:
 
@@ -345,7 +350,7 @@ This block:
   at synthesis (run 01) and 8.6 ps at placement (run 02). Feeding the gate
   straight from the port met timing but failed sign-off's port-buffer rule
   (run 03). The path now has its own buffer on the port net, a NAND and an
-  inverter at the port, and closes with 3.9 ps to 4.7 ps (runs 03 to 08).
+  inverter at the port, and closes with 3.9 ps to 4.7 ps (runs 03 to 12).
 - The request packet's four reserved bits failed sign-off's structure check
   as unread inputs (run 03). They are allowed in the sign-off configuration
   with the interface note's reason.

@@ -118,6 +118,15 @@ without the 10,174.7 um2 of SRAMs.
      - 0 (1,222 and 129 in two variants)
      - 1,032 markers (notch pins)
      - as run 08
+   * - 12 signing run, hold repaired to 10 ps
+     - bb29aa5
+     - SIGNOFF PASS
+     - +4.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 8,923.7
 
 RTL freeze
 ----------
@@ -155,3 +164,4 @@ Records
    09_notch_pins
    10_rc_guide_layers
    11_rc_layer_plan
+   12_signing_run

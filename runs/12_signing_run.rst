@@ -59,6 +59,26 @@ at each input port, so the path keeps its own buffer. No layout change gains
 more here, and the budgets and uncertainty stay as the specification sets
 them.
 
+Every target of the specification beside its figure on this run:
+
+====================================  ==============================  =================================
+Target                                Limit                           Run 12
+====================================  ==============================  =================================
+Sign-off verdict                      SIGNOFF PASS                    SIGNOFF PASS, 27 checks
+Setup WNS, func, SS / TT / FF         >= 0                            +4.7 / +22.1 / +32.1 ps
+Hold WNS, func, SS / TT / FF          >= 0                            +32.1 / +19.9 / +8.6 ps
+Port skew                             <= 46.9 ps                      6.5 ps
+Static IR drop, VDD / VSS (estimate)  <= 3%                           0.77% / 0.80%
+SLVT share, synthesized / routed      <= 25%                          5.2% / 9.3%
+Utilization of the L at the start     47%                             46.84%
+Die area                              <= 45,878.8 um2                 45,878.7 um2
+Hit throughput                        >= 990 quads per 1000 cycles    1000
+Hit latency                           <= 13 cycles                    10
+RC correlation, capacitance           10% mean, 90% within 20%        8.0%, 91.8% (met)
+RC correlation, worst sink delay      10% mean, 90% within 20%        21.5%, 52.3% (not met)
+Stage margins                         loss within each margin         no stage lost slack (met)
+====================================  ==============================  =================================
+
 The project's own checks, from the same target::
 
     PASS scan_shift: 7_eco: 16 chains, 13062 flops, 13072 bits compared

@@ -127,6 +127,15 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 0
      - 8,923.7
+   * - 13 release 1.0
+     - 34bea69
+     - SIGNOFF PASS, release bars pass
+     - +4.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 8,923.7
 
 RTL freeze
 ----------
@@ -165,3 +174,4 @@ Records
    10_rc_guide_layers
    11_rc_layer_plan
    12_signing_run
+   13_release_1_0

@@ -17,7 +17,8 @@ that the address unit takes, and texels leave on the south edge.
 
 Figures are from run 12, a clean checkout of commit bb29aa5 built from RTL to
 GDS and signed off by one `make signoff SIGNOFF_FLAGS=--record`, followed by
-`make handoff` (`runs/signoff.csv`, record `runs/12_signing_run.rst`). Timing,
+`make handoff` (`runs/signoff.csv`, record `runs/12_signing_run.rst`). Run 13,
+the release run of commit 34bea69, gave the same figures. Timing,
 power and IR figures rest on the SRAMs' typical-only views and the
 specification's macro powers, so they are estimates.
 
@@ -46,8 +47,13 @@ specification's macro powers, so they are estimates.
 Kokanee-TXC is **not signed off**. The sign-off command gives SIGNOFF PASS on
 run 12, but one of the specification's flow figures, the RC correlation of
 worst sink delay, misses its bars, and it stands in `signoff/pending`.
-Release 1.0 is tagged `v1.0`, with this item open. Its release run, run 13,
-is recorded in `runs/13_release_1_0.rst` in the commits after the tag.
+Release 1.0 is commit 34bea69, tagged `v1.0`, with this item open. Its
+release run (run 13, `runs/13_release_1_0.rst`) built a clean clone of the
+tag by `make signoff` and `make handoff` and gave the same figures as run 12
+(SIGNOFF PASS, 28 checks with the locked limits compared). `signoff run
+--release` gave SIGNOFF PASS on 29 checks: it judges the sign-off command's
+own checks, and the pending row belongs to the project's own RC correlation
+check.
 
 Closed:
 - the specification, interface note, plan review table (R1 to R13, and one

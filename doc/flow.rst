@@ -110,7 +110,7 @@ Port driver that the SDC names         ``flow/tech/cells.tcl``, for the check
 RC table                               ``flow/tech/make_tech.tcl``, with the fitted
                                        figures in ``flow/tech/rc_fit.tcl``
 Setup margin of each stage             ``flow/margins.tcl``
-Hold margin, 5 ps at FF                ``flow/settings.tcl``, CLOCK TREE
+Hold margin, 10 ps at FF               ``flow/settings.tcl``, CLOCK TREE
 Site, tap distance, scan flop twins    ``flow/settings.tcl``
 Via cut pitch, M6 to M7 and M8 to M9   ``flow/settings.tcl``, POWER
 =====================================  ==============================================

@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/power.mk
 include tools/trials.mk
 -include checks/checks.mk
 

@@ -45,6 +45,8 @@ step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def"
 step floorplan make THREADS="$THREADS" floorplan_check
 step floorplan_faults make THREADS="$THREADS" floorplan_check_faults
 step notch_pins make -f tests/cases/notch_pins/Makefile BUILD="$BUILD" THREADS="$THREADS" notch_pins
+step port_reference make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference
+step port_reference_fault make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference_fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -141,41 +141,65 @@ rc_correlation_fault: $(RC_DB) $(RC_TABLE)
 # the parasitics that the stage itself went by, which the router writes beside the stage's DEF. The
 # router's own timer derates the clock latency of a port delay's reference pin early at one end of
 # a path and late at the other, and no setting of it removes that. The routed database keeps the
-# repaired global routes as guides, so it stands for the global route too. Sign-off's slack comes
-# from its report.
+# repaired global routes as guides, so it stands for the global route too. Sign-off is timed the
+# same way on the DEF and slow-corner SPEF that it wrote, and its report must agree to 1 ps. Every
+# stage gives the worst slack of each path group (reg2reg, in2reg, reg2out and in2out) and of the
+# whole block, and each is judged against the margin that the stage carried.
 STAGE_DB_placement ?= $(PNR_DIR)/4_place.odb
 STAGE_DB_clock_tree ?= $(PNR_DIR)/5_cts.odb
 STAGE_DB_global_route ?= $(PNR_DIR)/6_final.odb
 STAGE_DB_detailed_route ?= $(FINAL_DB)
 STAGES = placement clock_tree global_route detailed_route
-STAGE_FAULT = ^global_route .* over$$
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+SIGNOFF_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 STAGE_DIR = $(CHECK_DIR)/stage_margins
 
 STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(TECH_DIR)/rc.tcl \
                checks/stage_parasitics.tcl checks/load_db.tcl
+SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl
 
 $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
 	@mkdir -p $(@D)
 	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) $(PNR) checks/stage_parasitics.tcl > $(@D)/$*_parasitics.log 2>&1 \
 	  || { tail -20 $(@D)/$*_parasitics.log; exit 1; }
 
-$(STAGE_DIR)/%.slack: $(STAGE_DIR)/%.spef $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl
-	STAGE=$* CHECK_OUT=$(@D) SDC_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-	  checks/stage_slack.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-	awk '$$1 == "stage_slack:" { print $$2, $$3 }' $(@D)/$*.log > $@
+# $(call stage_slack,STAGE,DEF,SPEF) writes the stage's rows, a path group and its slack a line.
+define stage_slack
+	@mkdir -p $(@D)
+	STAGE=$(1) STAGE_DEF=$(2) STAGE_SPEF=$(3) CHECK_OUT=$(@D) SDC_FUNC=$(SDC_FUNC) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/stage_slack.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+	awk '$$1 == "stage_slack:" { print $$2, $$3, $$4 }' $(@D)/$(1).log > $@
 	test -s $@
+endef
 
-stage_margins: $(foreach stage,$(STAGES),$(STAGE_DIR)/$(stage).slack)
+$(STAGE_DIR)/%.slack: $(STAGE_DIR)/%.spef $(SLACK_INPUTS)
+	$(call stage_slack,$*,$(@D)/$*.def,$<)
+
+$(STAGE_DIR)/signoff.slack: $(SIGNOFF_DEF) $(SIGNOFF_SPEF) $(SLACK_INPUTS)
+	$(call stage_slack,signoff,$(SIGNOFF_DEF),$(SIGNOFF_SPEF))
+
+stage_margins: $(foreach stage,$(STAGES) signoff,$(STAGE_DIR)/$(stage).slack)
 	@rm -f $(CHECK_DIR)/stage_margins.txt $(STAGE_DIR)/*.txt
 	cat $^ > $(STAGE_DIR)/stages.txt
 	-@$(call own_check,stage_margins,60,$(STAGE_DIR)/losses.log,\
 	  tclsh checks/stage_margins.tcl $(STAGE_DIR)/stages.txt $(SIGNOFF_REPORT))
 	@bash checks/verdict.sh $(CHECK_DIR) stage_margins losses
 
+# Bad tables: register paths over their margin while the block's worst slack is not, an unreadable
+# row, and paths that no group took.
+STAGE_FAULT_loss = ^FAIL stage_margins: reg2reg global_route to detailed_route .* over$$
+STAGE_FAULT_unreadable = ^FAIL stage_margins: unreadable line
+STAGE_FAULT_ungrouped = ^FAIL stage_margins: paths in no group: clock_tree clk
+stage_fault = $(call fault_check,stage_margins,60,\
+  tclsh checks/stage_margins.tcl tests/cases/stage_margins_$(1).txt,$(STAGE_FAULT_$(1)))
+
 stage_margins_fault:
-	$(call fault_check,stage_margins,60,tclsh checks/stage_margins.tcl tests/cases/stage_margins_loss.txt,$(STAGE_FAULT))
+	$(call stage_fault,loss)
+	$(call stage_fault,unreadable)
+	$(call stage_fault,ungrouped)
 
 .PRECIOUS: $(STAGE_DIR)/%.spef
 

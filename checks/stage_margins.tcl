@@ -2,6 +2,7 @@ package require json
 source flow/margins.tcl
 lassign $argv table report
 set stages {placement clock_tree global_route detailed_route signoff}
+set groups {reg2reg in2reg reg2out in2out all}
 
 proc fail {message} {
   puts "FAIL stage_margins: $message"
@@ -9,65 +10,135 @@ proc fail {message} {
 }
 
 # STAGE FIGURES
-# A stage and its worst setup slack in ps a line; sign-off's slack may come from its report instead.
+# A stage, a path group and its worst setup slack in ps a line. The group "all" is the whole block.
+# Any other group holds paths that none of the four took.
 if {[catch {open $table} file]} {
   fail "no stage table $table"
 }
+set ungrouped {}
 foreach line [split [read $file] \n] {
   set line [string trim $line]
   if {$line eq "" || [string match #* $line]} {
     continue
   }
-  lassign $line stage value
-  if {[llength $line] != 2 || $stage ni $stages || ![string is double -strict $value]} {
+  if {[catch {llength $line} fields] || $fields != 3} {
     fail "unreadable line in $table: $line"
   }
-  set slack($stage) $value
+  lassign $line stage group value
+  if {$stage ni $stages || ![string is double -strict $value]} {
+    fail "unreadable line in $table: $line"
+  }
+  if {$group ni $groups} {
+    lappend ungrouped "$stage $group"
+    continue
+  }
+  if {[info exists slack($stage,$group)]} {
+    fail "two figures for $stage $group in $table"
+  }
+  set slack($stage,$group) $value
 }
 close $file
 
-# SIGN-OFF FIGURE
-# The stages time the functional mode at the slow corner, which is its worst corner for setup. The
-# worst of all modes stands in where the report has no figure of the functional mode.
 set missing {}
-if {$report ne ""} {
-  if {[catch {open $report} file]} {
-    lappend missing "no sign-off report $report"
-  } else {
-    set figures [dict get [json::json2dict [read $file]] figures]
-    close $file
-    set names [lsort [dict keys $figures setup_slack_func_*_ns]]
-    if {![llength $names] && [dict exists $figures setup_slack_ns]} {
-      set names setup_slack_ns
-    }
-    foreach name $names {
-      set value [expr {1000.0 * [dict get $figures $name]}]
-      if {![info exists slack(signoff)] || $value < $slack(signoff)} {
-        set slack(signoff) $value
-      }
-      puts [format "sign-off %s: %.1f ps" $name $value]
+if {[llength $ungrouped]} {
+  lappend missing "paths in no group: [join $ungrouped {, }]"
+}
+foreach stage $stages {
+  set found {}
+  foreach group $groups {
+    if {![info exists slack($stage,$group)]} {
+      lappend missing "no $group slack at $stage"
+    } elseif {$group ne "all"} {
+      lappend found $slack($stage,$group)
     }
   }
+  if {[llength $found] == 4 && [info exists slack($stage,all)]
+      && abs([tcl::mathfunc::min {*}$found] - $slack($stage,all)) > 0.05} {
+    lappend missing [format "worst slack %.1f ps at %s is no group's worst" $slack($stage,all) $stage]
+  }
+}
+
+# SIGN-OFF FIGURE
+# Sign-off's report gives the whole block only, so its rows come from timing its slow-corner
+# parasitics here, and the report must agree with them to 1 ps.
+if {$report eq ""} {
+  puts "sign-off: no report given, the table's sign-off rows are judged alone"
+} elseif {[catch {open $report} file]} {
+  lappend missing "no sign-off report $report"
+} else {
+  set figures [dict get [json::json2dict [read $file]] figures]
+  close $file
+  if {![dict exists $figures setup_slack_func_SS_ns]} {
+    lappend missing "no setup_slack_func_SS_ns in $report"
+  } else {
+    set value [expr {1000.0 * [dict get $figures setup_slack_func_SS_ns]}]
+    puts [format "sign-off setup_slack_func_SS_ns: %.1f ps" $value]
+    if {[info exists slack(signoff,all)]} {
+      puts [format "sign-off timed on its parasitics: %.1f ps, the figures that the verdict uses" \
+        $slack(signoff,all)]
+      if {abs($value - $slack(signoff,all)) > 1.0} {
+        lappend missing [format "sign-off timed on its parasitics at %.1f ps against %.1f ps in its report" \
+          $slack(signoff,all) $value]
+      }
+    }
+  }
+}
+
+# SLACK TABLE
+puts ""
+puts [format "%-32s %6s%s" "WNS (ps)" "" [join [lmap group $groups {format %9s $group}] ""]]
+foreach stage $stages {
+  set row {}
+  foreach group $groups {
+    if {[info exists slack($stage,$group)]} {
+      lappend row [format %9.1f $slack($stage,$group)]
+    } else {
+      lappend row [format %9s -]
+    }
+  }
+  puts [format "%-32s %6s%s" $stage "" [join $row ""]]
 }
 
 # LOSSES
+# A negative loss is a gain. An asterisk marks a loss over the margin that the stage carried.
+puts ""
+puts [format "%-32s %6s%s" "Lost (ps)" margin [join [lmap group $groups {format %9s $group}] ""]]
 set worst ""
+set over {}
 foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
-  if {![info exists slack($stage)] || ![info exists slack($next)]} {
-    lappend missing "no loss from $stage to $next"
-    continue
+  set row {}
+  foreach group $groups {
+    if {![info exists slack($stage,$group)] || ![info exists slack($next,$group)]} {
+      lappend row [format %9s -]
+      continue
+    }
+    set loss [expr {$slack($stage,$group) - $slack($next,$group)}]
+    set excess [expr {$loss - $setup_margin($stage)}]
+    set text [format "%s %s to %s lost %.1f ps of %d" $group $stage $next $loss $setup_margin($stage)]
+    if {$excess > 0} {
+      lappend over $text
+    }
+    lappend row [format %8.1f%s $loss [expr {$excess > 0 ? "*" : " "}]]
+    if {$worst eq "" || $excess > [lindex $worst 0]} {
+      set worst [list $excess $text]
+    }
   }
-  set loss [expr {$slack($stage) - $slack($next)}]
-  set excess [expr {$loss - $setup_margin($stage)}]
-  puts [format "%-14s -> %-14s %8.1f -> %8.1f ps, lost %6.1f of a %2d ps margin%s" $stage $next \
-    $slack($stage) $slack($next) $loss $setup_margin($stage) [expr {$excess > 0 ? ", over" : ""}]]
-  if {$worst eq "" || $excess > [lindex $worst 0]} {
-    set worst [list $excess [format "%s to %s lost %.1f ps of %d" $stage $next $loss $setup_margin($stage)]]
-  }
+  puts [format "%-32s %6d%s" "$stage -> $next" $setup_margin($stage) [join $row ""]]
 }
+puts ""
 
-set figure [join [concat [lrange $worst 1 1] $missing] "; "]
-if {$worst eq "" || [lindex $worst 0] > 0 || [llength $missing]} {
-  fail $figure
+if {$worst eq ""} {
+  fail [join $missing "; "]
+}
+set figure [format "%s, %.1f ps %s" [lindex $worst 1] [expr {abs([lindex $worst 0])}] \
+  [expr {[lindex $worst 0] > 0 ? "over" : "to spare"}]]
+if {[llength $over] > 1} {
+  append figure [format " (%d losses over their margin: %s)" [llength $over] [join $over ", "]]
+}
+if {[llength $over]} {
+  fail [join [concat [list $figure] $missing] "; "]
+}
+if {[llength $missing]} {
+  fail [join [concat $missing [list "worst $figure"]] "; "]
 }
 puts "PASS stage_margins: worst $figure"

@@ -2,6 +2,8 @@ source flow/settings.tcl
 source $::env(TECH_DIR)/tech.tcl
 set stage $::env(STAGE)
 set out $::env(CHECK_OUT)
+set def $::env(STAGE_DEF)
+set spef $::env(STAGE_SPEF)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES AND LAYOUT
@@ -18,8 +20,8 @@ read_lef $tech_lef
 foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
   read_lef $lef
 }
-read_def $out/$stage.def
-read_spef $out/$stage.spef
+read_def $def
+read_spef $spef
 
 # CONSTRAINTS
 # Once the tree is built, the SDC times the ports from the mean clock arrival on propagated clocks,
@@ -32,8 +34,42 @@ read_sdc $::env(SDC_FUNC)
 if {$stage ne "placement"} {
   set_propagated_clock [all_clocks]
 }
-read_spef $out/$stage.spef
+read_spef $spef
 
-# SLACK
+# PATH GROUPS
+# The SRAMs and clock gates are added to the register pins, as all_registers may leave out cells
+# without a Liberty flip-flop. Starts and ends are split between ports and sequential pins, so the
+# four groups cannot overlap, and a path that none of them takes stays in a default group.
+set memories [get_cells -hierarchical -filter is_memory]
+set gates [get_cells -hierarchical -filter is_clock_gate]
+set launch [concat [all_registers -clock_pins] \
+  [get_pins -of_objects $memories -filter "direction == input && is_clock"]]
+set capture [concat [all_registers -data_pins] \
+  [get_pins -of_objects [concat $memories $gates] -filter "direction == input && !is_clock"]]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+puts [format "stage_groups: %s registers %d, SRAMs %d, clock gates %d" $stage \
+  [llength [all_registers]] [llength $memories] [llength $gates]]
+
+group_path -name reg2reg -from $launch -to $capture
+group_path -name in2reg -from $inputs -to $capture
+group_path -name reg2out -from $launch -to $outputs
+group_path -name in2out -from $inputs -to $outputs
+
+# SLACK BY GROUP
+# A default group that holds any path is written out too, for the margin check to refuse.
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/$stage.rpt
-puts [format "stage_slack: %s %.1f" $stage [worst_slack -max]]
+foreach group [sta::path_group_names] {
+  if {$group eq "unconstrained"} {
+    continue
+  }
+  set ends [find_timing_paths -path_delay max -path_group [list $group] -sort_by_slack \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    continue
+  }
+  puts [format "stage_paths: %s %s %d" $stage [string map {" " _} $group] [llength $ends]]
+  puts [format "stage_slack: %s %s %.1f" $stage [string map {" " _} $group] \
+    [get_property [lindex $ends 0] slack]]
+}
+puts [format "stage_slack: %s all %.1f" $stage [worst_slack -max]]

@@ -63,14 +63,14 @@ clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf [lindex $tech_clock
 # Sign-off holds scan_en's tree to the slew limits in both modes, where case analysis makes it a
 # constant that repair_design passes by. Its rules are repaired with the case lifted, and the SDC
 # read below sets it again.
-unset_case_analysis [get_ports scan_en]
+in_modes {unset_case_analysis [get_ports scan_en]}
 repair_design
 
 # PORT BUDGETS
 # The SDC is read again with the tree in place, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_modes
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer fed from the input net of the nearest leaf driver, sized so that its clock
@@ -129,6 +129,8 @@ foreach {buffer iterm register} $sram_buffers {
   puts [format "cts: %s clocked by %s, %.1f ps after its neighbours" [[$iterm getInst] getName] $chosen $best]
 }
 detailed_placement
+estimate_parasitics -placement
+read_modes
 estimate_parasitics -placement
 
 report_clock_skew

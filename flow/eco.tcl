@@ -1,8 +1,9 @@
 set input_db $::env(PNR_DIR)/6_final.odb
 set ::clock_tree_built 1
 source flow/load_corners.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_modes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Names and masters of all cells, to tell whether the repairs changed anything.
@@ -21,11 +22,10 @@ report_corners "routed"
 remove_fillers
 set before [netlist_state]
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+in_modes {unset_case_analysis [get_ports scan_en]}
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_design
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_timing -setup -setup_margin $setup_margin(detailed_route)
 # Ends that meet hold on extracted wires are left as they are, so the margin of the earlier stages
@@ -48,6 +48,8 @@ if {$changed} {
   check_placement
   write_db $::env(PNR_DIR)/7_eco.odb
   write_def $::env(PNR_DIR)/7_eco.def
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_modes
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   puts "eco: [expr {[llength $after] - [llength $before]}] cells more, routed again"
 } else {

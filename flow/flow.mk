@@ -77,7 +77,7 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
-CORNER_INPUTS = $(TECH_INPUTS) flow/load_corners.tcl $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/fill_cells.txt
+CORNER_INPUTS = $(TECH_INPUTS) flow/load_corners.tcl flow/port_delays.tcl $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/fill_cells.txt
 INPUTS_5_cts = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/4_place.odb flow/cts.tcl
 SETTINGS_5_cts = $(THREADS)
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.sha

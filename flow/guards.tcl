@@ -3,9 +3,10 @@
 # that matches nothing, an unconstrained endpoint, an illegal macro or a floating supply pin
 # never passes into a saved database.
 
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
   sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} message]
+  set failed [catch {read_sdc {*}$options $sdc} message]
   set log [sta::redirect_string_end]
   puts -nonewline $log
   if {$failed} {

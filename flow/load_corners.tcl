@@ -6,27 +6,35 @@ set_thread_count $::env(THREADS)
 # LIBRARIES
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one, each with
 # every threshold flavour. The SRAMs have one view, which serves both corners.
-define_corners ss ff
 foreach {corner key} {ss SS ff FF} {
+  set corner_libs($corner) {}
   foreach flavour {LVT RVT SLVT} {
     foreach lib $tech_lib_files($flavour,$key) {
-      read_liberty -corner $corner $lib
+      read_liberty $lib
+      lappend corner_libs($corner) $lib
     }
   }
-  foreach lib $tech_macro_lib_files {
-    read_liberty -corner $corner $lib
-  }
+}
+foreach lib $tech_macro_lib_files {
+  read_liberty $lib
+  lappend corner_libs(ss) $lib
+  lappend corner_libs(ff) $lib
 }
 
 # DESIGN
 read_db $input_db
 set block [ord::get_db_block]
 
-# CONSTRAINTS
+# MODES AND CONSTRAINTS
 source flow/guards.tcl
 source flow/queries.tcl
-read_constraints $::env(SDC)
+source flow/port_delays.tcl
+foreach {mode scene} $port_modes {
+  set_mode $mode
+  define_scene $scene -mode $mode -liberty $corner_libs($scene)
+}
 source $::env(TECH_DIR)/rc.tcl
+read_modes
 set_dont_use $tech_dont_use
 
 # CELL LISTS

@@ -1,7 +1,6 @@
 set input_db $::env(PNR_DIR)/5_cts.odb
 set ::clock_tree_built 1
 source flow/load_corners.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TRIALS
@@ -17,16 +16,17 @@ route_trial_before_global_route
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(PNR_DIR)/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_modes
+estimate_parasitics -global_routing
 report_corners "global route"
 
 # REPAIR ON GLOBAL ROUTES
 # scan_en's tree is repaired with its case analysis lifted, as sign-off judges its slew, and the SDC
 # is read again before timing repair.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+in_modes {unset_case_analysis [get_ports scan_en]}
 repair_design
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_cells

@@ -259,3 +259,43 @@ signoff: $(SIGNOFF_LAYOUT)
 	  exit $$status
 
 .PHONY: own_checks own_faults signoff $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
+
+# TIMER AGREEMENT
+# Each stage after the tree is timed by the router's timer, loaded as the flow loads it, and by
+# sign-off's timer, one corner a session, on the same DEF and parasitics as the stage margins. With
+# the port delays restated by corner the router must agree within 3 ps on the worst slack, the
+# feed-through and every port end; the reading with the reference pins as given stands beside it.
+# Sign-off's hold at FF on the finished layout shows how far each stage's hold reading runs ahead.
+AGREEMENT_STAGES = clock_tree global_route detailed_route
+AGREEMENT_DIR = $(CHECK_DIR)/timer_agreement
+AGREEMENT_FAULT = global_route ss_max miss_valid
+AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl $(SDC_FUNC)
+
+$(AGREEMENT_DIR)/%/restated_ss_max.txt: $(STAGE_DIR)/%.spef $(AGREEMENT_ROUTER)
+	@mkdir -p $(@D)
+	for tag in given restated; do \
+	  PORT_DELAYS=$$tag AGREEMENT_TAG=$$tag CHECK_DB=$(STAGE_DB_$*) STAGE_SPEF=$(STAGE_DIR)/$*.spef \
+	    CHECK_OUT=$(@D) $(PNR) checks/timer_agreement_router.tcl > $(@D)/$$tag.log 2>&1 \
+	    || { tail -20 $(@D)/$$tag.log; exit 1; }; \
+	done
+
+$(AGREEMENT_DIR)/%/sta_ss_max.txt: $(STAGE_DIR)/%.spef checks/timer_agreement_sta.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	for corner in SS FF; do \
+	  AGREEMENT_CORNER=$$corner STAGE_DEF=$(STAGE_DIR)/$*.def STAGE_SPEF=$(STAGE_DIR)/$*.spef CHECK_OUT=$(@D) \
+	    SDC_FUNC=$(SDC_FUNC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/timer_agreement_sta.tcl \
+	    > $(@D)/sta_$$corner.log 2>&1 || { tail -20 $(@D)/sta_$$corner.log; exit 1; }; \
+	done
+
+timer_agreement: $(foreach stage,$(AGREEMENT_STAGES),$(AGREEMENT_DIR)/$(stage)/restated_ss_max.txt \
+                   $(AGREEMENT_DIR)/$(stage)/sta_ss_max.txt)
+	@rm -f $(CHECK_DIR)/timer_agreement.txt $(AGREEMENT_DIR)/agreement.txt
+	-@$(call own_check,timer_agreement,120,$(AGREEMENT_DIR)/agreement.log,\
+	  python3 checks/timer_agreement.py $(AGREEMENT_DIR) $(SIGNOFF_OUT)/timing/func/FF/sta.tsv)
+	@bash checks/verdict.sh $(CHECK_DIR) timer_agreement agreement
+
+timer_agreement_fault:
+	$(call fault_check,timer_agreement,60,python3 checks/timer_agreement.py tests/cases/timer_agreement,$(AGREEMENT_FAULT))
+
+.PRECIOUS: $(AGREEMENT_DIR)/%/restated_ss_max.txt $(AGREEMENT_DIR)/%/sta_ss_max.txt
+.PHONY: timer_agreement timer_agreement_fault

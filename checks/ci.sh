@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: the set-up's fault case, sign-off's function groups, the flow through placement
 # with its guards, equivalence of the placed netlist, the early sign-off run, the floorplan check
-# and the router cases of the notch's pins.
+# and the router cases of the notch's pins and of port delays against a reference pin.
 set -u
 cd "$(dirname "$0")/.."
 

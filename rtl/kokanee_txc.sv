@@ -35,6 +35,7 @@ module kokanee_txc
   txc_input_buffer u_input_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .accept_enable (accept_enable),
     .req_valid     (req_valid),
     .req_ready     (buffer_ready),

@@ -30,7 +30,18 @@ module txc_fill_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register loads only with a fill. On an idle fill bus it would
+  // otherwise pass every toggle on to the 4,096 entry inputs behind it.
+  logic port_clk;
+
+  txc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_data <= fill_data;
   end
 

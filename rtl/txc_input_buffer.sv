@@ -2,6 +2,7 @@
 module txc_input_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept_enable,
   input  logic         req_valid,
   output logic         req_ready,
@@ -48,9 +49,25 @@ module txc_input_buffer (
     if (!head_valid || take) begin
       head_data <= spare_valid ? spare_data : req_data;
     end
-    if (!spare_valid) begin
-      spare_data <= req_data;
-    end
+  end
+
+  // SPARE DATA
+  // The spare is read only after a cycle in which the head was held, so it
+  // loads only in such a cycle and its clock stops while requests flow.
+  logic spare_load;
+  logic spare_clk;
+
+  assign spare_load = ~spare_valid & head_valid & ~take;
+
+  txc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= req_data;
   end
 
 endmodule

@@ -5,6 +5,8 @@ THREADS ?= 8
 
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS
 SIM = poppy
 EQCHECK = eqcheck
 

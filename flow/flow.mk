@@ -22,7 +22,7 @@ endef
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak, threads $(THREADS)"
 
 TECH_INPUTS = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl flow/margins.tcl flow/settings.tcl flow/load.tcl \
-  flow/guards.tcl flow/queries.tcl
+  flow/guards.tcl flow/queries.tcl $(PNR_HOOKS)
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs changes, whatever their dates. Each stamp is

@@ -33,3 +33,7 @@ source flow/queries.tcl
 read_constraints $::env(SDC)
 source $::env(TECH_DIR)/rc.tcl
 set_dont_use $tech_dont_use
+
+# TOOL SETTINGS
+# Settings that only the place-and-route tool takes stand in its hook file.
+source $::env(PNR_HOOKS)

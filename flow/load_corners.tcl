@@ -37,6 +37,10 @@ source $::env(TECH_DIR)/rc.tcl
 read_modes
 set_dont_use $tech_dont_use
 
+# TOOL SETTINGS
+# Settings that only the place-and-route tool takes stand in its hook file.
+source $::env(PNR_HOOKS)
+
 # CELL LISTS
 # Rows of each threshold flavour take fill of their own flavour, so each listed fill cell stands for
 # its kind.

@@ -206,6 +206,25 @@ targets and the changed plan, with these results.
        falls one edge earlier. The interface counts the edge after the
        fill's edge as still waiting for it.
      - The latency rule in the bench, which counts these quads apart.
+   * - R14
+     - low
+     - Power on the sustained workload (sign-off's per-instance table, run
+       12). The fill port's data register loads the idle fill bus every
+       cycle, and its 128 bits fan out to the 4,096 inputs of the fill
+       entries (about 2 mW). The spare registers of the input buffer (508
+       flops) and of tag control (235 flops) load every cycle though they are
+       read only after a cycle in which they became valid.
+     - The three registers sit behind clock gates: the fill data loads with
+       ``fill_valid``, each spare only in the cycle in which it becomes
+       valid. None of them is read in any other cycle, so ports and named
+       state are unchanged. An independent review worked fills in and just
+       after reset, back-to-back fills, held and re-held heads and scan
+       shift against the input buffer and fill buffer changes, with a
+       lockstep simulation of the old and new RTL, and found no fault; it
+       led to two corrections of this specification's wording.
+     - Equivalence of RTL and netlists, every bench run, coverage and the
+       mutant draw (run 14); sign-off power 88.2 to 84.5 mW on this change
+       alone (run 15).
 
 Equivalent mutants
 ------------------

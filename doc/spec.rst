@@ -65,7 +65,9 @@ wrappers (``txc_tag_bank``, ``txc_data_bank``, ``txc_fifo_ram``,
 Input buffer
   A two-entry skid buffer on the request channel. ``req_ready`` comes from a
   register, so the merge compare never drives it. It takes nothing while the
-  tags are cleared after reset or while the FIFO path drains.
+  tags are cleared after reset or while the FIFO path drains. The spare
+  entry loads only in a cycle in which the head is held, behind its own
+  clock gate, so its 508 data bits stay still while requests flow.
 
 Merge
   The quad register holds the packet and the 120 equalities of its sixteen
@@ -91,7 +93,8 @@ Tag control
   tags are on the SRAM outputs, compares both ways of every bank, picks the
   victims, writes the tag words of a missing pass in the next cycle, sends its
   misses to the miss queue, and clears the tags for 128 cycles after reset and
-  on an invalidate token.
+  on an invalidate token. The spare entry loads only in the cycle in which it
+  becomes valid, behind its own clock gate.
 
 Miss queue
   Two entries of one pass each. It sends a pass's misses one a cycle in bank
@@ -102,7 +105,9 @@ Miss queue
 Fill buffer
   32 entries of 128 bits, written in arrival order from a registered copy of
   ``fill_data``, and read in the same order by head control. Each entry has
-  its own clock gate.
+  its own clock gate. The copy loads only with ``fill_valid``, behind a clock
+  gate, so on an idle fill bus the copy and the 4,096 entry inputs behind it
+  stay still.
 
 Latency FIFO
   128 passes in two fakeram7_64x256 at 64 addresses. A pair register gathers
@@ -283,9 +288,10 @@ Reset
 There is one synchronous reset. ``req_ready``, ``tex_valid`` and
 ``miss_valid`` are ANDed with ``rst_n`` after their registers, and the fill
 write is gated by it, so nothing passes in the first cycle of reset either.
-``rst_n`` carries an input delay, so this path is timed. Clock-gate enables
-are forced on while ``rst_n`` is low, so every valid bit behind a gate is
-cleared. After reset the tag walk runs for 128 cycles with ``req_ready`` low.
+``rst_n`` carries an input delay, so this path is timed. The enable of every
+clock gate in front of a valid bit is forced on while ``rst_n`` is low, so
+each such bit is cleared. The gates of the fill port's data register and of
+the two spare registers hold data alone and are not forced. After reset the tag walk runs for 128 cycles with ``req_ready`` low.
 
 Size
 ----
@@ -331,9 +337,11 @@ Clocking, modes and scan
   asynchronous reset. The SDFH flops have only QN, so chains invert. Sixteen
   chains are stitched by location after global placement. ``scan_en`` gets a
   buffer tree.
-- Clock gates (ICGx1) sit on the fill-buffer entries, the FIFO pair register,
-  the crossbar and decoder stages and the output registers, with the test
-  enable on ``scan_en``.
+- Clock gates (ICGx1) sit on the fill-buffer entries and its port data
+  register, the spare registers of the input buffer and tag control, the FIFO
+  pair register, the crossbar
+  and decoder stages and the output registers, with the test enable on
+  ``scan_en``.
 - Port budgets in ``func``, from the mean clock arrival: requests 328 ps in,
   ``req_ready`` 328 ps out, ``tex_ready`` 375 ps in, texels 375 ps out, fills
   469 ps in, misses 516 ps out, and 328 ps for every other port. Every port

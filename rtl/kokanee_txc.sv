@@ -87,6 +87,7 @@ module kokanee_txc
   txc_tag_ctrl u_tag_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .accept_enable  (accept_enable),
     .pass_valid     (pass_valid),
     .pass_ready     (pass_ready),

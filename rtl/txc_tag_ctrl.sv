@@ -4,6 +4,7 @@ module txc_tag_ctrl
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   output logic                           accept_enable,
 
   input  logic                           pass_valid,
@@ -154,6 +155,7 @@ module txc_tag_ctrl
   logic token_leave;
   logic load_open;
   logic stage_load;
+  logic spare_valid_next;
 
   // Once no fill is owed, the FIFO path is drained before the next hit, because
   // under steady traffic it would otherwise never empty after a miss.
@@ -172,6 +174,7 @@ module txc_tag_ctrl
   // A pass enters the tag stage only in a cycle that reads its own sets.
   assign load_open = incoming_valid & read_incoming;
   assign stage_load = load_open & (~stage_valid | stage_leave);
+  assign spare_valid_next = incoming_valid & ~stage_load;
 
   // CONTROL REGISTERS
   // The pass that moves in behind a missing pass read its sets before the tag
@@ -185,7 +188,7 @@ module txc_tag_ctrl
       walk_reset <= 1'b1;
       walk_set <= '0;
     end else begin
-      spare_valid <= incoming_valid & ~stage_load;
+      spare_valid <= spare_valid_next;
       stage_valid <= stage_load | (stage_valid & ~stage_leave & ~token_leave);
       stage_fresh <= read_stage | (stage_load & ~missing);
       write_pending <= missing;
@@ -198,11 +201,27 @@ module txc_tag_ctrl
     end
   end
 
+  // SPARE DATA
+  // The spare loads only in the cycle in which it becomes valid, so its clock
+  // stops while passes flow into the tag stage.
+  logic spare_load;
+  logic spare_clk;
+
+  assign spare_load = ~spare_valid & spare_valid_next;
+
+  txc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= pass;
+  end
+
   // DATA REGISTERS
   always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare <= pass;
-    end
     if (stage_load) begin
       stage <= incoming;
     end

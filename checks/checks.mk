@@ -6,7 +6,7 @@ FAULT_DIR = $(CHECK_DIR)/faults
 SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
-OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins decoders8
+OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement decoders8
 
 # Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
 # the verdicts of its parts in $(CHECK_DIR)/NAME/PART.txt.
@@ -269,7 +269,7 @@ signoff: $(SIGNOFF_LAYOUT)
 AGREEMENT_STAGES = clock_tree global_route detailed_route
 AGREEMENT_DIR = $(CHECK_DIR)/timer_agreement
 AGREEMENT_FAULT = global_route ss_max miss_valid
-AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl $(SDC_FUNC)
+AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FUNC)
 
 $(AGREEMENT_DIR)/%/restated_ss_max.txt: $(STAGE_DIR)/%.spef $(AGREEMENT_ROUTER)
 	@mkdir -p $(@D)

@@ -16,6 +16,10 @@ foreach scene {ss ff} {
 }
 
 # ENDPOINT SLACK
+# The nets that the file lacks (the tie cells' nets) are listed in the log, and timing is brought up
+# to date before the reports, so that its messages stay out of them.
+report_parasitic_annotation
+puts "timer_agreement: $tag worst setup [worst_slack -max] ps, worst hold [worst_slack -min] ps"
 report_checks -path_delay max -corner ss -format end -group_path_count 1000000 -endpoint_path_count 1 \
   > $out/${tag}_ss_max.txt
 report_checks -path_delay min -corner ff -format end -group_path_count 1000000 -endpoint_path_count 1 \

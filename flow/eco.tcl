@@ -28,10 +28,10 @@ repair_design
 read_modes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_timing -setup -setup_margin $setup_margin(detailed_route)
-# The routed reading overstates sign-off's hold by up to the ECO margin, so ends within it are
-# padded here, while the earlier stages' margin covers the global route's reading alone.
+# Ends that meet hold on extracted wires are left as they are, so the margin of the earlier stages
+# would only pad them again. Padding them here moved routed wires into a spacing fault (run 16).
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $hold_cells
 set after [netlist_state]
 set changed [expr {$after ne $before}]

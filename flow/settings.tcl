@@ -80,5 +80,4 @@ set scan_column 3.0               ;# width of a column within a band
 # CLOCK TREE
 set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
-set hold_margin 5.6               ;# ps at FF, 99th percentile of what the global route's reading overstates sign-off's
-set eco_hold_margin 6.8           ;# ps at FF, the most that the routed reading overstates sign-off's
+set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's

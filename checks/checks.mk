@@ -6,7 +6,7 @@ FAULT_DIR = $(CHECK_DIR)/faults
 SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
-OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement decoders8
+OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement power_target decoders8
 
 # Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
 # the verdicts of its parts in $(CHECK_DIR)/NAME/PART.txt.
@@ -259,6 +259,23 @@ signoff: $(SIGNOFF_LAYOUT)
 	  exit $$status
 
 .PHONY: own_checks own_faults signoff $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
+
+# POWER TARGET
+# Sign-off's power at TT on the workload against the aim of release 1.1 (Kokanee-TXC specification,
+# section Power grid). The bad input is release 1.0's figure.
+POWER_TARGET_MW = 83.8
+POWER_FAULT = over 83.8 mW
+
+power_target:
+	@rm -f $(CHECK_DIR)/power_target.txt
+	-@$(call own_check,power_target,60,$(CHECK_DIR)/power_target/target.log,\
+	  python3 checks/power_target.py $(SIGNOFF_REPORT) $(POWER_TARGET_MW))
+	@bash checks/verdict.sh $(CHECK_DIR) power_target target
+
+power_target_fault:
+	$(call fault_check,power_target,60,python3 checks/power_target.py tests/cases/power_target_report.json $(POWER_TARGET_MW),$(POWER_FAULT))
+
+.PHONY: power_target power_target_fault
 
 # TIMER AGREEMENT
 # Each stage after the tree is timed by the router's timer, loaded as the flow loads it, and by

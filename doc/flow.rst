@@ -110,9 +110,11 @@ Port driver that the SDC names         ``flow/tech/cells.tcl``, for the check
 RC table                               ``flow/tech/make_tech.tcl``, with the fitted
                                        figures in ``flow/tech/rc_fit.tcl``
 Setup margin of each stage             ``flow/margins.tcl``
-Hold margin, 10 ps at FF               ``flow/settings.tcl``, CLOCK TREE
+Hold margin at FF                      ``flow/settings.tcl``, CLOCK TREE
 Site, tap distance, scan flop twins    ``flow/settings.tcl``
 Via cut pitch, M6 to M7 and M8 to M9   ``flow/settings.tcl``, POWER
+Port delays by corner                  ``flow/port_delays.tcl``
+Router power steps                     ``tools/pnr_hooks.tcl``
 =====================================  ==============================================
 
 The wider cut pitch is kept because the default via arrays break the kit's
@@ -281,26 +283,63 @@ The stage-margin check (``make stage_margins``) times each saved stage alike,
 at the slow corner in the ``func`` mode with sign-off's timer, on the
 parasitics that the stage itself went by. Those are placement estimates up to
 the clock tree, global-route estimates from the routed database's guides, and
-extraction once routed. Sign-off's figure comes from its report. The WNS that
-a stage loses to the next must stay within the margin that the stage
-carried. A negative loss is a gain.
+extraction once routed. The sign-off stage is timed the same way on
+sign-off's own parasitics and must agree with sign-off's report within 1 ps.
+Every path falls into one of four groups: register to register (SRAMs and
+clock-gate enables count as registers), input to register, register to
+output and input to output. The WNS that a group loses to the next stage
+must stay within the margin that the stage carried. A negative loss is a
+gain. The release run's table is in its record (run 17).
 
-=================  ======  ==============  ===================
-Stage              Margin  WNS, run 12     Lost to next stage
-=================  ======  ==============  ===================
-synthesis          80 ps   not checked
-placement          50 ps   +3.5 ps         -0.7 ps
-clock tree         40 ps   +4.2 ps         -0.2 ps
-global route       25 ps   +4.4 ps         -0.2 ps
-detailed route     10 ps   +4.6 ps         -0.1 ps
-sign-off           0 ps    +4.7 ps
-=================  ======  ==============  ===================
+Timer agreement
+---------------
 
-The check compares worst slack only. On this block that is the reset
-feed-through from ``rst_n`` to ``miss_valid`` at every stage, while register
-paths keep far more (+49.7 ps at sign-off in run 12). The check therefore
-says little about register paths here. The next block should look at its
-stage reports too.
+The router's timer takes a port delay's reference pin late at one end of a
+path and early at the other, where sign-off takes one arrival at both ends
+(run 14, ``tests/cases/port_reference``). It read the reset feed-through
+about 40 ps worse than sign-off after the clock tree, and port hold at FF
+about 20 ps worse. The flow therefore times each corner in a mode of its own
+and restates the port delays from the reference pin's arrival at that
+corner, with the network latency included (``flow/port_delays.tcl``). The
+numbers hold until the wires change, so the stages read the constraints
+again after every estimate or extraction. The hand-off views and sign-off
+read the SDC as written.
+
+``make timer_agreement`` times each stage after the tree with the router, as
+the flow loads it, and with sign-off's timer on the same parasitics. It
+fails when the worst slack, the feed-through or any port end differ by more
+than 3 ps. Before the restatement they differed by 26 to 48 ps. Register
+ends agree to a median of 0.0 ps; a few ends with 40 ps or more of slack read
+up to 16 ps lower in the router.
+
+Hold margin
+-----------
+
+Hold is repaired at the clock tree and the global route to the hold margin,
+and the ECO stage repairs only the ends that miss on extracted wires, so that
+a routed database with nothing to mend goes through unchanged. The margin is
+set from the measured gap between the global route's hold reading at FF and
+sign-off's on the finished layout, over the 12,789 ends that sign-off finds
+within 30 ps (run 16): its 99.9th percentile, 10.1 ps, with 13 ends beyond it
+for the ECO stage. Its 99th percentile, 5.6 ps, with the ECO stage padding
+every end within the routed reading's largest gap (6.8 ps), put 1,976 hold
+buffers into the routed database, and the incremental route left an M6
+spacing fault that sign-off's DRC found (run 16). A new block measures its
+own gaps with ``make timer_agreement`` after its first routed layout.
+
+Power steps
+-----------
+
+``make power_breakdown`` splits sign-off's power at TT on the workload window
+by kind, unit and threshold voltage, gives each unit's register activity and
+the flops' clock-pin power, and states how sign-off forms its figure. Sign-off
+adds the specification's SRAM estimates to an instance table that already
+holds the SRAMs' Liberty power, so its figure counts every SRAM twice; the
+breakdown gives the budget with the SRAMs counted once, by the estimates.
+Registers that load data nobody reads are the first thing to look for: a
+clock gate on them saved 3.7 mW on this block (run 15). The router's own
+power steps, in ``tools/pnr_hooks.tcl``, give the slack beyond each margin
+back for power and draw each clock gate's registers together (run 16).
 
 What failed and how it was met
 ------------------------------
@@ -315,14 +354,17 @@ Kit and flow:
   guides' layers (run 10) and a layer plan by length class (run 11) did not
   bring it closer.
 - Hold at FF kept only 6.3 ps at sign-off with 5 ps of repair margin (run
-  08). The margin is 10 ps since run 12, which gave 8.6 ps for about 900 more
-  cells.
+  08), and 8.6 ps with 10 ps (run 12). Both were round numbers. The margin is
+  now measured (section Hold margin). Padding ends in the ECO stage broke
+  an M6 spacing rule in the incremental route (run 16), so the ECO stage
+  still mends misses only.
 - The router's timer derates the clock latency of a port delay's reference
   pin early at one end of a path and late at the other. After the clock tree
   it showed the reset feed-through 44 ps worse than sign-off did, and the
   stage-margin check, then timed by the router, lost 52.9 ps from placement
-  to the clock tree against 50 ps (run 03). The flow's repair still chases
-  that miss. The check now times every stage with sign-off's timer.
+  to the clock tree against 50 ps (run 03). The check times every stage with
+  sign-off's timer, and since run 14 the flow restates its port delays by
+  corner (section Timer agreement).
 - The clock tree put the SRAMs on a copy of the nearest leaf buffer, and tag
   bank 3 was clocked 59 ps after the mean (run 03). The SRAM clock pins are
   now taken off before the tree and hung back with buffers sized to their

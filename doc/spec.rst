@@ -420,14 +420,22 @@ The IR-drop limit is 3% per rail, at the activity of the bench's sustained
 workload, with 3 mW per data bank, 1.5 mW per tag bank and 2 mW per FIFO SRAM
 added as the SRAMs' own power. These SRAM figures are estimates.
 
+Power at TT on the sustained workload, as sign-off reports it, is held to
+83.8 mW, 5% below release 1.0's 88.2 mW. Sign-off adds the SRAM estimates to
+the SRAMs' Liberty power, so its figure counts each SRAM twice, and the
+block's own budget counts them once, by the estimates. A register whose
+value is read only after a stall or a fill loads behind a clock gate, and
+the flow gives setup slack beyond each stage's margin back for power.
+
 Stage margins
 -------------
 
 Every stage closes setup to a margin beyond the SDC, which already holds the
 30 ps of uncertainty and the derates. The margin covers what the later stages
 are expected to lose, so it shrinks as estimates turn into wires. On the
-signing run, the WNS lost from each stage to the next must stay within the
-margin that stage carried.
+signing run, the WNS that each path group (register to register, input to
+register, register to output, input to output) loses from each stage to the
+next must stay within the margin that stage carried.
 
 =================  ======  ================================================
 Stage              Margin  Covers
@@ -440,9 +448,9 @@ detailed route     10 ps   the router's extraction against sign-off's
 sign-off           0 ps    sign-off judges the SDC alone
 =================  ======  ================================================
 
-Hold is repaired at the fast corner to 10 ps beyond the SDC's 8 ps of hold
-uncertainty, from the clock tree on. The worst hold path at sign-off is a scan
-input next to its chain neighbour, which the flow times with the same cells
-and wires. With a margin of 5 ps it kept only 6.3 ps at sign-off (run 08),
-which a few ps of layout change can take away. The extra buffers cost nothing
-on setup, where register paths keep about 70 ps.
+Hold is repaired at the fast corner to 10.1 ps beyond the SDC's 8 ps of hold
+uncertainty at the clock tree and the global route, and the ECO stage repairs
+only ends that miss on extracted wires. The margin is the 99.9th percentile
+of how far the global route's hold reading runs ahead of sign-off's on the
+finished layout (run 16). The worst hold paths are scan inputs next to their
+chain neighbours.

@@ -16,6 +16,38 @@ proc netlist_state {} {
 }
 report_corners "routed"
 
+# ROUTER MARKERS
+# A marker against the notch's obstruction stays, as the router puts one at each pin on the notch's
+# edges (run 09). Every other marker's nets are routed again here.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources] && ![string match *obstruction:* $sources]} {
+      foreach source $sources {
+        if {[regsub {^net:} $source {} name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  lsort -unique $names
+}
+
+proc find_net {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [[ord::get_db_block] findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "eco: no net $name of the router's markers"
+}
+
+set marker_names [marker_nets $::env(PNR_DIR)/6_route_drc.rpt]
+puts "eco: [llength $marker_names] nets in router markers away from the notch: $marker_names"
+
 # REPAIR ON EXTRACTED WIRES
 # scan_en's tree is repaired with its case analysis lifted, as sign-off judges its slew. Wires are
 # extracted again after each read of the SDC, whose port loads would else be timed wrongly.
@@ -34,7 +66,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $hold_cells
 set after [netlist_state]
-set changed [expr {$after ne $before}]
+set changed [expr {$after ne $before || [llength $marker_names]}]
+foreach name $marker_names {
+  set wire [[find_net $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # INCREMENTAL ROUTE
 # With nothing changed the routed database goes through as it is, fill included.
@@ -43,6 +81,10 @@ if {$changed} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(PNR_DIR)/7_eco_drc.rpt -verbose 1
+  set left [marker_nets $::env(PNR_DIR)/7_eco_drc.rpt]
+  if {[llength $left]} {
+    error "eco: router markers away from the notch remain on $left"
+  }
   filler_placement $fill_cells
   global_connect
   check_placement
@@ -51,7 +93,7 @@ if {$changed} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   read_modes
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "eco: [expr {[llength $after] - [llength $before]}] cells more, routed again"
+  puts "eco: [expr {[llength $after] - [llength $before]}] cells more, [llength $marker_names] nets rerouted, routed again"
 } else {
   global_route -end_incremental
   # The copies take the time of the copy, since make would otherwise find them older than the

@@ -221,10 +221,14 @@ targets and the changed plan, with these results.
        after reset, back-to-back fills, held and re-held heads and scan
        shift against the input buffer and fill buffer changes, with a
        lockstep simulation of the old and new RTL, and found no fault; it
-       led to two corrections of this specification's wording.
+       led to two corrections of the specification's wording. A second
+       review did the same for the tag stage's spare over ten seeds and
+       found one timing risk, an enable through the tag compare, which the
+       layout meets with 104 ps (run 16).
      - Equivalence of RTL and netlists, every bench run, coverage and the
-       mutant draw (run 14); sign-off power 88.2 to 84.5 mW on this change
-       alone (run 15).
+       mutant draw (runs 15 to 17). Sign-off power 88.2 to 84.5 mW with the
+       first two registers (run 15); the tag stage's spare took 0.35 mW more
+       (run 16).
 
 Equivalent mutants
 ------------------

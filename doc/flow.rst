@@ -55,9 +55,9 @@ placement.
   set-up sources and the kit's path. The kit is installed read-only, so its
   path stands for its content. A new kit in the same place must be followed
   by a clean build folder.
-- When the ECO stage finds nothing to repair, it passes the routed database
-  through as a copy with the time of the copy, so that make does not run it
-  again (run 07).
+- When the ECO stage finds nothing to repair and no router marker away from
+  the notch, it passes the routed database through as a copy with the time
+  of the copy, so that make does not run it again (run 07).
 
 Each stage saves its database and writes its log, its time (elapsed, peak
 memory and threads) and its reports beside it in ``pnr/``:
@@ -384,6 +384,11 @@ Kit and flow:
   as it takes the notch for an obstruction that the pins touch (run 09, with
   small cases in ``tests/cases/notch_pins``). Sign-off's routing, DRC and LVS
   checks do not report them.
+- Just south-west of the notch's corner, where the request nets of both
+  notch edges meet, the router twice left a real fault: an M6 spacing fault
+  after an ECO that added hold buffers (run 16), and an M6 short on the
+  release layout (run 17). The ECO stage now routes again the nets of every
+  marker that does not lie against the notch, and stops if one remains.
 
 This block:
 

@@ -308,9 +308,9 @@ read the SDC as written.
 ``make timer_agreement`` times each stage after the tree with the router, as
 the flow loads it, and with sign-off's timer on the same parasitics. It
 fails when the worst slack, the feed-through or any port end differ by more
-than 3 ps. Before the restatement they differed by 26 to 48 ps. Register
-ends agree to a median of 0.0 ps; a few ends with 40 ps or more of slack read
-up to 16 ps lower in the router.
+than 3 ps. Before the restatement the feed-through read 40.7 to 42.1 ps
+apart (run 17). Register ends agree to a median of 0.0 ps, and a few ends far
+from critical read up to 20 ps lower in the router.
 
 Hold margin
 -----------

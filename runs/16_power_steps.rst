@@ -125,8 +125,9 @@ second, where an INVx1 and an AO32x1 on long wires take 72 and 98 ps. The
 placement estimate reads that tree's long nets short, the same cause as the
 open worst-sink-delay correlation, and on the second layout the router's
 power step also gave back slack beyond the global route's margin on these
-paths, which keep 45 ps there. The check fails on it, and the row stands in
-``signoff/pending``.
+paths, which keep 45 ps there. The check failed on both. On the release
+layout, with the hold margin at 10.1 ps, the same step lost 28.1 ps of 40 and
+the check passes (run 17), so no row stands in ``signoff/pending``.
 
 Not checked here: sign-off's routing and DRC checks on the first four
 layouts. The release run (run 17) carries the "All three" design with the

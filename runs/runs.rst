@@ -137,6 +137,43 @@ without the 10,174.7 um2 of SRAMs.
      - 0
      - 8,923.7
 
+   * - 14 timer agreement, attempt 1
+     - 5617752 on the RTL of c5991c0
+     - signoff --only power,slack
+     - +3.8
+     - 0
+     - +7.1 (FF)
+     - 1
+     - not run
+     - not measured
+   * - 15 clock gates, attempt 2
+     - 53b01fc with the flow of c5991c0
+     - signoff --only power,slack
+     - +4.6
+     - 0
+     - +8.2 (FF)
+     - 3
+     - not run
+     - not measured
+   * - 16 power steps, attempt 3
+     - 53b01fc and four steps on it
+     - signoff --only power,slack; one layout also routing, drc
+     - +4.0 to +4.4
+     - 0
+     - +7.6 to +11.2 (FF)
+     - 0 to 4
+     - 2 (M6.S.2, hold padded in the ECO stage)
+     - not measured
+   * - 17 release 1.1
+     - 8f76a01
+     - SIGNOFF PASS, release bars pass
+     - +4.3
+     - 0
+     - +8.3 (FF)
+     - 2
+     - 0
+     - 8,977.1
+
 RTL freeze
 ----------
 
@@ -155,7 +192,10 @@ The outline is frozen at the figures of the first synthesis (49,039 cells,
 6,945.8 um2 of cells and 10,174.7 um2 of SRAMs at 47%): a bounding rectangle
 of 262.224 x 174.960 um with a notch of 104.976 x 77.760 um at (157.248,
 97.200). It is pinned in the layout's make include. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Commits 53b01fc and
+85b387e put three registers behind clock gates for power, with the power
+report as their reason (plan review R14, runs 15 and 16); the outline did
+not move.
 
 Records
 -------
@@ -175,3 +215,7 @@ Records
    11_rc_layer_plan
    12_signing_run
    13_release_1_0
+   14_timer_agreement
+   15_clock_gating
+   16_power_steps
+   17_release_1_1

@@ -1,0 +1,65 @@
+Releases
+========
+
+A release is named by its commit. The repository that made a release may
+also carry a tag for it, but a tag does not travel with every copy, so the
+tag is a convenience and the commit is the name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 20 20 30 10
+
+   * - Release
+     - Commit
+     - Signing run
+     - Verdict
+     - Open items
+     - Date
+   * - 1.0
+     - 34bea6980f94
+     - Run 13, a clean clone of the commit beside the locked limits
+       (``runs/13_release_1_0.rst``). Run 12, a clean clone of bb29aa5 with
+       the same design, gave the same figures.
+     - SIGNOFF PASS, 28 checks. ``signoff run --release`` PASS, 29 checks.
+       Not signed off, because the project's RC correlation check misses.
+     - RC correlation of worst sink delay (21.5% mean error, 52.3% within
+       20%, in ``signoff/pending``). Router markers at the notch's request
+       pins. Feed-through setup +4.7 ps and FF hold +8.6 ps. Drain throughput
+       with isolated misses (plan review R11).
+     - 2026-12-20
+   * - 1.1
+     - 8f76a01
+     - Run 17, a clean clone of the commit beside the locked limits
+       (``runs/17_release_1_1.rst``).
+     - SIGNOFF PASS, 28 checks. ``signoff run --release`` PASS, 29 checks.
+       Not signed off: the project's RC correlation and power target checks
+       miss.
+     - Power 83.96 mW against the aim of 83.8 mW, and RC correlation of
+       worst sink delay (21.5% mean error, 52.0% within 20%), both in
+       ``signoff/pending``. Router markers at the notch's request pins.
+       Feed-through setup +4.3 ps. Drain throughput with isolated misses
+       (plan review R11).
+     - 2026-12-20
+
+Building a release
+------------------
+
+Every result of a release is rebuilt from its commit and the installed tools
+at the versions that ``tools/README.rst`` of that commit names. For release
+1.0 (release 1.1 alike, with its own commit):
+
+.. code-block:: sh
+
+   git clone REPOSITORY kokanee_txc
+   cd kokanee_txc
+   git checkout 34bea6980f94
+   make signoff
+   make handoff
+
+``make signoff`` builds the layout from RTL at eight threads, runs the
+sign-off command into ``build/signoff/full`` and the project's own checks,
+and ``make handoff`` writes the views and their manifest into
+``build/handoff``. The figures repeat exactly at eight threads. Sign-off's
+lock check compares the project's limits, testbench and reference model with
+the owner's locked copies where those are in place (runs 13 and 17), and is
+left out elsewhere (run 12).

@@ -324,7 +324,9 @@ within 30 ps (run 16): its 99.9th percentile, 10.1 ps, with 13 ends beyond it
 for the ECO stage. Its 99th percentile, 5.6 ps, with the ECO stage padding
 every end within the routed reading's largest gap (6.8 ps), put 1,976 hold
 buffers into the routed database, and the incremental route left an M6
-spacing fault that sign-off's DRC found (run 16). A new block measures its
+spacing fault that sign-off's DRC found (run 16). On the release layout the
+99.9th percentile was 12.7 ps, and none of the 38 ends beyond 10.1 ps missed
+hold (+8.3 ps at FF, run 17), so the margin stayed. A new block measures its
 own gaps with ``make timer_agreement`` after its first routed layout.
 
 Power steps

@@ -16,8 +16,8 @@ Router setting                         Feed-through    Hold at FF      Port ends
 As the flow ran it                     -38.8 ps        -9.3 ps         -22.5 to -43.5 ps    -17.6 to -26.0 ps
 ``set_signoff_aim`` (defaults)         -41.5 ps        -52.4 ps        not dumped           not dumped
 ``set_signoff_aim`` with factors of 1  -38.8 ps        -9.3 ps         unchanged            unchanged
-Ports on a virtual clock, aligned      -114.2 ps       -102.2 ps       -118.8 to -127.3 ps  -113.0 to -118.8 ps
-  (``-follow -no_port_clock_derates``)
+Ports on a virtual clock, aligned,     -114.2 ps       -102.2 ps       -118.8 to -127.3 ps  -113.0 to -118.8 ps
+without port clock derates
 The same with ``-late_arrivals``       -126.0 ps       -114.0 ps       -126.9 to -130.7 ps  -124.8 to -130.7 ps
 A mode a corner, port delays restated  +4.65 ps        +8.6 ps         0.0 to +2.7 ps       0.0 to +0.2 ps
 Sign-off                               +4.66 ps        +8.6 ps
@@ -38,9 +38,10 @@ clock buffers: paths between registers agree within 0.02 ps, the
 feed-through differs by exactly the reference pin's spread of late and
 early latency (10.8 ps for setup, 5.1 ps for hold). ``set_signoff_aim``
 scales data delays and does not touch port latencies (at its default share
-of 1.15 it read the worst register path at -287.1 ps). ``align_virtual_clocks``
-needs the ports on a virtual clock, and with both corners in one session it
-gave them latencies about 100 ps off.
+of 1.15 it read the worst register path at -287.1 ps).
+``align_virtual_clocks -follow -no_port_clock_derates`` needs the ports on a
+virtual clock, and with both corners in one session it gave them latencies
+about 100 ps off.
 
 The flow now times each corner in a mode of its own (``func_ss``, ``func_ff``)
 and restates every port delay as a number from the reference pin's arrival at

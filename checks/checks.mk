@@ -158,7 +158,7 @@ STAGE_DIR = $(CHECK_DIR)/stage_margins
 
 STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(TECH_DIR)/rc.tcl \
                checks/stage_parasitics.tcl checks/load_db.tcl
-SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl
+SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl
 
 $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
 	@mkdir -p $(@D)
@@ -296,7 +296,8 @@ $(AGREEMENT_DIR)/%/restated_ss_max.txt: $(STAGE_DIR)/%.spef $(AGREEMENT_ROUTER)
 	    || { tail -20 $(@D)/$$tag.log; exit 1; }; \
 	done
 
-$(AGREEMENT_DIR)/%/sta_ss_max.txt: $(STAGE_DIR)/%.spef checks/timer_agreement_sta.tcl $(SDC_FUNC)
+$(AGREEMENT_DIR)/%/sta_ss_max.txt: $(STAGE_DIR)/%.spef checks/timer_agreement_sta.tcl checks/read_stage.tcl \
+                                   $(SDC_FUNC) $(TECH_DIR)/tech.tcl
 	@mkdir -p $(@D)
 	for corner in SS FF; do \
 	  AGREEMENT_CORNER=$$corner STAGE_DEF=$(STAGE_DIR)/$*.def STAGE_SPEF=$(STAGE_DIR)/$*.spef CHECK_OUT=$(@D) \

@@ -1,40 +1,8 @@
-source flow/settings.tcl
-source $::env(TECH_DIR)/tech.tcl
 set stage $::env(STAGE)
 set out $::env(CHECK_OUT)
-set def $::env(STAGE_DEF)
-set spef $::env(STAGE_SPEF)
-set_thread_count $::env(THREADS)
-
-# LIBRARIES AND LAYOUT
-suppress_message STA 1212
-foreach flavour {LVT RVT SLVT} {
-  foreach lib $tech_lib_files($flavour,SS) {
-    read_liberty $lib
-  }
-}
-foreach lib $tech_macro_lib_files {
-  read_liberty $lib
-}
-read_lef $tech_lef
-foreach lef [concat $tech_cell_lefs $tech_macro_lefs] {
-  read_lef $lef
-}
-read_def $def
-read_spef $spef
-
-# CONSTRAINTS
-# Once the tree is built, the SDC times the ports from the mean clock arrival on propagated clocks,
-# which it takes from the parasitics read above. The SPEF is read again after the SDC, as its port
-# loads do not reach nets that the timer has already reduced.
-if {$stage ne "placement"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_FUNC)
-if {$stage ne "placement"} {
-  set_propagated_clock [all_clocks]
-}
-read_spef $spef
+set stage_corner SS
+set stage_tree_built [expr {$stage ne "placement"}]
+source checks/read_stage.tcl
 
 # PATH GROUPS
 # The SRAMs and clock gates are added to the register pins, as all_registers may leave out cells

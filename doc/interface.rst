@@ -68,12 +68,31 @@ Bits       Field
 [1:0]      operation: 0 sets the format of the slot, 1 invalidates the cache,
            2 sets the upper index bits of the slot
 [2]        format for operation 0: 0 is BC1, 1 is BC3
+[3]        BC1 alpha mode for operation 0 (release 1.2): 0 is BC1 RGBA,
+           1 is BC1 RGB
 [3:2]      upper index bits for operation 2
 [506:504]  texture slot for operations 0 and 2
 =========  ================================================================
 
 Operation 3 is taken and ignored. A configuration packet gives no texel beat.
-After reset every slot is BC1 with upper index bits 0.
+After reset every slot is BC1 with upper index bits 0 and alpha mode 0 (BC1
+RGBA). Bits of a configuration packet that its operation does not name are
+ignored.
+
+BC1 alpha mode (release 1.2)
+  Operation 0 sets the slot's format from bit 2 and its BC1 alpha mode from
+  bit 3, both at once. The mode decides one texel only: code 3 of a BC1
+  block with color0 <= color1 (see Texel output). It has no effect on a BC3
+  slot, where it is stored all the same, and it is not part of the cache key,
+  because a block's bytes do not depend on it: slots of either mode share the
+  lines of their blocks. Like the format, the mode applies to every quad
+  behind the packet and to none ahead of it. It returns to 0 with the reset
+  and is kept over an invalidate. Operation 2 never changes it: bit 3 of an
+  upper-bits packet is upper index bit 1 alone.
+
+  Interface change: release 1.1 ignores bit 3 of operation 0 and did not ask
+  for 0 there. From release 1.2 the address unit must drive it, 0 for BC1
+  RGBA and for BC3, and 1 only for BC1 RGB.
 
 Blocks, misses and fills
 ------------------------
@@ -126,7 +145,9 @@ The color of code k, per channel:
   code 0 is c0, 1 is c1, 2 is (2 c0 + c1) / 3, 3 is (c0 + 2 c1) / 3.
   The alpha of a BC1 texel is 255.
 - BC1 with color0 <= color1: code 0 is c0, 1 is c1, 2 is (c0 + c1) / 2, all
-  with alpha 255, and code 3 is transparent black (R = G = B = A = 0).
+  with alpha 255, and code 3 is black: transparent black (R = G = B = A = 0)
+  in a slot of alpha mode 0 (BC1 RGBA), and opaque black (R = G = B = 0,
+  A = 255) in a slot of alpha mode 1 (BC1 RGB, release 1.2).
 
 The alpha of code k in a BC3 block:
 
@@ -205,8 +226,8 @@ Several passes of one quad in one set
   above.
 
 Format change against quads in flight
-  A format packet applies to every quad behind it and to none ahead of it.
-  So does a packet that sets a slot's upper index bits.
+  A format packet applies to every quad behind it and to none ahead of it,
+  with its alpha mode. So does a packet that sets a slot's upper index bits.
 
 Two slots that name the same block
   Blocks are cached by index, upper bits and format, never by slot. Two

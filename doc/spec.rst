@@ -454,3 +454,31 @@ only ends that miss on extracted wires. The margin is the 99.9th percentile
 of how far the global route's hold reading runs ahead of sign-off's on the
 finished layout (run 16). The worst hold paths are scan inputs next to their
 chain neighbours.
+
+Release 1.2: BC1 alpha mode
+---------------------------
+
+Release 1.2 adds the BC1 alpha mode of a slot (Kokanee-TXC interface, BC1
+alpha mode). It is made as a functional ECO on release 1.1's routed layout:
+release 1.1's RTL, bench, model, constraints and flow stay as they are, and
+the change is a set of patches in ``eco/bc1_rgb/`` that make applies to a copy
+of the sources under the build folder.
+
+- Operation 0 writes the slot's mode from request bit 3 together with its
+  format from bit 2. Operations 1, 2 and 3 leave it alone. Each slot's mode
+  resets to 0 (BC1 RGBA) with its format and is not touched by an
+  invalidate.
+- The mode travels with the pass as the format does: the slot table of the
+  merge, the pass record, the pass register and spare entry of tag control,
+  the tag stage, the bypass, one spare bit of the latency-FIFO word beside the
+  format, the head queue, the back end's pass record and its crossbar stage,
+  and stage 1 of every decoder.
+- It is not part of the cache key: it is neither stored in the tag words nor
+  compared, and it does not change a miss address. A line filled for a slot of
+  one mode serves a slot of the other.
+- In stage 1 of a decoder, a BC1 block with color0 <= color1 gives code 3 the
+  alpha 255 when the pass's mode is 1, and 0 as before when it is 0. Red,
+  green and blue of code 3 stay 0. BC3 ignores the mode.
+- No port, SRAM, pipeline stage or latency changes, and both decoder counts
+  (16 and 8) carry the mode. Every new register sits on the same clock gate as
+  the format register beside it.

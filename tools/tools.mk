@@ -7,6 +7,7 @@ SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 export PNR_HOOKS
+ECO_HOOKS = tools/eco_hooks.tcl
 SIM = poppy
 EQCHECK = eqcheck
 

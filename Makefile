@@ -15,6 +15,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/power.mk
 include tools/trials.mk
+include eco/eco.mk
+-include eco/eco_netlist.mk
 -include checks/checks.mk
 
 # LANDING CHECKS

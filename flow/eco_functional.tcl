@@ -1,0 +1,269 @@
+set input_db $::env(ECO_BASE_DB)
+set eco_dir $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+source $::env(ECO_HOOKS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set dbu [$block getDbUnitsPerMicron]
+
+# START CELLS
+# Every cell of the base keeps its place. Each detailed placement runs with them locked, so only
+# new and swapped cells move, and repairs may not size or remove them. Fillers are laid again once
+# the changes are routed.
+remove_fillers
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc hold_start_cells {start} {
+  set block [ord::get_db_block]
+  dict for {name state} $start {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 0] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc free_start_cells {start} {
+  set block [ord::get_db_block]
+  dict for {name state} $start {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 0] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# NEW NETLIST
+hold_start_cells $start
+take_netlist $::env(ECO_NETLIST)
+
+# SCAN
+# New flops come as plain flops. Each is rebuilt as its scan twin under its own name and joins the
+# chain of the nearest flop that has a successor, between the two, so the chain's hold buffers
+# stay where they are.
+proc read_chains {file} {
+  set chains {}
+  set order {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || $line eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "chain"} {
+      set chain [lindex $line 1]
+      lappend order $chain [lrange $line 2 3]
+      dict set chains $chain {}
+    } else {
+      dict lappend chains $chain $line
+    }
+  }
+  close $channel
+  list $order $chains
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+lassign [read_chains $::env(ECO_BASE_CHAINS)] chain_order chains
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    foreach {plain scan} $scan_flop_map {
+      if {[string match ${plain}_* $master]} {
+        lappend new_flops $inst [string map [list $plain $scan] $master]
+      }
+    }
+  }
+}
+
+set stitched {}
+foreach {inst scan_master} $new_flops {
+  set name [$inst getName]
+  set here [center $inst]
+  set best ""
+  dict for {chain flops} $chains {
+    for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+      set neighbour [$block findInst [lindex $flops $index]]
+      set there [center $neighbour]
+      set length [expr {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $chain $index]
+      }
+    }
+  }
+  lassign $best length chain index
+  set flops [dict get $chains $chain]
+  set before [$block findInst [lindex $flops $index]]
+  set after [$block findInst [lindex $flops [expr {$index + 1}]]]
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  $inst rename ${name}_plain
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+  $flop setLocation {*}$location
+  $flop setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  odb::dbInst_destroy $inst
+  [$flop findITerm SE] connect [[$before findITerm SE] getNet]
+  set link [[$after findITerm SI] getNet]
+  [$after findITerm SI] disconnect
+  [$flop findITerm SI] connect $link
+  [$after findITerm SI] connect [[$flop findITerm QN] getNet]
+  dict set chains $chain [linsert $flops [expr {$index + 1}] $name]
+  lappend stitched "$name chain $chain after [$before getName] at [format %.1f [expr {$length / double($dbu)}]] um"
+}
+puts "eco: [llength $stitched] new flops swapped to scan and stitched"
+foreach line $stitched {
+  puts "eco: $line"
+}
+
+set file [open $eco_dir/chains.txt w]
+puts $file "# Chains from scan_in to scan_out in shift order, a flop a line. Every flop passes QN on,"
+puts $file "# so a bit reaches scan_out inverted once per flop of its chain. Written by the functional ECO."
+foreach {chain ports} $chain_order {
+  set flops [dict get $chains $chain]
+  puts $file "chain $chain [lindex $ports 0] [lindex $ports 1] [llength $flops]"
+  foreach flop $flops {
+    puts $file $flop
+  }
+}
+close $file
+
+# PLACEMENT OF THE NEW CELLS
+detailed_placement
+check_placement
+free_start_cells $start
+
+# REPAIR
+# Start cells keep their kind and place, so repairs size only new cells and buffer nets. Hold is
+# repaired on extracted wires once routed, and only where it misses, as in the base's ECO stage.
+proc touch_start_cells {start value} {
+  set block [ord::get_db_block]
+  dict for {name state} $start {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch $value
+    }
+  }
+}
+
+touch_start_cells $start 1
+estimate_parasitics -global_routing
+read_modes
+estimate_parasitics -global_routing
+report_corners "$eco_name taken"
+repair_design
+repair_timing -setup -setup_margin $setup_margin(global_route)
+report_corners "$eco_name repaired"
+hold_start_cells $start
+detailed_placement
+check_placement
+free_start_cells $start
+
+# ROUTE
+# A marker against the notch's obstruction stays, as in the base (one at each pin on the notch's
+# edges). Any other marker stops the stage.
+proc markers_off_notch {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources] && ![string match *obstruction:* $sources]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+proc route_changes {eco_dir eco_name round} {
+  global platform_dir
+  global_route -end_incremental
+  detailed_route -output_drc $eco_dir/${eco_name}_drc_$round.rpt -verbose 1
+  set left [markers_off_notch $eco_dir/${eco_name}_drc_$round.rpt]
+  if {$left} {
+    error "eco: $left router markers away from the notch after routing round $round"
+  }
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_modes
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_corners "$eco_name routed $round"
+}
+
+proc cell_count {} {
+  llength [[ord::get_db_block] getInsts]
+}
+
+route_changes $eco_dir $eco_name 1
+
+# REPAIR ON EXTRACTED WIRES
+set before [cell_count]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin(detailed_route)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0 -hold_missed_only
+set_dont_use $hold_cells
+if {[cell_count] != $before} {
+  hold_start_cells $start
+  detailed_placement
+  check_placement
+  free_start_cells $start
+  route_changes $eco_dir $eco_name 2
+} else {
+  global_route -end_incremental
+}
+touch_start_cells $start 0
+
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $eco_dir/$eco_name.odb
+write_def $eco_dir/$eco_name.def
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $eco_dir/${eco_name}_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  >> $eco_dir/${eco_name}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/${eco_name}_timing.rpt
+
+# FROZEN FIGURES
+set added 0
+set moved 0
+set resized 0
+set removed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $start $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start $name] status master location
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+dict for {name state} $start {
+  if {![string match FILLER* $name] && [$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts "eco: $added cells added, [llength $removed] removed, $resized resized, $moved moved (fillers aside)"
+set file [open $eco_dir/${eco_name}_removed.txt w]
+puts $file [join $removed \n]
+close $file

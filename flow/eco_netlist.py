@@ -478,11 +478,12 @@ MASK = (1 << WIDTH) - 1
 class Cones:
     """Canonical form of every cone in a synthesized netlist, back to its leaves."""
 
-    def __init__(self, netlist, table, new_registers, functions):
+    def __init__(self, netlist, table, new_registers, functions, constants=None):
         self.netlist = netlist
         self.table = table
         self.new_registers = new_registers
         self.functions = functions
+        self.constants = constants or {}
         self.form = {}
         self.reaches_new = {}
         self.value = {}
@@ -490,6 +491,8 @@ class Cones:
     def leaf_value(self, shape, net):
         if shape[0] == 'const':
             return MASK if shape[1] == "1'b1" else 0
+        if shape[0] == 'port' and shape[1] in self.constants:
+            return MASK if self.constants[shape[1]] else 0
         if shape[0] == 'tie' and self.functions is not None:
             owner, pinbit = self.netlist.drivers[net]
             return self.cell_value(self.netlist.instances[owner], pinbit)
@@ -585,6 +588,36 @@ class Eco:
         self.added_instances = []
         self.added_nets = []
         self.count = 0
+        self.base = None
+        self.new_values = {}
+        self.inverter = None
+        self.blocked = set()
+        self.joins = []
+        self.inverted = {}
+
+    def join(self, net):
+        """A routed net with the random words of a net of the new synthesis, or of its complement."""
+        if self.base is None or net in self.blocked:
+            return None
+        value = self.new_values.get(net)
+        if value is None or value in (0, MASK):
+            return None
+        found = self.base.best.get(value)
+        if found is not None:
+            self.joins.append((net, found[1], 'same'))
+            return found[1]
+        found = self.base.best.get(MASK ^ value)
+        if found is None:
+            return None
+        source = found[1]
+        if source not in self.inverted:
+            flip = self.add_instance(self.inverter, self.fresh(''))
+            pin = self.final.inputs(flip)[0]
+            flip.pins[pin] = source
+            self.final.loads[source].append((flip.name, pin))
+            self.inverted[source] = self.output_net(flip, self.final.outputs(flip)[0])
+        self.joins.append((net, source, 'complement'))
+        return self.inverted[source]
 
     def fresh(self, kind):
         while True:
@@ -681,6 +714,8 @@ class Eco:
                 stack.pop()
                 continue
             target = self.map_leaf(net)
+            if target is None:
+                target = self.join(net)
             if target is not None:
                 self.mapped[net] = target
                 stack.pop()
@@ -783,6 +818,116 @@ def sweep(final, touched):
     return removed
 
 
+# BASE NETS TO JOIN
+
+def clock_network(final, functions):
+    """Nets of the routed netlist that carry a clock, back through the tree and the clock gates."""
+    work = []
+    for instance in final.instances.values():
+        if instance.kind in ('register', 'gate'):
+            work.append(instance.pins.get('CLK'))
+        elif instance.kind == 'macro':
+            work += [net for pinbit, net in instance.pins.items() if 'clk' in pinbit.lower()]
+    nets = set()
+    while work:
+        net = work.pop()
+        if net is None or net.startswith("1'b") or net in nets:
+            continue
+        nets.add(net)
+        driver = final.drivers.get(net)
+        if driver is None or driver[0] == 'port':
+            continue
+        instance = final.instances[driver[0]]
+        if instance.kind == 'gate':
+            work.append(instance.pins.get('CLK'))
+        elif instance.kind == 'logic' and polarity(instance.cell, functions) is not None:
+            work += [instance.pins[pin] for pin in final.inputs(instance)]
+    return nets
+
+
+def doomed_nets(final, pins):
+    """Nets that the sweep removes once the given pins are cut from their present nets."""
+    remaining = {}
+
+    def drop(net):
+        remaining[net] = remaining.get(net, len(final.loads.get(net, []))) - 1
+        work.append(net)
+
+    work = []
+    for owner, pinbit in pins:
+        net = final.instances[owner].pins.get(pinbit)
+        if net is not None and not net.startswith("1'b"):
+            drop(net)
+    doomed = set()
+    while work:
+        net = work.pop()
+        if net in doomed or remaining[net] > 0:
+            continue
+        driver = final.drivers.get(net)
+        if driver is None or driver[0] == 'port':
+            continue
+        instance = final.instances[driver[0]]
+        if protected(instance):
+            continue
+        outputs = [instance.pins[pin] for pin in final.outputs(instance) if instance.pins[pin] is not None]
+        if any(remaining.get(other, len(final.loads.get(other, []))) > 0 or other in final.ports
+               for other in outputs):
+            continue
+        doomed.update(outputs)
+        for pin in final.inputs(instance):
+            source = instance.pins[pin]
+            if source is not None and not source.startswith("1'b"):
+                drop(source)
+    return doomed
+
+
+def fanout_nets(final, owners):
+    """Nets that a changed cell of the routed netlist reaches without passing a register."""
+    work = [final.instances[owner].pins[pin] for owner in owners
+            for pin in final.outputs(final.instances[owner])]
+    nets = set()
+    while work:
+        net = work.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        for owner, pin in final.loads.get(net, []):
+            if owner != 'port' and final.instances[owner].kind == 'logic':
+                instance = final.instances[owner]
+                work += [instance.pins[other] for other in final.outputs(instance)]
+    return nets
+
+
+class BaseNets:
+    """Random words of every net of the routed netlist, and the net to join for each word."""
+
+    def __init__(self, final, functions, constants, excluded, doomed):
+        self.final = final
+        self.cones = Cones(final, {}, set(), functions, constants)
+        clocks = clock_network(final, functions)
+        self.best = {}
+        for net, (owner, pinbit) in final.drivers.items():
+            if owner == 'port' or net in final.ports or net in excluded:
+                continue
+            instance = final.instances[owner]
+            if instance.kind == 'physical':
+                continue
+            value = self.value(net)
+            if value in (0, MASK):
+                continue
+            # Clock-tree cells and the old cones that the sweep takes out come last, and a gate's
+            # own net is taken before the repair buffers that copy it.
+            clock = net in clocks or instance.kind == 'gate' or protected(instance) and instance.kind == 'logic'
+            rank = (clock, net in doomed, polarity(instance.cell, functions) == 'buffer',
+                    len(final.loads.get(net, [])), net)
+            if value not in self.best or rank < self.best[value][0]:
+                self.best[value] = (rank, net)
+
+    def value(self, net):
+        self.cones.of(net)
+        return self.cones.value[net]
+
+
 # OUTPUT
 
 def written(net):
@@ -880,8 +1025,14 @@ def run(options):
 
     # Flagged endpoints
     table = {}
-    old_cones = Cones(old, table, set(), functions)
-    new_cones = Cones(new, table, set(added), functions)
+    constants = {}
+    for setting in options.constant or ['scan_en=0']:
+        port, _, value = setting.partition('=')
+        if port not in final.drivers or final.drivers[port] != ('port', port) or value not in ('0', '1'):
+            raise EcoError('--constant %s: not an input port of %s set to 0 or 1' % (setting, final.path))
+        constants[port] = int(value)
+    old_cones = Cones(old, table, set(), functions, constants)
+    new_cones = Cones(new, table, set(added), functions, constants)
     old_points, new_points = endpoints(old), endpoints(new)
     rules = collections.OrderedDict((rule, []) for rule in
                                     ('new register', 'reaches new register', 'listed', 'cone differs'))
@@ -944,6 +1095,31 @@ def run(options):
     places = {}
     for key in sorted(flagged):
         places[key] = final_place(final, key, new_points[key], functions)
+
+    # Base nets to join
+    # The endpoint's own routed net is kept out of its root when the root gives the same words,
+    # to avoid undoing a change that random words cannot tell apart (a listed endpoint).
+    if functions is not None and not options.whole_cones:
+        view = cells.get(options.inverter)
+        if view is None or polarity(options.inverter, functions) != 'inverter':
+            raise EcoError('--inverter %s is not an inverter of the libraries' % options.inverter)
+        pins = [(owner, pinbit) for owner, pinbit, inverter in places.values()]
+        changed = [owner for owner, pinbit, inverter in places.values()
+                   if final.instances[owner].kind == 'logic']
+        eco.base = BaseNets(final, functions, constants, fanout_nets(final, changed),
+                            doomed_nets(final, pins))
+        eco.new_values = new_cones.value
+        eco.inverter = options.inverter
+        for key in sorted(flagged):
+            owner, pinbit, inverter = places[key]
+            own = final.instances[owner].pins.get(pinbit)
+            root = endpoint_net(new, new_points[key])
+            if own is None or own.startswith("1'b") or root is None:
+                continue
+            value = eco.base.value(own)
+            if eco.new_values.get(root) == (value if inverter is None else MASK ^ value):
+                eco.blocked.add(root)
+
     for key in sorted(flagged):
         net = endpoint_net(new, new_points[key])
         if net is None:
@@ -971,8 +1147,8 @@ def run(options):
     write_netlist(options.out, final)
     elapsed = time.time() - started
     write_report(options, final, eco, rules, same_function, flagged, siblings, dropped, removed, elapsed)
-    print('eco_netlist: %d endpoints changed, %d cells added, %d removed, %.1f s'
-          % (len(flagged), len(eco.added_instances), len(removed), elapsed))
+    print('eco_netlist: %d endpoints changed, %d cells added, %d joins to base nets, %d cells removed, %.1f s'
+          % (len(flagged), len(eco.added_instances), len(eco.joins), len(removed), elapsed))
 
 
 def write_report(options, final, eco, rules, same_function, flagged, siblings, dropped, removed, elapsed):
@@ -1005,6 +1181,15 @@ def write_report(options, final, eco, rules, same_function, flagged, siblings, d
         for instance in sorted(removed, key=lambda instance: instance.name):
             out.write('  %s  %s\n' % (instance.name, instance.cell))
         out.write('\nNETS ADDED %d, REMOVED %d\n' % (len(eco.added_nets), len(final.swept_nets)))
+        if eco.base is None:
+            out.write('\nWhole cones copied, no joins to base nets.\n')
+            return
+        out.write('\nJOINS TO BASE NETS (%d)\n' % len(eco.joins))
+        for net, source, kind in eco.joins:
+            owner = final.drivers[source][0]
+            cell = final.instances[owner].cell if owner in final.instances else 'port'
+            out.write('  %s -> %s%s  (%s %s)\n' % (net, source, ' inverted' if kind == 'complement' else '',
+                                                   cell, owner))
 
 
 def main():
@@ -1019,6 +1204,9 @@ def main():
     parser.add_argument('--liberty-list')
     parser.add_argument('--structural', action='store_true')
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--constant', action='append', metavar='PORT=VALUE')
+    parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R')
+    parser.add_argument('--whole-cones', action='store_true')
     options = parser.parse_args()
     try:
         run(options)

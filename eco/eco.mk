@@ -49,12 +49,16 @@ $(ECO_BUILD)/netlist/base.v: $(ECO_BASE_DB)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/base.tcl
 	$(PNR) $(@D)/base.tcl > $(@D)/base.log 2>&1 || { tail -20 $(@D)/base.log; exit 1; }
 
+# The candidate joins the base's own nets by simulated values, which proves nothing, so it takes
+# the place of the ECO netlist only once proved equal to the patched RTL.
 $(ECO_NETLIST): $(ECO_BUILD)/netlist/base.v $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH) flow/eco_netlist.py
 	python3 flow/eco_netlist.py --base $(ECO_BUILD)/netlist/base.v --base-synth $(SYNTH_DIR)/$(TOP).v \
-	  --new-synth $(ECO_SYNTH) --lef-list $(TECH_DIR)/lef.list --out $@.new --report $(@D)/report.txt \
-	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	mv $@.new $@
-	@cat $(@D)/report.txt | head -40
+	  --new-synth $(ECO_SYNTH) --lef-list $(TECH_DIR)/tech.tcl --out $(@D)/candidate.v \
+	  --report $(@D)/report.txt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	$(MAKE) --no-print-directory eco_netlist_proof ECO_PROOF_NETLIST=$(@D)/candidate.v \
+	  ECO_PROOF_FILES=$(ECO_SRC)/rtl/files.f ECO_PROOF_SYNTH_DIR=$(ECO_BUILD)/synth ECO_PROOF_DIR=$(@D)/proof
+	cp $(@D)/candidate.v $@
+	@grep -h '^CELLS\|^NETS' $(@D)/report.txt
 
 eco_netlist: $(ECO_NETLIST)
 

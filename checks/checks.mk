@@ -3,6 +3,9 @@ include tools/checks_tools.mk
 
 CHECK_DIR = $(BUILD)/checks
 FAULT_DIR = $(CHECK_DIR)/faults
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/files.f
+BENCH_FILES ?= model/txc_ref_model.sv tb/kokanee_txc_stimulus.sv tb/kokanee_txc_tb.sv
 SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
@@ -45,10 +48,14 @@ SCAN_NETLIST = $(CHECK_DIR)/netlists/$(SCAN_STAGE).v
 FINAL_STAGE = $(basename $(notdir $(FINAL_DB)))
 FINAL_NETLIST = $(CHECK_DIR)/netlists/$(FINAL_STAGE).v
 
-$(sort $(SCAN_NETLIST) $(FINAL_NETLIST)): $(CHECK_DIR)/netlists/%.v: $(PNR_DIR)/%.odb
-	@mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/$*.tcl
-	$(PNR) $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+# The ECO's database lies in a folder of its own, so each netlist names its database.
+define layout_netlist
+$(CHECK_DIR)/netlists/$(basename $(notdir $(1))).v: $(1)
+	@mkdir -p $$(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ > $$(@D)/$$(basename $$(@F)).tcl
+	$$(PNR) $$(@D)/$$(basename $$(@F)).tcl > $$(@D)/$$(basename $$(@F)).log 2>&1 || { tail -20 $$(@D)/$$(basename $$(@F)).log; exit 1; }
+endef
+$(foreach db,$(sort $(SCAN_DB) $(FINAL_DB)),$(eval $(call layout_netlist,$(db))))
 
 # SCAN SHIFT
 # The stitched netlist shifts two patterns through all sixteen chains, SCAN_DB being the placed or
@@ -79,23 +86,24 @@ scan_shift_fault: $(CELL_MODELS) $(SCAN_BROKEN) $(SCAN_ARGUMENTS)
 
 # RESET TO KNOWN OUTPUTS
 # The RTL instantiates the kit's clock gate, so both runs read the cell models.
-SYNTH_NETLIST = $(BUILD)/synth/$(TOP).v
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 RESET_X_COPY = $(FAULT_DIR)/reset_x
 RESET_X_FAULT = ^FAIL reset_x: unknown control outputs
 
 reset_x: $(CELL_MODELS) $(SYNTH_NETLIST)
 	@rm -f $(CHECK_DIR)/reset_x.txt $(CHECK_DIR)/reset_x/*.txt
 	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/rtl.log,$(call sim_rtl,reset_x_tb,\
-	  -f rtl/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv))
+	  -f $(RTL_FILES) $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv))
 	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/synth.log,$(call sim_netlist,reset_x_tb,\
 	  $(CELL_MODELS) $(MODELS) $(SYNTH_NETLIST) checks/reset_x_tb.sv))
 	@bash checks/verdict.sh $(CHECK_DIR) reset_x rtl synth
 
+# The list may name the sources from the root or by full path, so each moves by its rtl/ folder.
 reset_x_fault: $(CELL_MODELS)
 	rm -rf $(RESET_X_COPY) && mkdir -p $(RESET_X_COPY)
-	cp -r rtl $(RESET_X_COPY)/
+	cp -r $(RTL_DIR) $(RESET_X_COPY)/rtl
 	patch -p1 -s -d $(RESET_X_COPY) < tests/cases/reset_x_skid.patch
-	sed 's:^:$(RESET_X_COPY)/:' rtl/files.f > $(RESET_X_COPY)/files.f
+	sed 's:^\(.*/\)\{0,1\}rtl/:$(RESET_X_COPY)/rtl/:' $(RTL_FILES) > $(RESET_X_COPY)/files.f
 	$(call fault_check,reset_x,300,$(call sim_rtl,reset_x_tb,\
 	  -f $(RESET_X_COPY)/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv),$(RESET_X_FAULT))
 
@@ -149,8 +157,8 @@ STAGE_DB_placement ?= $(PNR_DIR)/4_place.odb
 STAGE_DB_clock_tree ?= $(PNR_DIR)/5_cts.odb
 STAGE_DB_global_route ?= $(PNR_DIR)/6_final.odb
 STAGE_DB_detailed_route ?= $(FINAL_DB)
-STAGES = placement clock_tree global_route detailed_route
-SIGNOFF_OUT = $(BUILD)/signoff/full
+STAGES ?= placement clock_tree global_route detailed_route
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 SIGNOFF_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -185,21 +193,24 @@ stage_margins: $(foreach stage,$(STAGES) signoff,$(STAGE_DIR)/$(stage).slack)
 	@rm -f $(CHECK_DIR)/stage_margins.txt $(STAGE_DIR)/*.txt
 	cat $^ > $(STAGE_DIR)/stages.txt
 	-@$(call own_check,stage_margins,60,$(STAGE_DIR)/losses.log,\
-	  tclsh checks/stage_margins.tcl $(STAGE_DIR)/stages.txt $(SIGNOFF_REPORT))
+	  tclsh checks/stage_margins.tcl $(STAGE_DIR)/stages.txt $(SIGNOFF_REPORT) '$(STAGES)')
 	@bash checks/verdict.sh $(CHECK_DIR) stage_margins losses
 
 # Bad tables: register paths over their margin while the block's worst slack is not, an unreadable
-# row, and paths that no group took.
+# row, and paths that no group took. With the ECO as a stage, its table loses too much after the
+# detailed route.
 STAGE_FAULT_loss = ^FAIL stage_margins: reg2reg global_route to detailed_route .* over$$
 STAGE_FAULT_unreadable = ^FAIL stage_margins: unreadable line
 STAGE_FAULT_ungrouped = ^FAIL stage_margins: paths in no group: clock_tree clk
+STAGE_FAULT_eco_loss = ^FAIL stage_margins: reg2reg detailed_route to eco lost 14.0 ps of 10, 4.0 ps over$$
+STAGE_FAULTS ?= loss unreadable ungrouped
 stage_fault = $(call fault_check,stage_margins,60,\
-  tclsh checks/stage_margins.tcl tests/cases/stage_margins_$(1).txt,$(STAGE_FAULT_$(1)))
+  tclsh checks/stage_margins.tcl tests/cases/stage_margins_$(1).txt '' '$(STAGES)',$(STAGE_FAULT_$(1)))
 
-stage_margins_fault:
-	$(call stage_fault,loss)
-	$(call stage_fault,unreadable)
-	$(call stage_fault,ungrouped)
+stage_margins_fault: $(addprefix stage_margins_fault_,$(STAGE_FAULTS))
+
+stage_margins_fault_%:
+	$(call stage_fault,$*)
 
 .PRECIOUS: $(STAGE_DIR)/%.spef
 
@@ -207,15 +218,16 @@ stage_margins_fault:
 # A copy of the top with eight decoders by default, since the testbench sets no parameter.
 DECODERS8_DIR = $(CHECK_DIR)/decoders8
 DECODERS8_BENCH = $(DECODERS8_DIR)/obj/Vkokanee_txc_tb
-BENCH_FILES = model/txc_ref_model.sv tb/kokanee_txc_stimulus.sv tb/kokanee_txc_tb.sv
-RTL_SOURCES = $(shell cat rtl/files.f)
+DECODERS8_TESTS ?= latency workload
+RTL_SOURCES = $(shell cat $(RTL_FILES) 2>/dev/null)
 DECODERS8_FAULT = quads per thousand cycles with 16 decoders
 
-$(DECODERS8_DIR)/files.f: rtl/files.f rtl/$(TOP).sv
+$(DECODERS8_DIR)/files.f: $(RTL_FILES) $(RTL_DIR)/$(TOP).sv
 	@mkdir -p $(@D)
-	sed 's/parameter int DECODERS = 16/parameter int DECODERS = 8/' rtl/$(TOP).sv > $(@D)/$(TOP).sv
+	sed 's/parameter int DECODERS = 16/parameter int DECODERS = 8/' $(RTL_DIR)/$(TOP).sv > $(@D)/$(TOP).sv
 	grep -q 'parameter int DECODERS = 8' $(@D)/$(TOP).sv
-	sed 's:^rtl/$(TOP).sv$$:$(@D)/$(TOP).sv:' rtl/files.f > $@
+	sed 's:^\(.*/\)\{0,1\}rtl/$(TOP).sv$$:$(@D)/$(TOP).sv:' $(RTL_FILES) > $@
+	grep -q -x '$(@D)/$(TOP).sv' $@
 	{ echo read_slang --top $(TOP) $$(cat $@) checks/clock_gate_cell.sv $(MODELS); \
 	  echo hierarchy -check -top $(TOP); } > $(@D)/elaborate.ys
 
@@ -228,26 +240,33 @@ decoders8: $(DECODERS8_BENCH)
 	@rm -f $(CHECK_DIR)/decoders8.txt $(CHECK_DIR)/decoders8/*.txt
 	-@$(call own_check,decoders8,120,$(DECODERS8_DIR)/elaboration.log,\
 	  yosys -q -s $(DECODERS8_DIR)/elaborate.ys && echo PASS decoders8: elaborated with eight decoders)
-	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh $(DECODERS8_BENCH) 8 $(DECODERS8_DIR))
+	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh $(DECODERS8_BENCH) 8 $(DECODERS8_DIR) $(DECODERS8_TESTS))
 	@bash checks/verdict.sh $(CHECK_DIR) decoders8 elaboration bench
 
 decoders8_fault: $(DECODERS8_BENCH)
-	$(call fault_check,decoders8,300,bash checks/decoders8.sh $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8,$(DECODERS8_FAULT))
+	$(call fault_check,decoders8,300,bash checks/decoders8.sh $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
 
 # ALL OWN CHECKS
 own_checks: $(OWN_CHECKS)
 own_faults: $(addsuffix _fault,$(OWN_CHECKS))
 
 # SIGN-OFF
-# Rebuilds every stage to the GDS, runs sign-off and every own check on the final layout, and lists
-# the own checks in build/signoff/own_checks.txt. An own check that fails must have a row in
-# signoff/pending, as sign-off's own misses do. The kit has one set of extraction rules, so the
-# SPEF of any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Rebuilds every stage to the GDS, signs the base and then the release 1.2 ECO, and fails if either
+# fails. Each runs sign-off and every own check on its final layout, and lists the own checks in
+# build/signoff/own_checks.txt and build/signoff/bc1_rgb_own_checks.txt. An own check that fails must
+# have a row in signoff/pending, as sign-off's own misses do, under the check's name for the base and
+# under kokanee_txc_bc1_rgb:NAME for the ECO. The kit has one set of extraction rules, so the SPEF of
+# any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=
 
-signoff: $(SIGNOFF_LAYOUT)
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff_base || status=1; \
+	  $(MAKE) --no-print-directory signoff_bc1_rgb || status=1; \
+	  exit $$status
+
+signoff_base: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(CHECK_DIR)/*.txt
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
@@ -258,7 +277,106 @@ signoff: $(SIGNOFF_LAYOUT)
 	  test "$$(cat $(BUILD)/signoff/full.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/full.log"; status=1; }; \
 	  exit $$status
 
-.PHONY: own_checks own_faults signoff $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
+# THE ECO'S OWN CHECKS
+# The ECO's checks run in a make of their own on the patched copy and the ECO's layout, with the
+# base's stages before the ECO's. Scan shift, the SLVT share and the RC correlation read the ECO's
+# database alone.
+ECO_CONFIG_NAME = $(basename $(notdir $(ECO_CONFIG)))
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/bc1_rgb
+ECO_OWN_CHECKS = $(OWN_CHECKS) changed_coverage changed_mutants
+ECO_FAULTS = scan_shift_fault reset_x_fault decoders8_fault stage_margins_fault changed_coverage_fault changed_mutants_fault
+eco_bench_files = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(ECO_SRC)/design.json)
+
+# $(call eco_checks,CHECK FOLDER,SIGN-OFF FOLDER) gives the settings of a make run in the ECO's context.
+eco_checks = CHECK_DIR=$(1) RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(eco_bench_files)" SYNTH_NETLIST=$(ECO_SYNTH) \
+  SCAN_DB=$(ECO_DB) SCAN_CHAINS=$(ECO_CHAINS) FINAL_DB=$(ECO_DB) SIGNOFF_OUT=$(2) \
+  STAGES="$(STAGES) eco" STAGE_DB_detailed_route=$(FINAL_DB) STAGE_DB_eco=$(ECO_DB) STAGE_FAULTS=eco_loss \
+  AGREEMENT_STAGES="$(AGREEMENT_STAGES) eco" DECODERS8_TESTS="latency workload bc1_mode" \
+  CHANGED_PATCH=$(ECO_RTL_PATCH) CHANGED_SOURCE=$(ECO_SRC)
+ECO_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
+
+signoff_bc1_rgb: eco_sources eco_layout
+	@mkdir -p $(BUILD)/signoff
+	rm -f $(ECO_BUILD)/checks/*.txt
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff/bc1_rgb.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/bc1_rgb.exit; tail -n 1 $(BUILD)/signoff/bc1_rgb.log
+	-$(MAKE) -k $(ECO_OWN_CHECKS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT)) \
+	  RC_REFERENCE=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+	bash checks/own_summary.sh --config $(ECO_CONFIG_NAME) $(ECO_BUILD)/checks signoff/pending $(ECO_OWN_CHECKS) \
+	  > $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
+	  status=$$?; cat $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
+	  test "$$(cat $(BUILD)/signoff/bc1_rgb.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/bc1_rgb.log"; status=1; }; \
+	  exit $$status
+
+eco_own_faults: eco_sources eco_layout
+	$(MAKE) -k $(ECO_FAULTS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT))
+
+# ECO FUNCTION IN CI
+# Sign-off's function groups on the patched copy, and the changed-code checks on what they leave.
+ECO_CI_OUT = $(BUILD)/signoff/ci_bc1_rgb
+
+eco_function: eco_sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_CI_OUT)
+
+eco_changed_code: eco_sources
+	$(MAKE) -k changed_coverage changed_mutants $(call eco_checks,$(ECO_BUILD)/ci_checks,$(ECO_CI_OUT))
+
+.PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_faults eco_function eco_changed_code \
+        $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
+
+# CHANGED CODE
+# Every line and branch that the RTL patch adds must be reached by the bench runs of sign-off's
+# coverage check, and every mutant of those lines caught by them. Both read the patched copy, whose
+# files carry the patch's line numbers.
+CHANGED_PATCH ?= $(ECO_RTL_PATCH)
+CHANGED_SOURCE ?= $(ECO_SRC)
+CHANGED_COVERAGE ?= $(SIGNOFF_OUT)/coverage
+CHANGED_DIR = $(CHECK_DIR)/changed_mutants
+
+changed_coverage:
+	@rm -f $(CHECK_DIR)/changed_coverage.txt $(CHECK_DIR)/changed_coverage/*.txt
+	-@$(call own_check,changed_coverage,60,$(CHECK_DIR)/changed_coverage/report.log,\
+	  python3 checks/changed_coverage.py $(CHANGED_PATCH) $(CHANGED_SOURCE) $(CHANGED_COVERAGE))
+	@bash checks/verdict.sh $(CHECK_DIR) changed_coverage report
+
+# One bench holds every mutant, so the time-out covers a build of some minutes and the runs.
+changed_mutants: $(MODELS)
+	@rm -f $(CHECK_DIR)/changed_mutants.txt $(CHANGED_DIR)/*.txt
+	-@$(call own_check,changed_mutants,900,$(CHANGED_DIR)/mutants.log,\
+	  python3 checks/changed_mutants.py --patch $(CHANGED_PATCH) --source $(CHANGED_SOURCE) \
+	  --design $(CHANGED_SOURCE)/design.json --out $(CHANGED_DIR)/bench --threads $(THREADS) \
+	  --models checks/clock_gate_cell.sv $(MODELS))
+	@bash checks/verdict.sh $(CHECK_DIR) changed_mutants mutants
+
+# The bad input is a test patch on the base sources, whose flag is set on a line that is never
+# reached and read by nothing, with its own copy and coverage run. The coverage check must also fail
+# with no coverage run at all.
+CHANGED_FAULT_PATCH = tests/cases/changed_code/unreached.patch
+CHANGED_FAULT_DIR = $(FAULT_DIR)/changed_code
+CHANGED_FAULT_COPY = $(CHANGED_FAULT_DIR)/src/design.json
+CHANGED_FAULT_COVERAGE = ^FAIL changed_coverage: 1 of the changed lines .*rtl/txc_head_ctrl.sv:73 \(if\)
+CHANGED_FAULT_MISSING = ^FAIL changed_coverage: no sign-off report
+CHANGED_FAULT_MUTANTS = ^FAIL changed_mutants: [1-9][0-9]* of 9 mutants of the changed lines survive
+
+$(CHANGED_FAULT_COPY): $(CHANGED_FAULT_PATCH) checks/patched_copy.py
+	python3 checks/patched_copy.py $(SIGNOFF_CONFIG) $(CHANGED_FAULT_DIR) $(CHANGED_FAULT_PATCH)
+
+$(CHANGED_FAULT_DIR)/coverage/report.json: $(CHANGED_FAULT_COPY)
+	signoff run $(CHANGED_FAULT_DIR)/signoff.toml --only lock,design,bench,coverage --out $(@D) \
+	  > $(CHANGED_FAULT_DIR)/coverage.log 2>&1 || { tail -20 $(CHANGED_FAULT_DIR)/coverage.log; exit 1; }
+
+changed_coverage_fault: $(CHANGED_FAULT_DIR)/coverage/report.json
+	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_FAULT_PATCH) \
+	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/coverage/coverage,$(CHANGED_FAULT_COVERAGE))
+	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_FAULT_PATCH) \
+	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/missing/coverage,$(CHANGED_FAULT_MISSING))
+
+changed_mutants_fault: $(CHANGED_FAULT_COPY) $(MODELS)
+	$(call fault_check,changed_mutants,900,python3 checks/changed_mutants.py --patch $(CHANGED_FAULT_PATCH) \
+	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) --out $(CHANGED_FAULT_DIR)/bench \
+	  --threads $(THREADS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))
+
+.PHONY: changed_coverage changed_mutants changed_coverage_fault changed_mutants_fault
 
 # POWER TARGET
 # Sign-off's power at TT on the workload against the aim of release 1.1 (Kokanee-TXC specification,
@@ -283,7 +401,7 @@ power_target_fault:
 # the port delays restated by corner the router must agree within 3 ps on the worst slack, the
 # feed-through and every port end; the reading with the reference pins as given stands beside it.
 # Sign-off's hold at FF on the finished layout shows how far each stage's hold reading runs ahead.
-AGREEMENT_STAGES = clock_tree global_route detailed_route
+AGREEMENT_STAGES ?= clock_tree global_route detailed_route
 AGREEMENT_DIR = $(CHECK_DIR)/timer_agreement
 AGREEMENT_FAULT = global_route ss_max miss_valid
 AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FUNC)
@@ -309,7 +427,7 @@ timer_agreement: $(foreach stage,$(AGREEMENT_STAGES),$(AGREEMENT_DIR)/$(stage)/r
                    $(AGREEMENT_DIR)/$(stage)/sta_ss_max.txt)
 	@rm -f $(CHECK_DIR)/timer_agreement.txt $(AGREEMENT_DIR)/agreement.txt
 	-@$(call own_check,timer_agreement,120,$(AGREEMENT_DIR)/agreement.log,\
-	  python3 checks/timer_agreement.py $(AGREEMENT_DIR) $(SIGNOFF_OUT)/timing/func/FF/sta.tsv)
+	  python3 checks/timer_agreement.py $(AGREEMENT_DIR) $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(AGREEMENT_STAGES))
 	@bash checks/verdict.sh $(CHECK_DIR) timer_agreement agreement
 
 timer_agreement_fault:

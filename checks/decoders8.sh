@@ -1,18 +1,20 @@
 #!/usr/bin/env bash
 set -u
-if [ $# -ne 3 ]; then
-  echo "usage: decoders8.sh BENCH DECODERS OUT"
+if [ $# -lt 3 ]; then
+  echo "usage: decoders8.sh BENCH DECODERS OUT [TEST...]"
   exit 2
 fi
 bench=$1
 decoders=$2
 out=$3
+shift 3
+tests=${*:-latency workload}
 mkdir -p "$out"
 failed=0
 
 # RUNS
 # The simulator exits 0 even when the bench fails, and prints its own report after the bench's last line.
-for test in latency workload; do
+for test in $tests; do
   log=$out/$test.log
   timeout 120 "$bench" +test=$test +decoders=$decoders +period_ns=0.937 > "$log" 2>&1
   code=$?

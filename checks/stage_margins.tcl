@@ -1,7 +1,14 @@
 package require json
 source flow/margins.tcl
-lassign $argv table report
-set stages {placement clock_tree global_route detailed_route signoff}
+lassign $argv table report layout_stages
+if {$layout_stages eq ""} {
+  set layout_stages {placement clock_tree global_route detailed_route}
+}
+set stages [concat $layout_stages signoff]
+
+# The functional ECO is routed and repaired to the detailed route's margin, and flow/margins.tcl
+# gives it no margin of its own.
+set setup_margin(eco) $setup_margin(detailed_route)
 set groups {reg2reg in2reg reg2out in2out all}
 
 proc fail {message} {

@@ -17,7 +17,8 @@ switch $stage {
   global_route {
     estimate_parasitics -global_routing -spef_file $out/$stage.spef
   }
-  detailed_route {
+  detailed_route -
+  eco {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $out/$stage.spef
   }

@@ -78,7 +78,10 @@ def hold_drift(out, signoff):
 
 
 def main():
+    global STAGES
     out = Path(sys.argv[1])
+    if len(sys.argv) > 3:
+        STAGES = tuple(sys.argv[3:])
     rows = []
     missed = []
     for stage in STAGES:

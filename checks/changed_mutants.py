@@ -176,7 +176,8 @@ def line_sites(line, single, vectors, in_reset):
         start = rest + port.start(2)
         end = rest + port.end(2)
         sites.append(("expression", start, end, expression_mutants(body[start:end], single, vectors, False)))
-    elif not sites and not QUIET.match(tail.strip()) and not PLAIN_DECLARATION.match(tail.strip()):
+    elif not sites and not QUIET.match(tail.strip()) and not PLAIN_DECLARATION.match(tail.strip()) \
+            and not re.match(r"^(?:input|output|inout)\b[^=;()]*[,;]?$", tail.strip()):
         return None
     return body, sites
 

@@ -260,17 +260,18 @@ own_faults: $(addsuffix _fault,$(OWN_CHECKS))
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=
 
+# One sign-off run goes at a time, as each takes most of the machine's memory, while the ECO's layout
+# and the base's own checks run beside them.
 signoff:
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff_base || status=1; \
-	  $(MAKE) --no-print-directory signoff_bc1_rgb || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -k -j2 signoff_base signoff_bc1_rgb
 
-signoff_base: $(SIGNOFF_LAYOUT)
+signoff_base_run: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(CHECK_DIR)/*.txt
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/full.exit; tail -n 1 $(BUILD)/signoff/full.log
+
+signoff_base: signoff_base_run
 	-$(MAKE) -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DB) RC_REFERENCE=$$(ls $(SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
 	bash checks/own_summary.sh $(CHECK_DIR) signoff/pending $(OWN_CHECKS) > $(BUILD)/signoff/own_checks.txt; \
 	  status=$$?; cat $(BUILD)/signoff/own_checks.txt; \
@@ -295,11 +296,13 @@ eco_checks = CHECK_DIR=$(1) RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(eco_bench_file
   CHANGED_PATCH=$(ECO_RTL_PATCH) CHANGED_SOURCE=$(ECO_SRC)
 ECO_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
 
-signoff_bc1_rgb: eco_sources eco_layout
+signoff_bc1_rgb_run: eco_sources eco_layout | signoff_base_run
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(ECO_BUILD)/checks/*.txt
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff/bc1_rgb.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/bc1_rgb.exit; tail -n 1 $(BUILD)/signoff/bc1_rgb.log
+
+signoff_bc1_rgb: signoff_bc1_rgb_run
 	-$(MAKE) -k $(ECO_OWN_CHECKS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT)) \
 	  RC_REFERENCE=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
 	bash checks/own_summary.sh --config $(ECO_CONFIG_NAME) $(ECO_BUILD)/checks signoff/pending $(ECO_OWN_CHECKS) \
@@ -321,7 +324,7 @@ eco_function: eco_sources
 eco_changed_code: eco_sources
 	$(MAKE) -k changed_coverage changed_mutants $(call eco_checks,$(ECO_BUILD)/ci_checks,$(ECO_CI_OUT))
 
-.PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_faults eco_function eco_changed_code \
+.PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 
 # CHANGED CODE

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: the set-up's fault case, sign-off's function groups, the flow through placement
+# Landing checks: the set-up's fault case, sign-off's function groups on release 1.1 and on the
+# patched copy of release 1.2 with its changed-code checks, the flow through placement
 # with its guards, equivalence of the placed netlist, the early sign-off run, the floorplan check
 # and the router cases of the notch's pins and of port delays against a reference pin.
 set -u
@@ -35,6 +36,13 @@ step tech_faults make tech_fault
 # FUNCTION
 step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci"
+
+# RELEASE 1.2 FUNCTION
+# The ECO's configuration on the patched copy, and the changed code's own coverage and mutant checks.
+step eco_function make eco_function
+step eco_changed_code make THREADS="$THREADS" eco_changed_code
+step changed_coverage_fault make changed_coverage_fault
+step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
 
 # FLOW THROUGH PLACEMENT
 step flow make THREADS="$THREADS" place

@@ -88,4 +88,17 @@ $(ECO_GDS): $(ECO_PNR)/gds.sha
 
 eco_layout: $(ECO_GDS)
 
-.PHONY: eco_sources eco_synth eco_netlist eco_layout
+# HAND-OFF VIEWS OF THE ECO'D BLOCK
+# The base's hand-off rules run on the ECO's folder, where links give the ECO's database and GDS the
+# names of the base's last stage. The nested make must not rebuild what the links stand for.
+ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
+ECO_LINKED = $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.gds $(ECO_PNR)/outline.rpt
+
+eco_handoff: $(ECO_DB) $(ECO_GDS)
+	ln -sf $(abspath $(ECO_DB)) $(ECO_PNR)/7_eco.odb
+	ln -sf $(abspath $(ECO_GDS)) $(ECO_PNR)/7_eco.gds
+	ln -sf $(abspath $(PNR_DIR)/outline.rpt) $(ECO_PNR)/outline.rpt
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_LINKED)) handoff PNR_DIR=$(ECO_PNR) \
+	  HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+.PHONY: eco_sources eco_synth eco_netlist eco_layout eco_handoff

@@ -72,3 +72,58 @@ whose limit of eight errors was raised, and that copy is not part of the
 patch. The new run is expected to fail until the RTL carries the mode. It has
 not yet passed on any RTL, so its cases have been checked against the model
 alone. All twelve runs together take about 2 s.
+
+RTL
+---
+
+The merge keeps each slot's alpha mode in ``slot_bc1_opaque``, a register
+beside ``slot_format`` with the same reset and the same write enable. A
+set-format packet writes both at once, the mode from request bit 3. When the
+merge forms a pass it copies the slot's mode into the pass record next to the
+format, so a quad takes the mode of the last set-format packet ahead of it.
+From there the mode rides in the pass records as the format does, and only
+stage 1 of the decoders reads it. The tag words, the tag compare and the miss
+address are built from the format alone, so the mode is no part of the cache
+key.
+
+The records ``pass_t``, ``entry_t`` and ``texel_pass_t`` each gain a field
+``bc1_opaque``. It is placed at the top of each record, so every existing bit
+keeps its index and every existing register its name.
+
+===========================================  =====  =====================================
+Register                                     Width  Loads with
+===========================================  =====  =====================================
+``u_merge/slot_bc1_opaque``                  8      ``slot_format``
+``u_merge/pass[235]``                        1      the merge's pass register
+``u_tag_ctrl/spare[235]``                    1      the spare entry (``u_spare_gate``)
+``u_tag_ctrl/stage[235]``                    1      the tag stage
+``u_fifo/pair_entry0/1[162]``                2      the pair register (``u_pair_gate0/1``)
+``u_fifo/g_head[0..1].entry0/1[162]``        4      the head queue (``g_head[*].u_gate``)
+``u_head_ctrl/pass_info[122]``               1      the stage 4 pass record
+``u_back_end/cross_bc1_opaque``              1      ``cross_format`` (``u_cross_gate``)
+===========================================  =====  =====================================
+
+The path of the mode is as follows:
+
+- Tag control copies whole records into its spare entry and tag stage, and
+  sets the field of the FIFO entry and of the bypass record from the tag stage.
+- The latency FIFO stores ``entry_t`` as it is, and head control copies the
+  field into the back end's record.
+- The back end registers it as ``cross_bc1_opaque`` and feeds it to a new
+  input ``bc1_opaque`` of every decoder. In stage 1 a three-color code 3
+  loads ``alpha_low`` with 255 instead of 0 when the mode is 1. Its color
+  operands stay zero, and a BC3 block takes the other branch of that select.
+
+No port changes, because the mode arrives in a bit of the request that the
+input buffer and the merge already hold (the texel field of tap 0). The tag
+SRAM words keep their layout. The latency-FIFO word uses 164 of its 256 bits
+instead of 163. The mode takes bit 162 beside the format at 161, and the slot's
+valid flag moves from bit 162 to bit 163, while every other field keeps its
+place. Write and read go through the same slot record, so the move needs no
+other change.
+
+No stage or latency changes either. Every new bit loads in the same cycle and
+under the same clock gate and enable as the format bit of its record, and the
+decoder change is one more term in a select of stage 1. With eight decoders
+the crossbar stage holds ``cross_bc1_opaque`` over both halves of a pass, as it
+holds ``cross_format``.

@@ -25,15 +25,25 @@ BINARY = {"&": "|", "|": "&", "^": "|", "~^": "^", "^~": "^", "&&": "||", "||": 
           "+": "-", "-": "+", "<<": ">>", ">>": "<<", "*": "+"}
 UNARY = {"~": "", "!": "", "-": "", "&": "|", "|": "&", "^": "~^"}
 CONSTANT = {"1'b0": "1'b1", "1'b1": "1'b0", "1'h0": "1'h1", "1'h1": "1'h0", "'0": "'1", "'1": "'0"}
+SIZED = re.compile(r"^\d+'[sS]?[bBoOdDhH][0-9a-fA-F_]+$")
 KEYWORDS = {"begin", "end", "else", "if", "case", "endcase", "default", "for", "always_ff", "always_comb",
             "always_latch", "always", "assign", "posedge", "negedge", "or", "int", "logic", "wire", "reg",
             "bit", "genvar", "generate", "endgenerate", "module", "endmodule", "unique", "priority"}
+ONE_BIT = {"logic", "wire", "reg", "bit"}
 TOKEN = re.compile(r"\s+|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|'[01xXzZ]|\d[\d_]*(?:\.\d+)?|"
                    r"[A-Za-z_]\w*(?:::\w+)?(?:\.[A-Za-z_]\w*)*|\$\w+|"
                    r"===|!==|<<<|>>>|~\^|\^~|~&|~\||==|!=|<=|>=|&&|\|\||<<|>>|\*\*|[^\s]")
-DECLARATION = re.compile(r"^\s*(?:(?:input|output|inout)\s+)?(?:logic|wire|reg|bit)\b(?:\s+(?:signed|unsigned))?"
-                         r"\s*((?:\[[^\]]*\]\s*)*)(.*?)\s*(?:;|,|\);|\))?$")
-PLAIN_DECLARATION = re.compile(r"^[\w:]+(?:\s*\[[^\]]*\])*\s+\w+(?:\s*\[[^\]]*\])*(?:\s*,\s*\w+(?:\s*\[[^\]]*\])*)*\s*;$")
+NAME = re.compile(r"^[A-Za-z_]\w*(?:::\w+)?(?:\.[A-Za-z_]\w*)*$")
+DECLARATION = re.compile(r"^(?:(?:input|output|inout)\s+)?(?:var\s+)?((?:\w+::)?\w+)(?:\s+(?:signed|unsigned))?"
+                         r"\s*((?:\[[^\]]*\]\s*)*)([A-Za-z_].*)$")
+ITEM = re.compile(r"^([A-Za-z_]\w*)\s*((?:\[[^\]]*\]\s*)*)(?:=.*)?$")
+TYPED_CONSTANT = re.compile(r"^localparam\s+(?:logic|bit)\b[^=]*?\b(\w+)\s*=")
+STRUCT = re.compile(r"typedef\s+struct\s+packed\s*(?:signed\s*)?\{(.*?)\}\s*(\w+)\s*;", re.S)
+PLAIN_DECLARATION = re.compile(r"^[\w:]+(?:\s+(?:signed|unsigned))?(?:\s*\[[^\]]*\])*\s+\w+(?:\s*\[[^\]]*\])*"
+                               r"(?:\s*,\s*\w+(?:\s*\[[^\]]*\])*)*\s*;$")
+PORT_DECLARATION = re.compile(r"^(?:input|output|inout)\b[^=;()]*[,;]?$|^(?:input|output|inout)\b[^=;()]*\);$")
+CONSTANT_DECLARATION = re.compile(r"^(?:localparam|parameter)\b[^;]*;$")
+TYPE_LINE = re.compile(r"^(?:typedef\b.*|\}\s*\w+\s*;)$")
 QUIET = re.compile(r"^(?:(?:end\s+)?else\s+)?(?:begin|end|endcase|endgenerate|endmodule|endfunction|else|"
                    r"(?:always_ff|always_latch)\s*@\s*\([^)]*\)\s*(?:begin)?|always_comb\s*(?:begin)?|"
                    r"end\s+else(?:\s+begin)?|(?:unique\s+|priority\s+)?case\s*\(.*\)|for\s*\(.*\)\s*begin(?:\s*:\s*\w+)?|"
@@ -49,34 +59,142 @@ def operand_end(token):
     return token in (")", "]", "}") or re.match(r"[\w'$]", token) is not None
 
 
-# DECLARED WIDTHS
-# A name declared without a packed range is one bit, and one index into a name with a single packed
-# range and no unpacked one is one bit too.
-def widths(text):
-    single, vectors = set(), set()
+def split_top(text, separator=","):
+    parts, depth, last = [], 0, 0
+    for index, char in enumerate(text):
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            parts.append(text[last:index])
+            last = index + 1
+    return parts + [text[last:]]
+
+
+# DECLARED SHAPES
+# A shape is (base type, packed ranges, unpacked ranges). Struct members take their shape from the
+# packed structs of every design file, so a target such as pass_next.bc1_opaque is known to be one bit.
+def structs(texts):
+    found = {}
+    for text in texts:
+        body = "\n".join(code(line) for line in text.splitlines())
+        for match in STRUCT.finditer(body):
+            fields = {}
+            for field in match.group(1).split(";"):
+                parsed = DECLARATION.match(field.strip())
+                if parsed:
+                    for item in split_top(parsed.group(3)):
+                        name = ITEM.match(item.strip())
+                        if name:
+                            fields[name.group(1)] = (parsed.group(1).split("::")[-1],
+                                                     parsed.group(2).count("["), name.group(2).count("["))
+            found[match.group(2)] = fields
+    return found
+
+
+def declarations(text, types):
+    shapes = {}
     for line in text.splitlines():
-        match = DECLARATION.match(code(line))
+        match = DECLARATION.match(re.sub(r"[\s;,)]*$", "", code(line)))
         if not match:
             continue
-        ranges = re.findall(r"\[", match.group(1))
-        for item in match.group(2).split(","):
-            item = item.strip().rstrip(")").strip()
-            name = re.match(r"(\w+)\s*(\[)?", item)
-            if not name or name.group(2):
-                continue
-            if not ranges:
-                single.add(name.group(1))
-            elif len(ranges) == 1:
-                vectors.add(name.group(1))
-    return single, vectors
+        base = match.group(1).split("::")[-1]
+        if base not in ONE_BIT | {"int", "integer"} and base not in types:
+            continue
+        for item in split_top(match.group(3)):
+            name = ITEM.match(item.strip())
+            if name:
+                shapes[name.group(1)] = (base, match.group(2).count("["), name.group(2).count("["))
+    return shapes
 
 
-def matching(text, start, opening, closing):
+def typed_constants(texts):
+    return {match.group(1) for text in texts for line in text.splitlines()
+            if (match := TYPED_CONSTANT.match(code(line)))}
+
+
+class Scope:
+    def __init__(self, text, types, constants):
+        self.types = types
+        self.shapes = declarations(text, types)
+        self.constants = constants - set(self.shapes)
+
+    def width(self, primary):
+        """'one' for a one-bit primary, 'wide' for a wider one, None when it cannot be told."""
+        parts = [item for item in tokens(primary) if not item.isspace()]
+        if not parts or not NAME.match(parts[0]):
+            return None
+        names = parts[0].split(".")
+        if names[0] not in self.shapes:
+            return None
+        base, packed, unpacked = self.shapes[names[0]]
+        selectors = [("member", member) for member in names[1:]]
+        index = 1
+        while index < len(parts):
+            if parts[index] == "[":
+                close = closing(parts, index)
+                if close < 0:
+                    return None
+                selectors.append(("index", "".join(parts[index + 1:close])))
+                index = close + 1
+            elif parts[index] == "." and index + 1 < len(parts) and NAME.match(parts[index + 1]):
+                selectors += [("member", member) for member in parts[index + 1].split(".")]
+                index += 2
+            else:
+                return None
+        for kind, value in selectors:
+            if kind == "member":
+                if packed or unpacked or value not in self.types.get(base, {}):
+                    return None
+                base, packed, unpacked = self.types[base][value]
+            elif ":" in value.replace("::", ""):
+                return "wide"
+            elif unpacked:
+                unpacked -= 1
+            elif packed:
+                packed -= 1
+            elif base in self.types or base in ("int", "integer"):
+                base = "logic"
+            else:
+                return None
+        return "one" if base in ONE_BIT and not packed and not unpacked else "wide"
+
+
+def closing(parts, index):
+    depth = 0
+    for position in range(index, len(parts)):
+        if parts[position] in ("[", "(", "{"):
+            depth += 1
+        elif parts[position] in ("]", ")", "}"):
+            depth -= 1
+            if depth == 0:
+                return position
+    return -1
+
+
+def primary_end(parts, index):
+    """Index past a name and its selects and members, as in quad_texel[0][3] or stage.bc1_opaque."""
+    end = index + 1
+    while end < len(parts):
+        if parts[end] == "[":
+            close = closing(parts, end)
+            if close < 0:
+                return end
+            end = close + 1
+        elif parts[end] == "." and end + 1 < len(parts) and NAME.match(parts[end + 1]):
+            end += 2
+        else:
+            break
+    return end
+
+
+def matching(text, start, opening, closing_char):
     depth = 0
     for index in range(start, len(text)):
         if text[index] == opening:
             depth += 1
-        elif text[index] == closing:
+        elif text[index] == closing_char:
             depth -= 1
             if depth == 0:
                 return index
@@ -84,42 +202,45 @@ def matching(text, start, opening, closing):
 
 
 # MUTANTS OF AN EXPRESSION
-def expression_mutants(text, single, vectors, condition):
+def expression_mutants(text, scope, condition):
     """(description, mutated text) for every mutant of one expression."""
     parts = tokens(text)
     found = []
 
-    def swapped(index, new, what):
-        copy = list(parts)
-        copy[index] = new
-        found.append((what, "".join(copy)))
+    def swapped(first, last, new, what):
+        found.append((what, "".join(parts[:first] + [new] + parts[last:])))
 
     if condition:
-        found.append(("condition inverted", f"!({text})"))
+        found.append(("condition inverted", f"!({text.strip()})"))
     previous = None
-    for index, token in enumerate(parts):
+    index = 0
+    while index < len(parts):
+        token = parts[index]
         if token.isspace():
+            index += 1
             continue
         binary = previous is not None and operand_end(previous)
         if token in BINARY and binary:
-            swapped(index, BINARY[token], f"'{token}' to '{BINARY[token]}'")
+            swapped(index, index + 1, BINARY[token], f"'{token}' to '{BINARY[token]}'")
         elif token in UNARY and not binary:
-            swapped(index, UNARY[token], f"unary '{token}' " + (f"to '{UNARY[token]}'" if UNARY[token] else "dropped"))
+            swapped(index, index + 1, UNARY[token],
+                    f"unary '{token}' " + (f"to '{UNARY[token]}'" if UNARY[token] else "dropped"))
         elif token in CONSTANT:
-            swapped(index, CONSTANT[token], f"constant {token} to {CONSTANT[token]}")
-        elif token in single and (index + 1 == len(parts) or parts[index + 1] not in ("[", "(")):
-            for value in ("1'b0", "1'b1"):
-                swapped(index, value, f"{token} stuck at {value[-1]}")
-        elif token in vectors and index + 1 < len(parts) and parts[index + 1] == "[":
-            close = index + 1
-            while close < len(parts) and parts[close] != "]":
-                close += 1
-            inside = "".join(parts[index + 2:close])
-            if close < len(parts) and ":" not in inside and "[" not in inside and \
-                    (close + 1 == len(parts) or parts[close + 1] != "["):
+            swapped(index, index + 1, CONSTANT[token], f"constant {token} to {CONSTANT[token]}")
+        elif SIZED.match(token):
+            swapped(index, index + 1, f"(~{token})", f"constant {token} inverted")
+        elif NAME.match(token) and token not in KEYWORDS and (index + 1 == len(parts) or parts[index + 1] != "("):
+            # Selects are kept whole, so their index expressions hold no mutant.
+            end = primary_end(parts, index)
+            primary = "".join(parts[index:end])
+            if token in scope.constants and end == index + 1:
+                swapped(index, end, f"(~{token})", f"constant {token} inverted")
+            elif scope.width(primary) == "one":
                 for value in ("1'b0", "1'b1"):
-                    copy = parts[:index] + [value] + parts[close + 1:]
-                    found.append((f"{token}[{inside}] stuck at {value[-1]}", "".join(copy)))
+                    swapped(index, end, value, f"{primary} stuck at {value[-1]}")
+            previous = parts[end - 1]
+            index = end
+            continue
         elif token == "?":
             # The condition of ?: runs back to the nearest open bracket, comma or other ?:.
             depth = 0
@@ -141,13 +262,61 @@ def expression_mutants(text, single, vectors, condition):
             copy = head + lead + f"!({cond.strip()}) " + "".join(parts[index:])
             found.append((f"condition '{cond.strip()}' of ?: inverted", copy))
         previous = token
+        index += 1
     return found
+
+
+def value_mutants(text, width, what):
+    """The whole value stuck: at 0 and 1 when one bit wide, else all zeros, all ones and inverted."""
+    if width == "one":
+        return [(f"{what} stuck at 0", "1'b0"), (f"{what} stuck at 1", "1'b1")]
+    found = [(f"{what} all zeros", "'0"), (f"{what} all ones", "'1")]
+    if not (text.strip() in CONSTANT or SIZED.match(text.strip())):
+        found.append((f"{what} inverted", f"~({text.strip()})"))
+    return found
+
+
+def normal(text):
+    key = re.sub(r"\s+", "", text)
+    while key.startswith("(") and matching(key, 0, "(", ")") == len(key) - 1:
+        key = key[1:-1]
+    return key
+
+
+def distinct(original, found):
+    """Drops mutants that read as the original or as an earlier mutant of the same site."""
+    seen = {normal(original)}
+    kept, dropped = [], 0
+    for what, text in found:
+        if normal(text) in seen:
+            dropped += 1
+            continue
+        seen.add(normal(text))
+        kept.append((what, text))
+    return kept, dropped
+
+
+# WHAT A LINE HOLDS
+def skipped(line):
+    """Why a line holds no mutant site, or None when it holds code."""
+    body = code(line)
+    if not line.strip():
+        return "blank"
+    if not body:
+        return "comment"
+    if PLAIN_DECLARATION.match(body) or PORT_DECLARATION.match(body) or TYPE_LINE.match(body):
+        return "declaration"
+    if CONSTANT_DECLARATION.match(body):
+        return "constant declaration"
+    if QUIET.match(body):
+        return "block keywords"
+    return None
 
 
 # SITES OF A LINE
 # A site is a span of the line with its mutants: an if condition, the right-hand side of an
 # assignment, a port connection, or a whole assignment that a reset branch may lose.
-def line_sites(line, single, vectors, in_reset):
+def line_sites(line, scope, in_reset):
     body = re.sub(r"//.*", "", line).rstrip()
     sites = []
     rest = 0
@@ -157,29 +326,41 @@ def line_sites(line, single, vectors, in_reset):
         if close < 0:
             return None
         start = match.end(1) + 1
-        sites.append(("expression", start, close,
-                      expression_mutants(body[start:close], single, vectors, True)))
+        sites.append(("expression", start, close, expression_mutants(body[start:close], scope, True)))
         rest = close + 1
     tail = body[rest:]
-    statement = re.match(r"^(\s*(?:assign\s+)?)([\w.\[\]{}:,+\-\s'()]*?)\s*(<=|=)\s*(.*?);\s*(?:end)?\s*$", tail)
+    statement = re.match(r"^(\s*(?:(?:[\w']+(?:\s*,\s*[\w']+)*|default)\s*:(?!:)\s*)?)(assign\s+)?"
+                         r"([\w.\[\]{}:,+\-\s'()]*?)\s*(<=|=)\s*(.*?);\s*(?:end)?\s*$", tail)
     port = re.match(r"^\s*\.(\w+)\s*\((.*)\)\s*,?\s*(?:\);)?\s*$", tail)
     if statement and not re.match(r"^\s*(?:logic|wire|reg|bit|int|localparam|parameter)\b", tail) \
-            and statement.group(2).strip():
-        start = rest + statement.start(4)
-        end = rest + statement.end(4)
-        sites.append(("expression", start, end, expression_mutants(body[start:end], single, vectors, False)))
-        if in_reset and not statement.group(1).strip():
-            first = rest + statement.start(2)
-            last = rest + tail.index(";", statement.end(4) - statement.start(0)) + 1
+            and statement.group(3).strip():
+        start = rest + statement.start(5)
+        end = rest + statement.end(5)
+        value = body[start:end]
+        found = value_mutants(value, scope.width(statement.group(3)), "right-hand side") + \
+            expression_mutants(value, scope, False)
+        sites.append(("expression", start, end, found))
+        if in_reset and not statement.group(2):
+            first = rest + statement.start(3)
+            last = rest + tail.index(";", statement.end(5) - statement.start(0)) + 1
             sites.append(("statement", first, last, [("reset assignment dropped", None)]))
     elif port:
         start = rest + port.start(2)
         end = rest + port.end(2)
-        sites.append(("expression", start, end, expression_mutants(body[start:end], single, vectors, False)))
-    elif not sites and not QUIET.match(tail.strip()) and not PLAIN_DECLARATION.match(tail.strip()) \
-            and not re.match(r"^(?:input|output|inout)\b[^=;()]*[,;]?$", tail.strip()):
+        value = body[start:end]
+        if value.strip():
+            found = value_mutants(value, scope.width(value), f"port .{port.group(1)}") + \
+                expression_mutants(value, scope, False)
+            sites.append(("expression", start, end, found))
+    elif not sites:
         return None
-    return body, sites
+    dropped = 0
+    for index, (kind, start, end, found) in enumerate(sites):
+        if kind == "expression":
+            kept, count = distinct(body[start:end], found)
+            sites[index] = (kind, start, end, kept)
+            dropped += count
+    return body, sites, dropped
 
 
 def reset_lines(text):
@@ -287,29 +468,53 @@ def main():
     mutated_dir = out / "rtl"
     subprocess.run(["rm", "-rf", str(out)], check=True)
     mutated_dir.mkdir(parents=True)
+    design_texts = [Path(path).read_text() for path in design["files"] if Path(path).is_file()]
+    types = structs(design_texts)
+    constants = typed_constants(design_texts)
     mutants = []
     unread = []
+    skips = []
+    counts = {}
+    equivalent = 0
     replaced = {}
     number = 1
     for name in sorted(added):
         text = (source / name).read_text()
-        single, vectors = widths(text)
+        scope = Scope(text, types, constants)
         resets = reset_lines(text)
         lines = text.splitlines()
         for line_number in sorted(added[name]):
-            if not code(lines[line_number - 1]):
+            place = f"{name}:{line_number}"
+            reason = skipped(lines[line_number - 1])
+            if reason:
+                skips.append((place, reason))
                 continue
-            parsed = line_sites(lines[line_number - 1], single, vectors, line_number in resets)
-            if parsed is None:
-                unread.append(f"{name}:{line_number}")
+            parsed = line_sites(lines[line_number - 1], scope, line_number in resets)
+            if parsed is None or not any(found for _, _, _, found in parsed[1]):
+                unread.append(place)
                 continue
-            body, sites = parsed
+            body, sites, dropped = parsed
             new_body, found, number = schema(body, sites, number)
             lines[line_number - 1] = new_body
-            mutants += [(mutant, f"{name}:{line_number}", what, text) for mutant, what, text in found]
+            mutants += [(mutant, place, what, text) for mutant, what, text in found]
+            counts[place] = len(found)
+            equivalent += dropped
         target = mutated_dir / name.replace("/", "__")
         target.write_text("\n".join(lines) + "\n")
         replaced[(source / name).resolve()] = target
+
+    total = sum(map(len, added.values()))
+    reasons = {}
+    for place, reason in skips:
+        reasons[reason] = reasons.get(reason, 0) + 1
+    for place, reason in skips:
+        print(f"skipped {place}: {reason}")
+    print(f"skipped {len(skips)} of {total} added lines that hold no executable code ("
+          + ", ".join(f"{reason}: {count}" for reason, count in sorted(reasons.items())) + ")")
+    for place, count in counts.items():
+        print(f"line {place}: {count} mutant{'s' if count > 1 else ''}")
+    print(f"{len(mutants)} mutants on {len(counts)} lines, {equivalent} more dropped as equal to the "
+          "original or to another mutant of the same site")
     if unread:
         fail(f"no mutant site read on {', '.join(unread)}")
     if not mutants:
@@ -337,7 +542,7 @@ def main():
     with open(out / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             fail(f"the mutated bench did not build, see {out / 'build.log'}")
-    print(f"built {len(mutants)} mutants of {sum(map(len, added.values()))} added lines into one bench "
+    print(f"built {len(mutants)} mutants of {total} added lines into one bench "
           f"in {time.time() - start:.0f} s")
     bench = out / "obj" / "bench"
 

@@ -374,7 +374,19 @@ changed_coverage_fault: $(CHANGED_FAULT_DIR)/coverage/report.json
 	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_FAULT_PATCH) \
 	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/missing/coverage,$(CHANGED_FAULT_MISSING))
 
-changed_mutants_fault: $(CHANGED_FAULT_COPY) $(MODELS)
+# A second test patch splits an assignment over two lines, which the mutant generator must name
+# rather than pass over.
+CHANGED_UNREAD_PATCH = tests/cases/changed_code/unreadable.patch
+CHANGED_UNREAD_DIR = $(FAULT_DIR)/changed_unread
+CHANGED_FAULT_UNREAD = ^FAIL changed_mutants: no mutant site read on rtl/txc_head_ctrl.sv:64, rtl/txc_head_ctrl.sv:65$$
+
+$(CHANGED_UNREAD_DIR)/src/design.json: $(CHANGED_UNREAD_PATCH) checks/patched_copy.py
+	python3 checks/patched_copy.py $(SIGNOFF_CONFIG) $(CHANGED_UNREAD_DIR) $(CHANGED_UNREAD_PATCH)
+
+changed_mutants_fault: $(CHANGED_FAULT_COPY) $(CHANGED_UNREAD_DIR)/src/design.json $(MODELS)
+	$(call fault_check,changed_mutants,60,python3 checks/changed_mutants.py --patch $(CHANGED_UNREAD_PATCH) \
+	  --source $(CHANGED_UNREAD_DIR)/src --design $(CHANGED_UNREAD_DIR)/src/design.json \
+	  --out $(CHANGED_UNREAD_DIR)/bench --list,$(CHANGED_FAULT_UNREAD))
 	$(call fault_check,changed_mutants,900,python3 checks/changed_mutants.py --patch $(CHANGED_FAULT_PATCH) \
 	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) --out $(CHANGED_FAULT_DIR)/bench \
 	  --threads $(THREADS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))

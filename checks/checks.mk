@@ -303,13 +303,16 @@ signoff_bc1_rgb_run: eco_sources eco_layout | signoff_base_run
 	  echo $$? > $(BUILD)/signoff/bc1_rgb.exit; tail -n 1 $(BUILD)/signoff/bc1_rgb.log
 
 signoff_bc1_rgb: signoff_bc1_rgb_run
-	-$(MAKE) -k $(ECO_OWN_CHECKS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT)) \
-	  RC_REFERENCE=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+	-$(MAKE) --no-print-directory eco_own_checks
 	bash checks/own_summary.sh --config $(ECO_CONFIG_NAME) $(ECO_BUILD)/checks signoff/pending $(ECO_OWN_CHECKS) \
 	  > $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
 	  status=$$?; cat $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
 	  test "$$(cat $(BUILD)/signoff/bc1_rgb.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/bc1_rgb.log"; status=1; }; \
 	  exit $$status
+
+eco_own_checks: eco_sources eco_layout
+	$(MAKE) -k $(ECO_OWN_CHECKS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT)) \
+	  RC_REFERENCE=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
 
 eco_own_faults: eco_sources eco_layout
 	$(MAKE) -k $(ECO_FAULTS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT))
@@ -324,7 +327,7 @@ eco_function: eco_sources
 eco_changed_code: eco_sources
 	$(MAKE) -k changed_coverage changed_mutants $(call eco_checks,$(ECO_BUILD)/ci_checks,$(ECO_CI_OUT))
 
-.PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
+.PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_checks signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 
 # CHANGED CODE

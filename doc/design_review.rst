@@ -229,6 +229,83 @@ targets and the changed plan, with these results.
        mutant draw (runs 15 to 17). Sign-off power 88.2 to 84.5 mW with the
        first two registers (run 15); the tag stage's spare took 0.35 mW more
        (run 16).
+   * - R15
+     - high
+     - Release 1.1 ignores bit 3 of operation 0, and the interface note never
+       asked for 0 there. The released bench fills unused bits at random, so
+       about 3 in 8 of its set-format packets carry bit 3 = 1. With the BC1
+       alpha mode of release 1.2, a BC1 slot set by such a packet turns
+       opaque, and a cut-out texture comes back black with no error.
+     - Bit 3 of operation 0 is a defined field from release 1.2, stated as an
+       interface change in the interface note (section BC1 alpha mode) and
+       the integration notes. The patched stimulus clears it from its random
+       filler and sets it only from an argument, so the existing runs keep
+       release 1.1's packet stream. An upper-bits packet with bit 3 set leaves
+       the mode alone.
+     - The eleven existing runs on release 1.1's RTL with the patched bench,
+       whose logs equal the unpatched bench's line for line, and the same
+       runs on the patched RTL. ``test=bc1_mode``: an upper-bits packet with
+       bit 3 set followed by a three-colour BC1 quad, on slots of both modes.
+   * - R16
+     - high
+     - A fresh synthesis of the patched RTL has no scan flops, no chains, and
+       none of the 13,000 clock-tree, repair, port and tap cells of the
+       routed base, and its gate and net names differ. A layout that takes on
+       that netlist either cuts the sixteen chains or removes and places
+       again thousands of start cells.
+     - The ECO netlist is the base's final netlist with only the changed
+       registers' fan-in cones taken from the patched synthesis, joined to the
+       base's own nets where they give the same values, and proved equal to
+       the patched RTL before the layout takes it (``flow/eco_netlist.py``).
+       New flops are swapped to scan flops and stitched into the nearest
+       chain, with the chain file rewritten. The patched synthesis serves
+       only as the netlist for equivalence. Start cells stay locked around
+       every detailed placement, the repair's included.
+     - Sign-off's frozen check (placement, pins, pin order, outline) and
+       equivalence on the ECO's signing run, the proof of the ECO netlist in
+       the build, and the scan shift check on the ECO's own database and
+       chain file (run 18).
+   * - R17
+     - medium
+     - The first plan said every target holds on the ECO's run as on release
+       1.1, but release 1.1 lists two misses (worst sink delay, power against
+       83.8 mW). A rule of "release 1.1's power plus the change's share"
+       would pass any figure and quietly move the aim.
+     - Both items stay listed with their figures renewed on the ECO's run,
+       and the aim stays 83.8 mW. The change's own share is taken from the
+       power breakdown of the changed units on the unchanged workload stream.
+     - The ECO's signing run and its power breakdown (run 18).
+   * - R18
+     - medium
+     - The project's own checks read the release files: the 8-decoder build
+       and reset X take ``rtl/`` and the locked bench, and scan shift takes
+       the base's database and chain file. A patch that breaks only the
+       8-decoder build, or leaves a control output unknown after reset,
+       would still pass.
+     - Every own check runs on the patched copy and the ECO's database, with
+       the mode run added to the 8-decoder runs and the ECO as a stage of its
+       own in the stage margins and timer agreement. Two more checks hold the
+       patch's own lines to full coverage and to every mutant caught.
+     - The ECO's ``make signoff`` and each check's bad-input case
+       (``make eco_own_faults``), run 18.
+   * - R19
+     - medium
+     - The bench and model that sign the ECO are patches outside the lock, and
+       one change patches the RTL and the model together, so a misreading
+       they share (the mode also written by operation 2, say) passes bench,
+       coverage, mutants and lock.
+     - The bench and model patches were written from the specification
+       change alone (commit 53a3841) and committed (fce7692) before the RTL
+       patch (ccfd52a). The two were written apart, and neither side read the
+       other's patch before its own was committed. The existing runs and
+       checks stay as they are. The mode run
+       checks the model's own count of code-3 texels by slot and mode
+       against the block contents, and fails on three model faults: the mode
+       written by operation 2, cleared by an invalidate, and kept over a
+       reset.
+     - ``test=bc1_mode`` failing on release 1.1's RTL only on mode-1 code-3
+       texels (621 of 621), and passing on the patched RTL at 16 and 8
+       decoders (run 18).
 
 Equivalent mutants
 ------------------

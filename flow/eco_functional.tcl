@@ -70,6 +70,29 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A new flop joins a chain between two flops that mostly sit behind other clock gates, so each of
+# its two scan links gets a delay cell. Without them the link out of a FIFO pair flop met hold at FF
+# by 1.9 ps at sign-off, and repairing hold to the flow's margin before routing padded 2,000 ends
+# of the base as well (run 18).
+set scan_delay_cell [lindex $hold_cells 0]
+set scan_delays 0
+
+proc scan_delay {flop cell} {
+  global scan_delays
+  set block [ord::get_db_block]
+  set input [$flop findITerm SI]
+  set link [$input getNet]
+  set name eco_scan_delay_[incr scan_delays]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $delay setLocation {*}[$flop getLocation]
+  $delay setPlacementStatus PLACED
+  $input disconnect
+  [$delay findITerm A] connect $link
+  [$delay findITerm Y] connect $net
+  $input connect $net
+}
+
 lassign [read_chains $::env(ECO_BASE_CHAINS)] chain_order chains
 set new_flops {}
 foreach inst [$block getInsts] {
@@ -122,6 +145,8 @@ foreach {inst scan_master} $new_flops {
   [$flop findITerm SI] connect $link
   [$after findITerm SI] connect [[$flop findITerm QN] getNet]
   dict set chains $chain [linsert $flops [expr {$index + 1}] $name]
+  scan_delay $flop $scan_delay_cell
+  scan_delay $after $scan_delay_cell
   lappend stitched "$name chain $chain after [$before getName] at [format %.1f [expr {$length / double($dbu)}]] um"
 }
 puts "eco: [llength $stitched] new flops swapped to scan and stitched"
@@ -214,6 +239,57 @@ repair_timing -setup -setup_margin $setup_margin(detailed_route)
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $hold_cells
+
+# The base's ends were padded to the hold margin before routing and keep their wires. The ECO's new
+# paths were not, so each register or SRAM input that a new cell drives gets a delay cell where its
+# hold slack at FF is under the margin.
+proc new_path_ends {start} {
+  set ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        set pin [[$load getMTerm] getName]
+        if {[$load isInputSignal] && [string match -nocase *clk* $pin] == 0
+            && ([$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]])} {
+          lappend ends $load
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+set padded 0
+foreach term [new_path_ends $start] {
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set slack [get_property [get_pins $name] slack_min]
+  if {$slack < $hold_margin} {
+    set link [$term getNet]
+    set name eco_hold_delay_[incr padded]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
+    set net [odb::dbNet_create $block $name]
+    lassign [$term getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set sink [$term getInst]
+    set held [$sink isDoNotTouch]
+    $sink setDoNotTouch 0
+    $term disconnect
+    [$delay findITerm A] connect $link
+    [$delay findITerm Y] connect $net
+    $term connect $net
+    $sink setDoNotTouch $held
+    puts [format "eco: delay cell before %s, hold slack %.1f ps at FF" [[$term getInst] getName] $slack]
+  }
+}
 if {[cell_count] != $before} {
   hold_start_cells $start
   detailed_placement

@@ -343,6 +343,67 @@ clock gate on them saved 3.7 mW on this block (run 15). The router's own
 power steps, in ``tools/pnr_hooks.tcl``, give the slack beyond each margin
 back for power and draw each clock gate's registers together (run 16).
 
+Functional ECO on a released layout
+-----------------------------------
+
+Release 1.2 (the BC1 alpha mode) was made as a functional ECO on release
+1.1's routed database, and the same steps serve any late change of a few
+hundred cells. The released sources stay as they are and keep their own
+sign-off. The change is kept as patches, and its layout starts from the
+base's routed database.
+
+- Patch set. ``eco/bc1_rgb/`` holds patches of the RTL, the reference model,
+  the bench and ``design.json``. ``make eco_sources`` copies the sources into
+  ``build/bc1_rgb/src`` and applies them, and the copy's file lists name its
+  own files. The bench and model patches were written from the
+  specification change before the RTL patch, and the bench's filler was
+  made to keep the old packet stream, so the old runs keep their logs.
+- Base build. The base is rebuilt by ``make`` from its own commit and
+  scripts at eight threads, and came out byte for byte equal to release
+  1.1's database. ``make eco_synth`` synthesizes the copy with the base's
+  script and technology set-up.
+- Netlist patch. ``make eco_netlist`` writes the routed base's netlist and
+  runs ``flow/eco_netlist.py``. An endpoint (a register's D, an SRAM input,
+  a clock-gate enable or an output port) is changed when its register is
+  new, its cone reaches a new register, or its cone in the new synthesis
+  differs from the old one's and gives other values under 2,048 random leaf
+  words. Each changed cone is copied from the new synthesis, but every copied
+  net that gives the same values as a net of the routed base, or their
+  complement, joins that net instead, and the gates that then drive nothing
+  are swept. A test change of one register took 4 cells with this joining
+  and 532 without. Random words prove nothing, so the ECO netlist takes its
+  place only once the equivalence check has proved it equal to the patched
+  RTL.
+- Layout. ``flow/eco_functional.tcl`` takes out the fillers, locks every
+  start cell and has the routed database take on the ECO netlist in place
+  (the router's own command, in ``tools/eco_hooks.tcl``). The router kept
+  every start cell and all wires but those of the changed nets, and found
+  most of the new logic already present: of the netlist's 275 new cells it
+  added 36 gates and 19 flops. Start cells are locked around every detailed
+  placement and marked dont-touch through the repairs, so only new cells
+  are sized or moved.
+- Scan. Each new flop is rebuilt as its scan twin and joins the chain of the
+  nearest flop that has a successor, between the two, and the chain file is
+  written anew. The flops on either side mostly sit behind other clock
+  gates, so each new scan link gets a delay cell. Without them one link met
+  hold at FF by 1.9 ps at sign-off.
+- Hold. The base's ends were padded to the hold margin before routing and
+  keep their wires, so after the first route every register or SRAM input
+  that a new cell drives with FF hold under the margin gets a delay cell,
+  and only misses are repaired elsewhere. Repairing hold to the margin over
+  the whole block instead added 2,025 cells, as every end of the base that
+  the estimates read under 10.1 ps was padded again.
+- Frozen table. The configuration ``signoff/kokanee_txc_bc1_rgb.toml`` keeps
+  placement, pins, pin order and outline against the base's DEF. The only
+  start cells that the change removes are the two tie cells that held the
+  FIFO SRAMs' spare data bit low, and they are listed by name. The ECO's
+  bounds stand as goals: cells moved and resized 0, cells added at most 1 %
+  of the base's placed cells, nets rerouted at most 5 %.
+- Checks. Every own check runs again on the patched copy and the ECO's
+  database, with the ECO as a stage of its own in the stage margins and the
+  timer agreement. Two more checks hold the RTL patch's own lines to full
+  line and branch coverage and to every mutant caught.
+
 What failed and how it was met
 ------------------------------
 

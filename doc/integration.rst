@@ -15,7 +15,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block into ``handoff/`` of
 the build folder. It stops when any view is missing or empty, so a folder
-that it finished holds all of them.
+that it finished holds all of them. ``make eco_handoff`` writes the same
+views of release 1.2, the ECO'd block, into ``bc1_rgb/handoff/``, with the
+ECO's chain file.
 
 ===============================  =============================================
 File                             Contents
@@ -304,6 +306,13 @@ Requests and misses
   (at most 128 passes). Quads taken after that come back in 10 cycles. The
   shader core's return queue sees the 13-cycle latency only for such quads.
   Quads taken behind a miss wait for its fill.
+- Release 1.2 changes the interface. Bit 3 of a set-format packet (operation
+  0) is the slot's BC1 alpha mode: 0 for BC1 RGBA, where code 3 of a
+  three-colour block is transparent black, and 1 for BC1 RGB, where it is
+  opaque black (Kokanee-TXC interface, BC1 alpha mode). Release 1.1 ignored
+  the bit and did not ask for 0 there, so an address unit that fills unused
+  bits at random must now drive it: 0 for BC1 RGBA and for BC3, 1 only for
+  BC1 RGB. Ports, timing views, latency and throughput are release 1.1's.
 
 Reset
 -----

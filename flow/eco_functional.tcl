@@ -84,7 +84,7 @@ proc scan_delay {flop cell} {
   set link [$input getNet]
   set name eco_scan_delay_[incr scan_delays]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $delay setLocation {*}[$flop getLocation]
   $delay setPlacementStatus PLACED
   $input disconnect
@@ -275,7 +275,7 @@ foreach term [new_path_ends $start] {
     set link [$term getNet]
     set name eco_hold_delay_[incr padded]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     lassign [$term getAvgXY] found x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED

@@ -255,7 +255,7 @@ own_faults: $(addsuffix _fault,$(OWN_CHECKS))
 # fails. Each runs sign-off and every own check on its final layout, and lists the own checks in
 # build/signoff/own_checks.txt and build/signoff/bc1_rgb_own_checks.txt. An own check that fails must
 # have a row in signoff/pending, as sign-off's own misses do, under the check's name for the base and
-# under kokanee_txc_bc1_rgb:NAME for the ECO. The kit has one set of extraction rules, so the SPEF of
+# under kokanee_txc_bc1_rgb.NAME for the ECO. The kit has one set of extraction rules, so the SPEF of
 # any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 set -u
 # A configuration other than the base reads only the pending rows of its own name, such as
-# kokanee_txc_bc1_rgb:rc_correlation; the base reads the rows of the check's bare name.
+# kokanee_txc_bc1_rgb.rc_correlation; the base reads the rows of the check's bare name. Sign-off
+# takes a key NAME:CHECK for one of its own checks, so the two parts are joined by a dot.
 config=""
 if [ "${1:-}" = "--config" ]; then
   config=$2
@@ -22,7 +23,7 @@ for name in "$@"; do
   fi
   # A miss with a row of its name in the pending list is still shown, but does not fail the summary.
   if [[ $line == FAIL* ]]; then
-    if [ -f "$pending" ] && awk -v key="${config:+$config:}$name" '$1 == key { found = 1 } END { exit !found }' "$pending"; then
+    if [ -f "$pending" ] && awk -v key="${config:+$config.}$name" '$1 == key { found = 1 } END { exit !found }' "$pending"; then
       line="$line (pending)"
     else
       unlisted=$((unlisted + 1))

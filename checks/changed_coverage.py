@@ -7,6 +7,8 @@ from changed_lines import PatchError, added_lines, code
 
 UNCOVERED = re.compile(r"^(\S.*):(\d+)\t([^\t]*)\t([^\t]*)\t(.*)$")
 POINT = re.compile(r"^C '(.*)' (\d+)$")
+WIRING = re.compile(r"^\s*(assign\b|\.\w+\s*\()")
+DECLARATION = re.compile(r"^\s*((input|output|inout)\b[^=]*[,;]?\s*(//.*)?$|(logic|wire|reg|bit)\b[^=]*;)")
 
 
 def fail(message):
@@ -28,7 +30,8 @@ def main():
         added = added_lines(patch, source)
     except PatchError as error:
         fail(str(error))
-    changed = {(source / name).resolve(): {number: text for number, text in lines.items() if code(text)}
+    changed = {(source / name).resolve(): {number: text for number, text in lines.items()
+                                           if code(text) and not DECLARATION.match(text)}
                for name, lines in added.items()}
     names = {(source / name).resolve(): name for name in added}
     total = sum(map(len, changed.values()))
@@ -50,6 +53,7 @@ def main():
     # The runs' line and branch points show that the run read the patched copy, and how many points
     # lie on the changed lines; the verdict comes from the list of what was not reached.
     counts = {}
+    pointed = set()
     for data in sorted(folder.glob("line0/*.dat")):
         for line in data.read_text(errors="replace").splitlines():
             match = POINT.match(line)
@@ -66,11 +70,18 @@ def main():
                 if number in changed[file]:
                     point = (file, keys["l"], keys.get("n"), keys["t"], keys.get("o"))
                     counts[point] = counts.get(point, 0) + int(match.group(2))
-    read = {point[0] for point in counts}
-    for file in changed:
-        if changed[file] and file not in read:
-            fail(f"no coverage point of the changed lines of {names[file]} in {folder}/line0, "
-                 f"so the run did not read the patched copy")
+                    pointed.add((file, number))
+    # A continuous assignment or a port connection holds no line or branch point of the simulator, so
+    # such a line is left to the changed-code mutant check, which sticks each of them at 0 and 1. Any
+    # other changed line without a point means that the run did not read the patched copy.
+    pointless = [(file, number) for file in changed for number in changed[file] if (file, number) not in pointed]
+    if not counts:
+        fail(f"no coverage point of any changed line in {folder}/line0, so the run did not read the patched copy")
+    for file, number in pointless:
+        if not WIRING.match(changed[file][number]):
+            fail(f"no coverage point on {names[file]}:{number}, which is no continuous assignment or port "
+                 f"connection, so the run did not read the patched copy")
+        print(f"no point: {names[file]}:{number} {changed[file][number].strip()} (left to the mutant check)")
 
     missed = []
     for line in uncovered_file.read_text().splitlines():
@@ -86,7 +97,7 @@ def main():
     lines_points = sum(1 for point in counts if point[3] == "line")
     branch_points = sum(1 for point in counts if point[3] == "branch")
     figure = (f"{total} changed code lines in {len(changed)} file{'s' if len(changed) != 1 else ''}, {lines_points} line and {branch_points} "
-              f"branch points on them")
+              f"branch points on them, {len(pointless)} assignments or connections without a point")
     for item in missed:
         print(f"not covered: {item}")
     if missed:

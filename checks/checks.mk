@@ -220,7 +220,7 @@ DECODERS8_DIR = $(CHECK_DIR)/decoders8
 DECODERS8_BENCH = $(DECODERS8_DIR)/obj/Vkokanee_txc_tb
 DECODERS8_TESTS ?= latency workload
 RTL_SOURCES = $(shell cat $(RTL_FILES) 2>/dev/null)
-DECODERS8_FAULT = quads per thousand cycles with 16 decoders
+DECODERS8_FAULT = with 16 decoders: exit code [0-9]+, BENCH FAIL
 
 $(DECODERS8_DIR)/files.f: $(RTL_FILES) $(RTL_DIR)/$(TOP).sv
 	@mkdir -p $(@D)

@@ -41,6 +41,48 @@ proc free_start_cells {start} {
 hold_start_cells $start
 take_netlist $::env(ECO_NETLIST)
 
+# CLOCKS OF NEW FLOPS
+# The ECO netlist hangs each new flop on the clock leaf of a register of its own clock gate. The
+# update may move it to another leaf of the same clock, which it takes for the same signal, and one
+# such leaf reached a new flop 40 ps before the rest of the block (run 18). Each new flop goes back
+# to the leaf that the netlist gives it.
+proc netlist_clock_nets {netlist names} {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach name $names {
+    set verilog "\\[string map {\\ {}} $name] "
+    set at [string first $verilog $text]
+    if {$at < 0 || ![regexp -start $at {\.CLK\(([^)]+)\)} $text -> net]} {
+      error "eco: no clock of $name in $netlist"
+    }
+    dict set nets $name [string trim $net]
+  }
+  return $nets
+}
+
+set new_registers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend new_registers [$inst getName]
+  }
+}
+set moved_clocks 0
+dict for {name net_name} [netlist_clock_nets $::env(ECO_NETLIST) $new_registers] {
+  set pin [[$block findInst $name] findITerm CLK]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no clock net $net_name for $name"
+  }
+  if {[$pin getNet] ne $net} {
+    $pin disconnect
+    $pin connect $net
+    incr moved_clocks
+  }
+}
+puts "eco: [llength $new_registers] new flops, $moved_clocks put back on the clock leaf of the netlist"
+
 # SCAN
 # New flops come as plain flops. Each is rebuilt as its scan twin under its own name and joins the
 # chain of the nearest flop that has a successor, between the two, so the chain's hold buffers

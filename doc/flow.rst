@@ -382,6 +382,15 @@ base's routed database.
   added 36 gates and 19 flops. Start cells are locked around every detailed
   placement and marked dont-touch through the repairs, so only new cells
   are sized or moved.
+- Clocks. The ECO netlist hangs each new flop on the clock leaf of a
+  register of its own clock gate. The router's update takes all leaves of a
+  clock for one signal and moved 11 of the 19 new flops to other leaves, one
+  of which reached its flop 40 ps early (block skew 51.8 ps against 17.1 ps,
+  seen before the signing run). The stage puts each back on the netlist's
+  leaf. It still leaves the flop where the update placed it, beside its
+  data, and the one farthest from its leaf has the block's worst clock slew
+  (46.7 ps) and delays its leaf's other flops by 3.5 ps (run 18). The next
+  ECO should place new flops by their clock leaf.
 - Scan. Each new flop is rebuilt as its scan twin and joins the chain of the
   nearest flop that has a successor, between the two, and the chain file is
   written anew. The flops on either side mostly sit behind other clock

@@ -131,6 +131,12 @@ The timing views hold the tree as minimum and maximum clock tree paths, which
 the clock latency rows of the port timing table read at 20 ps of transition
 on ``clk``.
 
+Release 1.2's ECO leaves the tree as it is and adds 19 flops to its leaves.
+Its hand-off sessions (run 18) measured a mean arrival of 223.5 ps at SS and
+139.6 ps at FF, with the latest arrival at SS 256.4 ps instead of 253.8 ps,
+and every input and output figure of the port timing table within 0.6 ps of
+release 1.1's, so a parent balanced to release 1.1 needs no change.
+
 Port timing
 -----------
 

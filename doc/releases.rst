@@ -41,6 +41,24 @@ tag is a convenience and the commit is the name.
        (plan review R11).
      - 2026-12-20
 
+   * - 1.2
+     - 43b22d8
+     - Run 18, a clean clone beside the locked limits
+       (``runs/18_release_1_2.rst``): the base's part at 4cc8dae, the ECO's
+       at 43b22d8, which changed the ECO stage alone. Release 1.2 is a
+       functional ECO on release 1.1's routed layout, signed under
+       ``signoff/kokanee_txc_bc1_rgb.toml``; release 1.1 is rebuilt and
+       signed beside it.
+     - SIGNOFF PASS, 29 checks (ECO) and 28 (base). ``signoff run
+       --release`` PASS on both, 30 and 29 checks. Not signed off: the project's RC correlation
+       and power target checks miss.
+     - Power 83.99 mW against the aim of 83.8 mW (the change's own share
+       0.035 mW), and RC correlation of worst sink delay (21.5% mean error,
+       52.0% within 20%), both in ``signoff/pending``. Worst hold at FF
+       +7.5 ps and clock slew 46.7 ps at one new flop that stands away from
+       its clock leaf. Router markers at the notch's request pins.
+     - 2026-12-20
+
 Building a release
 ------------------
 
@@ -59,7 +77,9 @@ at the versions that ``tools/README.rst`` of that commit names. For release
 ``make signoff`` builds the layout from RTL at eight threads, runs the
 sign-off command into ``build/signoff/full`` and the project's own checks,
 and ``make handoff`` writes the views and their manifest into
-``build/handoff``. The figures repeat exactly at eight threads. Sign-off's
+``build/handoff``. From release 1.2 on, ``make signoff`` also builds the
+ECO from its patches and signs it into ``build/signoff/bc1_rgb``, and ``make
+eco_handoff`` writes the ECO'd block's views into ``build/bc1_rgb/handoff``. The figures repeat exactly at eight threads. Sign-off's
 lock check compares the project's limits, testbench and reference model with
 the owner's locked copies where those are in place (runs 13 and 17), and is
 left out elsewhere (run 12).

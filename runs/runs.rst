@@ -173,6 +173,24 @@ without the 10,174.7 um2 of SRAMs.
      - 2
      - 0
      - 8,977.1
+   * - 18 release 1.2, base
+     - 4cc8dae
+     - SIGNOFF PASS, release bars pass
+     - +4.3
+     - 0
+     - +8.3 (FF)
+     - 2
+     - 0
+     - 8,977.1
+   * - 18 release 1.2, ECO
+     - 43b22d8
+     - SIGNOFF PASS, release bars pass
+     - +4.3
+     - 0
+     - +7.5 (FF)
+     - none added
+     - 0
+     - 8,989.0
 
 RTL freeze
 ----------
@@ -219,3 +237,4 @@ Records
    15_clock_gating
    16_power_steps
    17_release_1_1
+   18_release_1_2

@@ -16,3 +16,20 @@ kokanee_txc,setup_slack_ns,0.004295
 kokanee_txc,synth_cells,49171
 kokanee_txc,timed_endpoints,55828
 kokanee_txc,wire_length_um,500158
+kokanee_txc_bc1_rgb,bench_cycles,2156
+kokanee_txc_bc1_rgb,bench_hit_latency_cycles,10
+kokanee_txc_bc1_rgb,bench_hit_quads_per_kcycle,1000
+kokanee_txc_bc1_rgb,bench_stream_end_ns,1974
+kokanee_txc_bc1_rgb,bench_stream_start_ns,840
+kokanee_txc_bc1_rgb,cell_area_um2,8989.01
+kokanee_txc_bc1_rgb,core_area_um2,44939.1
+kokanee_txc_bc1_rgb,die_area_um2,45878.7
+kokanee_txc_bc1_rgb,excepted_endpoints,0
+kokanee_txc_bc1_rgb,exceptions,2
+kokanee_txc_bc1_rgb,hold_slack_ns,0.007513
+kokanee_txc_bc1_rgb,period_ns,0.937
+kokanee_txc_bc1_rgb,power_mw,83.9935
+kokanee_txc_bc1_rgb,setup_slack_ns,0.004295
+kokanee_txc_bc1_rgb,synth_cells,49316
+kokanee_txc_bc1_rgb,timed_endpoints,55908
+kokanee_txc_bc1_rgb,wire_length_um,501016

@@ -177,4 +177,4 @@ thread count (`THREADS`, 8 unless given).
 | `tools/` | everything that names the four tools |
 | `doc/` | specification, interface note, plan review, integration notes, flow note |
 | `runs/` | run table, records and the sign-off record |
-| `tests/cases/` | bad inputs for the project's checks, and the router cases of the notch's pins and of port delays |
+| `tests/cases/` | bad inputs for the project's checks, the router cases of the notch's pins and of port delays, the ECO netlist's test change and the changed-code checks' test patches |

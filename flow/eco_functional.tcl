@@ -17,28 +17,37 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-proc hold_start_cells {start} {
+# The status goes only to start cells that the base left PLACED, so its fixed cells stay fixed.
+proc place_start_cells {start status} {
   set block [ord::get_db_block]
   dict for {name state} $start {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [lindex $state 0] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+      $inst setPlacementStatus $status
     }
   }
 }
 
-proc free_start_cells {start} {
+# A delay cell goes in front of an input pin, at the given place, and the pin's cell may be held.
+proc insert_delay {term cell name x y} {
   set block [ord::get_db_block]
-  dict for {name state} $start {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [lindex $state 0] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  set link [$term getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set sink [$term getInst]
+  set held [$sink isDoNotTouch]
+  $sink setDoNotTouch 0
+  $term disconnect
+  [$delay findITerm A] connect $link
+  [$delay findITerm Y] connect $net
+  $term connect $net
+  $sink setDoNotTouch $held
 }
 
 # NEW NETLIST
-hold_start_cells $start
+place_start_cells $start LOCKED
 take_netlist $::env(ECO_NETLIST)
 
 # CLOCKS OF NEW FLOPS
@@ -121,18 +130,7 @@ set scan_delays 0
 
 proc scan_delay {flop cell} {
   global scan_delays
-  set block [ord::get_db_block]
-  set input [$flop findITerm SI]
-  set link [$input getNet]
-  set name eco_scan_delay_[incr scan_delays]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $delay setLocation {*}[$flop getLocation]
-  $delay setPlacementStatus PLACED
-  $input disconnect
-  [$delay findITerm A] connect $link
-  [$delay findITerm Y] connect $net
-  $input connect $net
+  insert_delay [$flop findITerm SI] $cell eco_scan_delay_[incr scan_delays] {*}[$flop getLocation]
 }
 
 lassign [read_chains $::env(ECO_BASE_CHAINS)] chain_order chains
@@ -211,7 +209,7 @@ close $file
 # PLACEMENT OF THE NEW CELLS
 detailed_placement
 check_placement
-free_start_cells $start
+place_start_cells $start PLACED
 
 # REPAIR
 # Start cells keep their kind and place, so repairs size only new cells and buffer nets. Hold is
@@ -234,10 +232,10 @@ report_corners "$eco_name taken"
 repair_design
 repair_timing -setup -setup_margin $setup_margin(global_route)
 report_corners "$eco_name repaired"
-hold_start_cells $start
+place_start_cells $start LOCKED
 detailed_placement
 check_placement
-free_start_cells $start
+place_start_cells $start PLACED
 
 # ROUTE
 # A marker against the notch's obstruction stays, as in the base (one at each pin on the notch's
@@ -314,29 +312,16 @@ foreach term [new_path_ends $start] {
   set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
   set slack [get_property [get_pins $name] slack_min]
   if {$slack < $hold_margin} {
-    set link [$term getNet]
-    set name eco_hold_delay_[incr padded]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] $name]
-    set net [odb::dbNet_create $block ${name}_out]
     lassign [$term getAvgXY] found x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set sink [$term getInst]
-    set held [$sink isDoNotTouch]
-    $sink setDoNotTouch 0
-    $term disconnect
-    [$delay findITerm A] connect $link
-    [$delay findITerm Y] connect $net
-    $term connect $net
-    $sink setDoNotTouch $held
+    insert_delay $term $scan_delay_cell eco_hold_delay_[incr padded] $x $y
     puts [format "eco: delay cell before %s, hold slack %.1f ps at FF" [[$term getInst] getName] $slack]
   }
 }
 if {[cell_count] != $before} {
-  hold_start_cells $start
+  place_start_cells $start LOCKED
   detailed_placement
   check_placement
-  free_start_cells $start
+  place_start_cells $start PLACED
   route_changes $eco_dir $eco_name 2
 } else {
   global_route -end_incremental

@@ -299,6 +299,10 @@ What failed or went unchecked
   them at 0 and at 1.
 - The ECO's sign-off in this run was stopped once, for the clock-leaf fault
   described above, and run again on the fixed commit.
+- After the run, commit a45cb2b merged two pairs of repeated procedures in
+  the ECO stage (start-cell status, delay-cell insertion). The stage rerun
+  on it in the development build wrote a DEF and chain file byte-identical
+  to this run's; sign-off was not run again on it.
 - Not checked: the ECO'd block's views in a parent design; scan patterns
   (no ATPG in the flow); placement of new flops by their clock leaf, which
   the stage does not do.

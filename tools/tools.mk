@@ -29,7 +29,7 @@ SYNTH_SDC ?= constraints/$(TOP)_func.sdc
 FILE_LIST ?= rtl/files.f
 SYNTH_SOURCES = $(shell sed -e 's://.*::' -e 's:#.*::' $(FILE_LIST) 2>/dev/null)
 SYNTH_INPUTS = $(FILE_LIST) $(SYNTH_SOURCES) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/synth.tcl \
-               flow/margins.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+               flow/margins.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(GRADE_MARGINS)
 
 $(STAMP_DIR)/synth.sha: $(TECH_DIR)/tech.tcl FORCE
 	$(call tool_stamp,$(SYNTH_INPUTS),threads $(THREADS) $(shell $(SYNTH) --version))

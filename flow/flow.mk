@@ -6,6 +6,11 @@ TECH_DIR ?= $(BUILD)/tech
 PICTURE_DIR ?= $(BUILD)/pictures
 NETLIST ?= $(BUILD)/synth/kokanee_txc.v
 SDC_FUNC ?= constraints/kokanee_txc_func.sdc
+SDC_SHIFT ?= constraints/kokanee_txc_shift.sdc
+# A speed grade names its own settings and margins (flow/settings.tcl, flow/margins.tcl); the base
+# names none.
+GRADE_SETTINGS ?=
+GRADE_MARGINS ?=
 # Outline frozen at RTL freeze from the first synthesis (49,039 cells, 6,945.8 um2), as
 # "die_width die_height notch_width notch_height" in um; empty computes it from the netlist.
 OUTLINE ?= 262.224 174.960 104.976 77.760
@@ -13,6 +18,7 @@ OPENROAD ?= openroad
 
 export THREADS PNR_DIR TECH_DIR PICTURE_DIR NETLIST OUTLINE
 export SDC = $(SDC_FUNC)
+export SDC_SHIFT GRADE_SETTINGS GRADE_MARGINS
 
 # $(call run_stage,SCRIPT,NAME) runs a stage script with its log and time beside its database.
 define run_stage
@@ -22,7 +28,7 @@ endef
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak, threads $(THREADS)"
 
 TECH_INPUTS = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl flow/margins.tcl flow/settings.tcl flow/load.tcl \
-  flow/guards.tcl flow/queries.tcl $(PNR_HOOKS)
+  flow/guards.tcl flow/queries.tcl $(PNR_HOOKS) $(GRADE_SETTINGS) $(GRADE_MARGINS)
 
 # CONTENT STAMPS
 # A stage runs again when the hash of its inputs changes, whatever their dates. Each stamp is
@@ -139,7 +145,7 @@ $(PNR_DIR)/7_eco.gds: $(PNR_DIR)/gds_7_eco.sha
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS = ss ff
 INPUTS_handoff = $(TECH_INPUTS) $(PNR_DIR)/7_eco.odb $(PNR_DIR)/outline.rpt flow/handoff.tcl \
-                 constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+                 $(SDC_FUNC) $(SDC_SHIFT)
 SETTINGS_handoff = $(THREADS) $(HANDOFF_CORNERS)
 $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/handoff.sha
 	@mkdir -p $(HANDOFF_DIR)

@@ -59,8 +59,8 @@ write_verilog -remove_cells [dict keys $physical] $handoff/$top.v
 # CONSTRAINTS
 # Each mode's SDC is written as the layout reads it, with the tree built and ports referred to the
 # mean clock arrival.
-foreach mode {func shift} {
-  read_sdc constraints/${top}_$mode.sdc
+foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${top}_$mode.sdc
 }

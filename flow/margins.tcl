@@ -8,3 +8,9 @@ set setup_margin(clock_tree)     40 ;# real skew, but port budgets and repair mo
 set setup_margin(global_route)   25 ;# layers known, while detailed route adds vias, jogs and coupling to neighbours
 set setup_margin(detailed_route) 10 ;# the router's own extraction against the sign-off parasitics
 set setup_margin(signoff)         0 ;# sign-off judges the SDC alone
+
+# SPEED GRADE
+# A speed grade may name margins of its own in GRADE_MARGINS, read last. The base and its ECO name none.
+if {[info exists ::env(GRADE_MARGINS)] && $::env(GRADE_MARGINS) ne ""} {
+  source $::env(GRADE_MARGINS)
+}

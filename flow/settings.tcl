@@ -81,3 +81,10 @@ set scan_column 3.0               ;# width of a column within a band
 set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
 set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's
+
+# SPEED GRADE
+# A speed grade may name a file of its own settings in GRADE_SETTINGS. It is read last, so that its
+# values take the place of the ones above. The base and its ECO name none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/power.mk
 include tools/trials.mk
 include eco/eco.mk
+include grade/grade.mk
 -include eco/eco_netlist.mk
 include tools/eco_proof.mk
 -include checks/checks.mk

@@ -91,3 +91,4 @@ grade_trial_%: $(GRADE_BUILD)/checks/stage_margins/%.spef grade/trial_paths.tcl
 
 $(GRADE_BUILD)/checks/stage_margins/%.spef: FORCE
 	$(GRADE_MAKE) $@
+.PRECIOUS: $(GRADE_BUILD)/checks/stage_margins/%.spef

@@ -11,8 +11,15 @@ set memories [get_cells -hierarchical -filter is_memory]
 set gates [get_cells -hierarchical -filter is_clock_gate]
 set sram_launch [get_pins -of_objects $memories -filter "direction == input && is_clock"]
 set sram_capture [get_pins -of_objects $memories -filter "direction == input && !is_clock"]
-set flop_launch [all_registers -clock_pins]
-set flop_capture [concat [all_registers -data_pins] \
+set memory_names [lmap cell $memories { get_full_name $cell }]
+proc without_memories {pins} {
+  lmap pin $pins {
+    if {[get_full_name [get_cells -of_objects $pin]] in $::memory_names} { continue }
+    set pin
+  }
+}
+set flop_launch [without_memories [all_registers -clock_pins]]
+set flop_capture [concat [without_memories [all_registers -data_pins]] \
   [get_pins -of_objects $gates -filter "direction == input && !is_clock"]]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]

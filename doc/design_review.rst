@@ -306,6 +306,73 @@ targets and the changed plan, with these results.
      - ``test=bc1_mode`` failing on release 1.1's RTL only on mode-1 code-3
        texels (621 of 621), and passing on the patched RTL at 16 and 8
        decoders (run 18).
+   * - R20
+     - high
+     - Release 1.3 at 0.833 ns with every port budget at its share of the
+       period. The feed-through from ``rst_n`` to ``miss_valid`` then has
+       833 - 292 - 459 - 30 = 52 ps, and its four SLVT stages take 57 ps
+       before derates (run 12). Its cells already sit within 1.5 um of
+       their pins, sign-off's port-buffer rule requires the input buffer,
+       and the pins are frozen. Changing the reset rule instead fails the
+       locked bench, which checks that nothing is transferred while
+       ``rst_n`` is low.
+     - ``rst_n`` gets a budget of its own, 281 ps, ahead of the general
+       rule, as the arrival from the parent's reset synchronizer for this
+       block. The feed-through keeps the 63 ps that it has at 1.067 GHz.
+       The interface and integration notes state the arrival that the
+       parent must meet.
+     - The grade's signing run (setup at SS on ``rst_n`` to
+       ``miss_valid``), and ``test=reset`` unchanged.
+   * - R21
+     - medium
+     - The first energy aim of the grade was 5% over release 1.2's measured
+       83.99 mW, which itself misses the 83.8 mW aim. The grade would then
+       pass a figure 5.2% over the specification's aim with no pending row,
+       the pattern that R17 rejected.
+     - The aim is 5% over the energy per cycle of the 83.8 mW aim
+       (78.5 pJ at 0.937 ns), so at most 82.4 pJ, which is 98.9 mW at
+       0.833 ns. The 5% is stated as the allowance for upsizing and lower
+       Vt. A miss is listed under the grade's own key.
+     - The grade's signing run and the project's power target check on it.
+   * - R22
+     - medium
+     - The first plan of the grade named the hit bypass as the path to
+       register. Release 1.1's worst register path runs from tag bank 0's
+       read data through the compare and the all-bank hit into the wide
+       load enable of the tag stage, +67.9 ps at 0.937 ns (run 17) and so
+       about -36 ps at 0.833 ns, with about 240 ps of SRAM access that
+       does not shrink. Registering the way select adds a hit cycle and
+       leaves that path short. Registering the all-bank hit changes the
+       route rule that the pipeline model checks and puts the throughput
+       target at risk.
+     - The specification names this path, to be closed with cells and
+       structure. A change to the route rule goes through the pipeline
+       model and the throughput and latency runs before any RTL, and the
+       way select gets a register only if a report of the grade shows the
+       bypass address short. The grade's trial placement met this path
+       without an RTL change, so no change to the route rule was made.
+     - The trial placement report of the grade, worst paths by group
+       (run 19: the tag path +71.6 ps placed, +61.5 ps or more routed), and
+       ``test=workload`` and ``test=latency`` on the grade.
+   * - R23
+     - medium
+     - Signing release 1.1, the release 1.2 ECO and the grade side by side
+       runs the machine out of memory, since each sign-off run takes most
+       of it, and a crashed run is a failed check.
+     - The sign-off runs go one after another (base, ECO, grade, about 25
+       minutes each), with layouts and own checks beside them.
+     - The release's ``make signoff`` from a clean clone.
+   * - R24
+     - medium
+     - The first plan of the grade counted RC correlation among the targets
+       it meets. Nothing in this flow reaches the worst-sink-delay half
+       (pending since run 06), so the grade's own check fails and ``make
+       signoff`` stops without a record row for the grade.
+     - The worst-sink-delay half stays listed for the grade under its own
+       key (``kokanee_txc_1200.rc_correlation``), with figures renewed on
+       the grade's run unless that run meets it. The README then states
+       that the grade is not signed off.
+     - The grade's signing run and its pending rows.
 
 Equivalent mutants
 ------------------

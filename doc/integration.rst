@@ -370,3 +370,37 @@ Chains                           Flops  ``scan_out`` to ``scan_in``
 The 13,062 flops of the layout above are listed in ``kokanee_txc_chains.txt``,
 chain by chain in shift order from ``scan_in`` to ``scan_out``, each chain
 headed by a line with its number, its two ports and its length.
+
+Release 1.3: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.3 is release 1.2 closed at 1.2 GHz (0.833 ns), for a parent whose
+core clock and L2 run at that rate. Its function, ports, SRAMs, modes, scan
+and clock gating are release 1.2's, and the interface change of release 1.2
+(bit 3 of a set-format packet) applies to it as well.
+
+- The outline, pin shapes and pin order are release 1.2's, and sign-off
+  checks them against release 1.2's routed layout. The block therefore goes
+  where release 1.2 stands in the parent's floorplan, and section Outline
+  and pins holds for it unchanged.
+- Placement, clock tree and scan chains are the grade's own. The clock,
+  port timing, IR drop and power figures given above for releases 1.1 and
+  1.2 do not carry over, and neither does the table of chains under Scan.
+  The grade's own come with its hand-off views.
+- ``make grade_handoff`` writes the grade's views, with the same file names
+  as in Hand-off views, into ``1200/handoff/`` of the build folder, with its
+  own chain file and port timing.
+
+The parent keeps to the grade's budgets in ``func``, by the rules of Port
+timing above: requests, ``req_ready`` and the scan ports 292 ps, ``tex_ready``
+and texels 334 ps, fills 417 ps and misses 459 ps. In ``shift`` every budget
+stays 3 ns. The interface note lists them by port (Kokanee-TXC interface,
+Release 1.3: the 1.2 GHz speed grade).
+
+``rst_n`` has a budget of its own, 281 ps. The parent drives it from its
+reset synchronizer for this block, which must be placed and buffered so that
+``rst_n`` reaches the pin no later than 281 ps after the mean clock arrival
+at the block's registers, with a driver no weaker than BUFx4. This keeps the
+feed-through to ``miss_valid`` the same 63 ps gap between budgets that it has
+at 1.067 GHz. At the 292 ps of the other inputs it would have 52 ps, less
+than its cells take. The rest of section Reset holds as it stands.

@@ -270,3 +270,38 @@ Scan
 store the inverted value, so a chain may invert: the chain file written by the
 layout says so for each chain. In functional operation ``scan_en`` is held at
 0 and ``scan_in`` is ignored.
+
+Release 1.3: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.3 runs ``clk`` at 1.2 GHz (period 0.833 ns). At its ports it
+behaves exactly as release 1.2, BC1 alpha mode included, by every rule of
+this note. The hit latency is the same 10 cycles (8.33 ns), with the same
+limit of 13 cycles, and scan still shifts at up to 100 MHz.
+
+In functional operation each port has a budget, counted from the mean
+arrival of the ``clk`` edge at the block's registers. An input must be
+stable at its pin no later than its budget after that arrival, and must not
+change before it. An output is stable at its pin no later than the period
+less 30 ps of uncertainty less its budget after that arrival, so the logic
+that takes it has its budget.
+
+=============================================  ===  ======
+Ports                                          Dir  Budget
+=============================================  ===  ======
+``req_valid``, ``req_data``                    in   292 ps
+``req_ready``                                  out  292 ps
+``tex_ready``                                  in   334 ps
+``tex_valid``, ``tex_data``, ``tex_quad``      out  334 ps
+``fill_valid``, ``fill_data``                  in   417 ps
+``miss_valid``, ``miss_addr``                  out  459 ps
+``rst_n``                                      in   281 ps
+``scan_en``, ``scan_in``                       in   292 ps
+``scan_out``                                   out  292 ps
+=============================================  ===  ======
+
+``rst_n`` must arrive earlier than the other inputs, by 281 ps after the
+clock edge as the block's registers see it, because it reaches
+``miss_valid``, ``req_ready`` and ``tex_valid`` without a register (section
+Reset). It comes from the parent's reset synchronizer for this block. In
+scan shift every budget is 3 ns.

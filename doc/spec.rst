@@ -482,3 +482,179 @@ of the sources under the build folder.
 - No port, SRAM, pipeline stage or latency changes, and both decoder counts
   (16 and 8) carry the mode. Every new register sits on the same clock gate as
   the format register beside it.
+
+Release 1.3: the 1.2 GHz speed grade
+------------------------------------
+
+SoCs that pair the GPU with LPDDR5X-9600 run the core clock and the L2 at
+1.2 GHz. Release 1.3 is release 1.2 closed at that clock (0.833 ns) for
+those SoCs, as configuration ``kokanee_txc_1200``. Its function, with the BC1
+alpha mode, its ten SRAMs, modes, scan and clock gating are release 1.2's,
+and so are its outline, pins and pin order, so that it drops into the
+parent's floorplan where release 1.2 stands. Placement, clock tree and macro
+placement are the grade's own, inside that outline. Releases 1.1 and 1.2 stay
+as they are and sign at 1.067 GHz.
+
+The grade's sources are release 1.2's patched copy with the grade's own
+patches of ``grade/1200/`` on top, which make applies to a copy in
+``build/1200/src``. Today the grade patches only the design description,
+for its period and functional SDC. The whole flow runs on that copy in the
+grade's own build folder with the released flow's scripts. What the grade
+sets differently enters as a parameter whose default is the base's: the
+functional and shift SDCs (``SDC_FUNC``, ``SDC_SHIFT``) and a settings and a
+margins file (``GRADE_SETTINGS``, ``GRADE_MARGINS``), which the flow reads
+after its own settings and margins when they are named. The grade names its
+own functional SDC and, so far, no shift SDC, settings or margins of its own.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func``, ``clk`` runs at 0.833 ns with 30 ps of setup and 8 ps of hold
+uncertainty. These are jitter and skew in picoseconds and do not scale with
+the clock, so they and the derates stay as in release 1.2. In ``shift``,
+``clk`` stays at 10 ns and every port budget at 3 ns.
+
+The address unit, the L2 and the filter unit move to the same clock, so each
+port budget in ``func`` keeps its share of the period. Each share is rounded
+up to the next picosecond, which leaves the block the smaller part. Budgets
+count from the mean clock arrival at the registers, as before.
+
+=============================================  ===  =====  =========  =========
+Ports                                          Dir  Share  0.937 ns   0.833 ns
+=============================================  ===  =====  =========  =========
+``req_valid``, ``req_data``                    in   35%    328 ps     292 ps
+``req_ready``                                  out  35%    328 ps     292 ps
+``tex_ready``                                  in   40%    375 ps     334 ps
+``tex_valid``, ``tex_data``, ``tex_quad``      out  40%    375 ps     334 ps
+``fill_valid``, ``fill_data``                  in   50%    469 ps     417 ps
+``miss_valid``, ``miss_addr``                  out  55%    516 ps     459 ps
+``rst_n``                                      in   own    328 ps     281 ps
+``scan_en``, ``scan_in``                       in   35%    328 ps     292 ps
+``scan_out``                                   out  35%    328 ps     292 ps
+=============================================  ===  =====  =========  =========
+
+``rst_n`` is the one exception to the rule. It reaches ``miss_valid``
+without a register (section Reset), and at its share of 292 ps that
+feed-through would have 833 - 292 - 459 - 30 = 52 ps. The path is four SLVT
+stages (the SDC's BUFx4 driver, the port's own buffer, the NAND and the output
+inverter) and takes 57 ps before derates, with its three cells within 1.5 um
+of the pins (run 12). The pins are frozen, and sign-off's rule of one buffer
+at each input port keeps the buffer. A change to the reset rule would fail
+the locked bench, which checks that nothing is transferred while ``rst_n`` is
+low. ``rst_n`` therefore arrives at 281 ps, from the parent's reset
+synchronizer for this block, and the feed-through keeps the
+833 - 281 - 459 - 30 = 63 ps that it has at 1.067 GHz. The feed-throughs to
+``req_ready`` and ``tex_valid`` have 230 and 188 ps.
+
+Targets
+~~~~~~~
+
+==============================  ==============================================
+Target                          Limit
+==============================  ==============================================
+Setup, ``func``                 WNS >= 0 at SS (0.63 V, 100 C), at 0.833 ns
+Setup, ``shift``                WNS >= 0 at SS, at 10 ns
+Hold, both modes                WNS >= 0 at every corner
+SLVT share                      at most 25% of cells
+Static IR drop                  within 3% per rail
+Hit throughput                  at least 990 quads per 1000 cycles
+Hit latency                     at most 13 cycles
+Die area                        at most 45,878.8 um2, release 1.2's outline
+Signal layers                   M7 and below
+RC correlation                  the same bars as release 1.2
+Stage margins                   as in section Stage margins
+Power at TT on the workload     at most 98.9 mW (section Energy aim)
+==============================  ==============================================
+
+Every run and every own check that simulates runs at the grade's period, and
+the bench, model and run list are release 1.2's. The grade's first signing
+run writes its own row of the sign-off record.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM power estimates scale with the clock, by 0.937 / 0.833 = 1.125, and
+are rounded up to the next 0.01 mW. They are estimates, as before.
+
+====================================  =========  =========  =====
+SRAM                                  0.937 ns   0.833 ns   Count
+====================================  =========  =========  =====
+data bank, fakeram_256x128            3.0 mW     3.38 mW    4
+tag bank, fakeram7_128x64             1.5 mW     1.69 mW    4
+FIFO SRAM, fakeram7_64x256            2.0 mW     2.25 mW    2
+all ten                               22.0 mW    24.78 mW
+====================================  =========  =========  =====
+
+Energy aim
+~~~~~~~~~~
+
+We hold the grade to energy per cycle rather than to power, since power
+rises with the clock for the same work. On the sustained workload one quad
+takes one cycle, so energy per cycle is also energy per quad. The 1.067 GHz
+aim of 83.8 mW at 0.937 ns is 78.5 pJ a cycle. The grade may take 5% more,
+for the upsizing and lower-Vt cells that the faster clock needs, which gives
+82.4 pJ after rounding down. At 0.833 ns that is 98.9 mW, against sign-off's
+power at TT.
+
+======================================  ==========  ===============
+Figure                                  0.937 ns    0.833 ns
+======================================  ==========  ===============
+Energy per cycle on the workload        78.5 pJ     at most 82.4 pJ
+Sign-off's power at TT on the workload  83.8 mW     at most 98.9 mW
+======================================  ==========  ===============
+
+The workload runs at the grade's period, so sign-off's activity is that of a
+0.833 ns cycle. The aim is derived from the 83.8 mW aim and not from
+release 1.2's measured 83.99 mW, which misses it. A miss is listed under the
+grade's own key, as for the two earlier releases.
+
+Timing closure and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's register paths had 67.9 ps to spare at SS at 0.937 ns
+(run 17), so the same logic would be about 36 ps short at 0.833 ns. The
+worst of them runs from tag bank 0's read data through the compare and the
+all-bank hit into the wide load enable of the tag stage, and about 240 ps of
+it is the tag SRAM's access with its derate. Where such a path is short, it
+is closed with cells and structure. Registering the all-bank hit would change
+the stay, leave and bypass rule of the tag stage, and such a change goes
+through the pipeline model and the throughput and latency runs before any
+RTL. The way select of the hit bypass gets a register, at one cycle more hit
+latency, only if a report of the grade shows the bypass address short.
+
+The grade's trial placement at 0.833 ns met setup at SS with the released
+flow and release 1.2's RTL (run 19): the tag path placed with +71.6 ps, the
+decoders' register paths with +16.0 ps, and the worst path of the block was
+the reset feed-through at +3.7 ps. The grade adds no RTL change. A later RTL
+change must be made for a path that a report of the grade shows and must name
+that path. The locked bench and model stay unchanged. The pipeline keeps
+release 1.2's stages:
+
+=====  ======================  =========
+Edge   Register written        Time (ns)
+=====  ======================  =========
+0      input buffer            0
+1      quad register           0.833
+2      pass register           1.666
+3      tag SRAM read           2.499
+4      data SRAM read          3.332
+5      crossbar register       4.165
+6      decoder stage 1         4.998
+7      decoder stage 2         5.831
+8      decoder stage 3         6.664
+9      output skid buffer      7.497
+10     beat taken              8.330
+=====  ======================  =========
+
+The hit latency stays 10 cycles, now 8.33 ns, against the limit of 13 cycles
+(10.83 ns). With 8 decoders a one-pass quad takes 11 cycles (9.16 ns).
+
+Known misses carried
+~~~~~~~~~~~~~~~~~~~~
+
+The worst-sink-delay half of RC correlation misses on releases 1.1 and 1.2,
+and no lever in this flow reaches it. It stays listed for the grade under
+``kokanee_txc_1200.rc_correlation``, with its figures renewed on the grade's
+run, unless that run meets it. While it is listed, the grade does not count
+as signed off, like the two earlier releases, even where the sign-off command
+passes.

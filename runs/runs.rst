@@ -191,6 +191,24 @@ without the 10,174.7 um2 of SRAMs.
      - none added
      - 0
      - 8,989.0
+   * - 19 grade 1200, trial placement
+     - de22ff0
+     - detailed placement
+     - +3.7
+     - 0
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,533.1
+   * - 19 grade 1200, first full pass
+     - de22ff0
+     - sign-off, all but the record row
+     - +4.5
+     - 0
+     - +8.5 (FF)
+     - 3
+     - 0
+     - 9,025.8
 
 RTL freeze
 ----------
@@ -238,3 +256,4 @@ Records
    16_power_steps
    17_release_1_1
    18_release_1_2
+   19_grade_first_pass

@@ -92,3 +92,10 @@ grade_trial_%: $(GRADE_BUILD)/checks/stage_margins/%.spef grade/trial_paths.tcl
 $(GRADE_BUILD)/checks/stage_margins/%.spef: FORCE
 	$(GRADE_MAKE) $@
 .PRECIOUS: $(GRADE_BUILD)/checks/stage_margins/%.spef
+
+# PICTURE OF THE GRADE'S ROUTED LAYOUT
+runs/layout_$(GRADE).png: $(GRADE_PNR)/7_eco.def flow/report_picture.tcl
+	@mkdir -p $(GRADE_BUILD)/pictures
+	PICTURE_DEF=$< PICTURE_FILE=$(GRADE_BUILD)/pictures/layout_full.png TECH_DIR=$(TECH_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/report_picture.tcl > $(GRADE_BUILD)/pictures/layout.log 2>&1
+	magick $(GRADE_BUILD)/pictures/layout_full.png -resize 900x -colors 64 $@

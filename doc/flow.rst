@@ -413,6 +413,49 @@ base's routed database.
   timer agreement. Two more checks hold the RTL patch's own lines to full
   line and branch coverage and to every mutant caught.
 
+Closing a faster grade
+----------------------
+
+Release 1.3 is release 1.2 closed at 0.833 ns in release 1.2's outline and
+pins. A grade is a second full build of the same sources and scripts, in a
+build folder of its own, and the released builds stay as they were.
+
+- Sources. ``make grade_sources`` copies the sources into ``build/1200/src``
+  and applies release 1.2's patches, then the grade's own from
+  ``grade/1200/``: the period in ``design.json`` (so every bench run and the
+  workload behind sign-off's power run at 0.833 ns) and any RTL patch, each
+  of which must name the grade's path report that called for it. The grade
+  has none.
+- Parameters. What a grade sets differently enters the released flow as a
+  make variable whose default is the base's: ``SDC_FUNC`` and ``SDC_SHIFT``,
+  and ``GRADE_SETTINGS`` and ``GRADE_MARGINS``, files that
+  ``flow/settings.tcl`` and ``flow/margins.tcl`` read last when they are
+  named. They join the stamps of every stage, so the base reran from
+  synthesis when they were added, and its DEF and the ECO's came out
+  byte-identical to run 18's. The grade names only its functional SDC,
+  ``grade/1200/kokanee_txc_1200_func.sdc``. The shift SDC, settings and
+  margins are the base's.
+- Build. ``grade/grade.mk`` runs the released rules in a nested make with the
+  grade's folders, SDC and file list (``make grade_place``, ``grade_layout``,
+  ``grade_handoff``). The top make exports its folder names, so the nested
+  one names every folder again.
+- Trial report. ``make grade_trial_placement`` (or any saved stage) times
+  the stage at SS with the open timer on the stage's own parasitics and
+  splits the paths into seven groups, with paths at SRAM pins apart from
+  those between flops, since the SRAMs' fixed access and setup leave them
+  less room.
+
+What limited and what moved (run 19). Timed at 0.833 ns, release 1.1's
+routed layout missed by 38.1 ps on the tag path and by 34.1 ps on the
+decoders. Repaired at the grade's clock, the same RTL met every group at
+placement, so the work went into cells and not into the RTL. LVT rose from
+9.8% to 12.6% of the placed cells and SLVT from 3.2% to 5.3%, and the block
+gained 1,215 cells at placement. The clock tree came out 15 ps longer at SS
+(273.0 against 258.0 ps). The reset feed-through stays the worst path at
+every stage, as its budget sets it (rst_n at 281 ps keeps its 63 ps). Power
+rose with the clock, from 83.99 to 94.74 mW, but energy a cycle only from
+78.7 to 78.9 pJ.
+
 What failed and how it was met
 ------------------------------
 

@@ -22,6 +22,13 @@ release 1.1's routed layout. Its RTL, model and bench changes are patches in
 `eco/bc1_rgb/`, which make applies to a copy of the sources. `make signoff`
 rebuilds release 1.1's layout byte for byte, then the ECO, and signs both.
 
+Release 1.3 is the 1.2 GHz speed grade of release 1.2 (0.833 ns,
+configuration `kokanee_txc_1200`): the same function, SRAMs, modes, scan and
+clock gating, and release 1.2's outline, pins and pin order, with a layout
+of its own. Its sources are release 1.2's patched copy with the grade's
+period on top (`grade/1200/`), and it runs the released flow in `build/1200`
+with its own functional SDC. See the section on release 1.3 below.
+
 ## Targets and results
 
 Figures are from run 18 (`runs/18_release_1_2.rst`): a clean clone beside
@@ -116,6 +123,33 @@ Open:
 - `make model` runs outside CI and needs Debian's `rumur`.
 - Not checked: the hand-off views in a parent design, and scan patterns for
   the clock gates' capture behaviour (no ATPG in the flow).
+
+## Release 1.3: the 1.2 GHz grade
+
+Work in progress. The figures are from run 19 (`runs/19_grade_first_pass.rst`,
+commit de22ff0), the grade's trial placement and first full pass in the
+development build, not a signing run. Timing, power and IR figures rest on
+the SRAMs' typical-only views and are estimates.
+
+| Target | Limit | Grade, run 19 |
+|---|---|---|
+| Sign-off command | SIGNOFF PASS | every check passes but the record, which has no row for the grade until a `--record` run writes it |
+| Setup, func mode, 0.833 ns | WNS >= 0 at every corner | SS +4.5 ps (reset feed-through; register paths +11.4 ps by the open timer), TT +22.1, FF +32.1 |
+| Hold | WNS >= 0 at every corner | SS +28.0 ps, TT +18.3, FF +8.5 |
+| Port budgets | 292 / 334 / 417 in, 292 / 334 / 459 out, `rst_n` 281 | met; port skew 9.0 ps |
+| Clock slew | <= 60 ps at TT | 37.2 ps; skew 25.8 ps |
+| Hit throughput, latency | >= 990 quads per 1000 cycles, <= 13 cycles | 1000, 10 cycles |
+| Cells | about 50,000 | 49,871 synthesized, 63,291 placed |
+| Energy at TT on the workload | <= 82.4 pJ a cycle (98.9 mW at 0.833 ns) | 78.9 pJ (94.74 mW) |
+| Static IR drop | <= 3% per rail | 0.89% |
+| Die area | the frozen outline | release 1.2's outline, pins and pin order (frozen check) |
+
+No report of the grade called for an RTL change: release 1.1's RTL, repaired
+at 0.833 ns by the released flow, met every path group at placement.
+Still to run on the grade: the project's own checks (scan shift, reset X,
+SLVT share, RC correlation, stage margins, timer agreement, energy aim,
+8 decoders, changed-code checks), its hand-off views and the release bars,
+and the signing run that writes its record row.
 
 ## Building
 

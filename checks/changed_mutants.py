@@ -422,8 +422,8 @@ def schema(body, sites, first):
     return body, mutants, number
 
 
-def run_bench(bench, plusargs, number, seconds, log):
-    command = [str(bench), "+verilator+seed+1"] + plusargs + ["+period_ns=0.937", f"+changed_mutant={number}"]
+def run_bench(bench, plusargs, number, seconds, log, period):
+    command = [str(bench), "+verilator+seed+1"] + plusargs + [f"+period_ns={period:g}", f"+changed_mutant={number}"]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=seconds)
     except subprocess.TimeoutExpired:
@@ -451,6 +451,7 @@ def main():
     parser.add_argument("--design", required=True, help="the patched copy's design.json")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--period", type=float, default=0.937, help="clock period of the bench runs in ns")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models for the bench")
     parser.add_argument("--list", action="store_true", help="write the mutated copy and list its mutants only")
     arguments = parser.parse_args()
@@ -555,14 +556,15 @@ def main():
     limits = []
     for plusargs, name in zip(runs, names):
         begun = time.time()
-        problem = run_bench(bench, plusargs, 0, 120, logs / f"0.{name}.log")
+        problem = run_bench(bench, plusargs, 0, 120, logs / f"0.{name}.log", arguments.period)
         if problem:
             fail(f"with no mutant on, run {name} {problem}")
         limits.append(max(20.0, 10 * (time.time() - begun)))
 
     def judge(mutant):
         for plusargs, name, limit in zip(runs, names, limits):
-            problem = run_bench(bench, plusargs, mutant[0], limit, logs / f"{mutant[0]}.{name}.log")
+            problem = run_bench(bench, plusargs, mutant[0], limit, logs / f"{mutant[0]}.{name}.log",
+                                arguments.period)
             if problem:
                 return f"caught, {name} {problem}"
         return "SURVIVED"
@@ -574,7 +576,7 @@ def main():
     for (mutant, place, what, text), verdict in zip(mutants, verdicts):
         print(f"mutant {mutant}: {place}: {what}: {verdict}")
         survivors += verdict == "SURVIVED"
-    runs_text = f"{len(runs)} runs each"
+    runs_text = f"{len(runs)} runs each at {arguments.period:g} ns"
     if survivors:
         fail(f"{survivors} of {len(mutants)} mutants of the changed lines survive the {runs_text}")
     print(f"PASS changed_mutants: all {len(mutants)} mutants of the changed lines caught by the {runs_text}")

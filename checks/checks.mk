@@ -9,6 +9,7 @@ BENCH_FILES ?= model/txc_ref_model.sv tb/kokanee_txc_stimulus.sv tb/kokanee_txc_
 SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
+BENCH_PERIOD_NS ?= 0.937
 OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement power_target decoders8
 
 # Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
@@ -90,12 +91,16 @@ SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 RESET_X_COPY = $(FAULT_DIR)/reset_x
 RESET_X_FAULT = ^FAIL reset_x: unknown control outputs
 
+# With no period given the bench keeps the 1 ns clock that the base and the ECO were signed with.
+RESET_X_PERIOD_NS ?=
+RESET_X_CLOCK = $(if $(RESET_X_PERIOD_NS),+period_ns=$(RESET_X_PERIOD_NS))
+
 reset_x: $(CELL_MODELS) $(SYNTH_NETLIST)
 	@rm -f $(CHECK_DIR)/reset_x.txt $(CHECK_DIR)/reset_x/*.txt
 	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/rtl.log,$(call sim_rtl,reset_x_tb,\
-	  -f $(RTL_FILES) $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv))
+	  -f $(RTL_FILES) $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv $(RESET_X_CLOCK)))
 	-@$(call own_check,reset_x,300,$(CHECK_DIR)/reset_x/synth.log,$(call sim_netlist,reset_x_tb,\
-	  $(CELL_MODELS) $(MODELS) $(SYNTH_NETLIST) checks/reset_x_tb.sv))
+	  $(CELL_MODELS) $(MODELS) $(SYNTH_NETLIST) checks/reset_x_tb.sv $(RESET_X_CLOCK)))
 	@bash checks/verdict.sh $(CHECK_DIR) reset_x rtl synth
 
 # The list may name the sources from the root or by full path, so each moves by its rtl/ folder.
@@ -105,7 +110,7 @@ reset_x_fault: $(CELL_MODELS)
 	patch -p1 -s -d $(RESET_X_COPY) < tests/cases/reset_x_skid.patch
 	sed 's:^\(.*/\)\{0,1\}rtl/:$(RESET_X_COPY)/rtl/:' $(RTL_FILES) > $(RESET_X_COPY)/files.f
 	$(call fault_check,reset_x,300,$(call sim_rtl,reset_x_tb,\
-	  -f $(RESET_X_COPY)/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv),$(RESET_X_FAULT))
+	  -f $(RESET_X_COPY)/files.f $(CELL_MODELS) $(MODELS) checks/reset_x_tb.sv $(RESET_X_CLOCK)),$(RESET_X_FAULT))
 
 # SLVT SHARE
 SLVT_LIMIT = 25
@@ -168,7 +173,8 @@ STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(TECH_DIR)/rc.tc
                checks/stage_parasitics.tcl checks/load_db.tcl
 SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl
 
-$(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
+# Each stage's rule is stated by name, so that it stands before any pattern of another folder.
+$(foreach stage,$(STAGES),$(STAGE_DIR)/$(stage).spef): $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
 	@mkdir -p $(@D)
 	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) $(PNR) checks/stage_parasitics.tcl > $(@D)/$*_parasitics.log 2>&1 \
 	  || { tail -20 $(@D)/$*_parasitics.log; exit 1; }
@@ -240,30 +246,34 @@ decoders8: $(DECODERS8_BENCH)
 	@rm -f $(CHECK_DIR)/decoders8.txt $(CHECK_DIR)/decoders8/*.txt
 	-@$(call own_check,decoders8,120,$(DECODERS8_DIR)/elaboration.log,\
 	  yosys -q -s $(DECODERS8_DIR)/elaborate.ys && echo PASS decoders8: elaborated with eight decoders)
-	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh $(DECODERS8_BENCH) 8 $(DECODERS8_DIR) $(DECODERS8_TESTS))
+	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh --period $(BENCH_PERIOD_NS) \
+	  $(DECODERS8_BENCH) 8 $(DECODERS8_DIR) $(DECODERS8_TESTS))
 	@bash checks/verdict.sh $(CHECK_DIR) decoders8 elaboration bench
 
 decoders8_fault: $(DECODERS8_BENCH)
-	$(call fault_check,decoders8,300,bash checks/decoders8.sh $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
+	$(call fault_check,decoders8,300,bash checks/decoders8.sh --period $(BENCH_PERIOD_NS) \
+	  $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
 
 # ALL OWN CHECKS
 own_checks: $(OWN_CHECKS)
 own_faults: $(addsuffix _fault,$(OWN_CHECKS))
 
 # SIGN-OFF
-# Rebuilds every stage to the GDS, signs the base and then the release 1.2 ECO, and fails if either
-# fails. Each runs sign-off and every own check on its final layout, and lists the own checks in
-# build/signoff/own_checks.txt and build/signoff/bc1_rgb_own_checks.txt. An own check that fails must
-# have a row in signoff/pending, as sign-off's own misses do, under the check's name for the base and
-# under kokanee_txc_bc1_rgb.NAME for the ECO. The kit has one set of extraction rules, so the SPEF of
-# any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Rebuilds every stage to the GDS, signs the base, then the release 1.2 ECO, then the 1.2 GHz grade
+# of release 1.3, and fails if any fails. Each runs sign-off and every own check on its final layout,
+# and lists the own checks in build/signoff/own_checks.txt, bc1_rgb_own_checks.txt and
+# 1200_own_checks.txt. An own check that fails must have a row in signoff/pending, as sign-off's own
+# misses do, under the check's name for the base and under CONFIGURATION.NAME for the others
+# (kokanee_txc_bc1_rgb.NAME, kokanee_txc_1200.NAME). The kit has one set of extraction rules, so the
+# SPEF of any corner of sign-off serves the RC correlation. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=
 
-# One sign-off run goes at a time, as each takes most of the machine's memory, while the ECO's layout
-# and the base's own checks run beside them.
+# One sign-off run goes at a time, as each takes most of the machine's memory, while the later
+# layouts and the earlier configurations' own checks run beside them.
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff_base signoff_bc1_rgb
+	$(MAKE) --no-print-directory -k -j3 signoff_base signoff_bc1_rgb signoff_1200
 
 signoff_base_run: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
@@ -317,6 +327,62 @@ eco_own_checks: eco_sources eco_layout
 eco_own_faults: eco_sources eco_layout
 	$(MAKE) -k $(ECO_FAULTS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT))
 
+# THE GRADE'S OWN CHECKS
+# The grade's checks run in a make of their own on the grade's copy, its synthesis and its layout,
+# whose stages are its own. Every simulation runs at the grade's period. The grade adds no RTL, so
+# its changed lines against release 1.1 are those of release 1.2's RTL patch, at the same line
+# numbers in the grade's copy.
+GRADE_CONFIG_NAME = $(basename $(notdir $(GRADE_CONFIG)))
+GRADE_SIGNOFF_OUT = $(BUILD)/signoff/$(GRADE)
+GRADE_PERIOD_NS = 0.833
+GRADE_OWN_CHECKS = $(ECO_OWN_CHECKS)
+GRADE_FAULTS = $(ECO_FAULTS) power_target_fault
+grade_bench_files = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(GRADE_SRC)/design.json)
+
+# Power aim of the grade at TT on the workload: 98.9 mW at 0.833 ns, or 82.4 pJ a cycle (Kokanee-TXC
+# specification, section Release 1.3: the 1.2 GHz speed grade, Energy aim). The bad input is
+# release 1.0's figure at the grade's clock, 88.2 mW x 0.937 / 0.833.
+GRADE_POWER_MW = 98.9
+GRADE_POWER_FAULT_REPORT = tests/cases/power_target_1200_report.json
+
+# $(call grade_checks,CHECK FOLDER,SIGN-OFF FOLDER) gives the settings of a make run in the grade's
+# context. Folders and constraints that the top make exports are named again. That make must not
+# remake the grade's layout or the technology set-up, since with PNR_DIR on the grade's folder the
+# flow's rules would lay the grade out again whenever its thread count differs from the layout's.
+# grade_layout builds them in the grade's own make.
+GRADE_KEPT = $(GRADE_BUILD)/synth/$(TOP).v $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
+  $(addprefix $(GRADE_PNR)/,4_place.odb 5_cts.odb 6_final.odb 7_eco.odb 7_eco.def 7_eco.gds chains.txt)
+grade_checks = $(addprefix -o ,$(GRADE_KEPT)) \
+  CHECK_DIR=$(1) PNR_DIR=$(GRADE_PNR) NETLIST=$(GRADE_BUILD)/synth/$(TOP).v \
+  RTL_DIR=$(GRADE_SRC)/rtl BENCH_FILES="$(grade_bench_files)" SYNTH_NETLIST=$(GRADE_BUILD)/synth/$(TOP).v \
+  SCAN_DB=$(GRADE_PNR)/7_eco.odb SCAN_CHAINS=$(GRADE_PNR)/chains.txt FINAL_DB=$(GRADE_PNR)/7_eco.odb \
+  SIGNOFF_OUT=$(2) SDC_FUNC=$(GRADE_SDC_FUNC) GRADE_MARGINS=$(GRADE_MARGINS_FILE) STAGES="$(STAGES)" \
+  DECODERS8_TESTS="latency workload bc1_mode" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+  RESET_X_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_TARGET_MW=$(GRADE_POWER_MW) \
+  POWER_FAULT_REPORT=$(GRADE_POWER_FAULT_REPORT) CHANGED_PATCH=$(ECO_RTL_PATCH) \
+  CHANGED_SOURCE=$(GRADE_SRC) CHANGED_UNCOVERED="$(GRADE_RTL_PATCHES)"
+
+signoff_1200_run: grade_sources grade_layout | signoff_bc1_rgb_run
+	@mkdir -p $(BUILD)/signoff
+	rm -f $(GRADE_BUILD)/checks/*.txt
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) > $(BUILD)/signoff/1200.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/1200.exit; tail -n 1 $(BUILD)/signoff/1200.log
+
+signoff_1200: signoff_1200_run
+	-$(MAKE) --no-print-directory grade_own_checks
+	bash checks/own_summary.sh --config $(GRADE_CONFIG_NAME) $(GRADE_BUILD)/checks signoff/pending $(GRADE_OWN_CHECKS) \
+	  > $(BUILD)/signoff/1200_own_checks.txt; \
+	  status=$$?; cat $(BUILD)/signoff/1200_own_checks.txt; \
+	  test "$$(cat $(BUILD)/signoff/1200.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/1200.log"; status=1; }; \
+	  exit $$status
+
+grade_own_checks: grade_sources grade_layout
+	$(MAKE) -k $(GRADE_OWN_CHECKS) $(call grade_checks,$(GRADE_BUILD)/checks,$(GRADE_SIGNOFF_OUT)) \
+	  RC_REFERENCE=$$(ls $(GRADE_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+
+grade_own_faults: grade_sources grade_layout
+	$(MAKE) -k $(GRADE_FAULTS) $(call grade_checks,$(GRADE_BUILD)/checks,$(GRADE_SIGNOFF_OUT))
+
 # ECO FUNCTION IN CI
 # Sign-off's function groups on the patched copy, and the changed-code checks on what they leave.
 ECO_CI_OUT = $(BUILD)/signoff/ci_bc1_rgb
@@ -327,7 +393,17 @@ eco_function: eco_sources
 eco_changed_code: eco_sources
 	$(MAKE) -k changed_coverage changed_mutants $(call eco_checks,$(ECO_BUILD)/ci_checks,$(ECO_CI_OUT))
 
+# GRADE FUNCTION IN CI
+GRADE_CI_OUT = $(BUILD)/signoff/ci_$(GRADE)
+
+grade_function: grade_sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(GRADE_CI_OUT)
+
+grade_changed_code: grade_sources
+	$(MAKE) -k changed_coverage changed_mutants $(call grade_checks,$(GRADE_BUILD)/ci_checks,$(GRADE_CI_OUT))
+
 .PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_checks signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
+        signoff_1200 signoff_1200_run grade_own_checks grade_own_faults grade_function grade_changed_code \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 
 # CHANGED CODE
@@ -339,19 +415,25 @@ CHANGED_SOURCE ?= $(ECO_SRC)
 CHANGED_COVERAGE ?= $(SIGNOFF_OUT)/coverage
 CHANGED_DIR = $(CHECK_DIR)/changed_mutants
 
+# A speed grade's own RTL patches, named in CHANGED_UNCOVERED, add lines that CHANGED_PATCH does not
+# hold. Both checks then fail at once instead of judging part of the change.
+CHANGED_UNCOVERED ?=
+changed_stop = $(if $(CHANGED_UNCOVERED),echo FAIL $(1): own RTL patches of the speed grade are not yet covered: \
+  $(CHANGED_UNCOVERED); exit 1; )
+
 changed_coverage:
 	@rm -f $(CHECK_DIR)/changed_coverage.txt $(CHECK_DIR)/changed_coverage/*.txt
-	-@$(call own_check,changed_coverage,60,$(CHECK_DIR)/changed_coverage/report.log,\
+	-@$(call own_check,changed_coverage,60,$(CHECK_DIR)/changed_coverage/report.log,$(call changed_stop,changed_coverage)\
 	  python3 checks/changed_coverage.py $(CHANGED_PATCH) $(CHANGED_SOURCE) $(CHANGED_COVERAGE))
 	@bash checks/verdict.sh $(CHECK_DIR) changed_coverage report
 
 # One bench holds every mutant, so the time-out covers a build of some minutes and the runs.
 changed_mutants: $(MODELS)
 	@rm -f $(CHECK_DIR)/changed_mutants.txt $(CHANGED_DIR)/*.txt
-	-@$(call own_check,changed_mutants,900,$(CHANGED_DIR)/mutants.log,\
+	-@$(call own_check,changed_mutants,900,$(CHANGED_DIR)/mutants.log,$(call changed_stop,changed_mutants)\
 	  python3 checks/changed_mutants.py --patch $(CHANGED_PATCH) --source $(CHANGED_SOURCE) \
 	  --design $(CHANGED_SOURCE)/design.json --out $(CHANGED_DIR)/bench --threads $(THREADS) \
-	  --models checks/clock_gate_cell.sv $(MODELS))
+	  --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS))
 	@bash checks/verdict.sh $(CHECK_DIR) changed_mutants mutants
 
 # The bad input is a test patch on the base sources, whose flag is set on a line that is never
@@ -392,24 +474,27 @@ changed_mutants_fault: $(CHANGED_FAULT_COPY) $(CHANGED_UNREAD_DIR)/src/design.js
 	  --out $(CHANGED_UNREAD_DIR)/bench --list,$(CHANGED_FAULT_UNREAD))
 	$(call fault_check,changed_mutants,900,python3 checks/changed_mutants.py --patch $(CHANGED_FAULT_PATCH) \
 	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) --out $(CHANGED_FAULT_DIR)/bench \
-	  --threads $(THREADS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))
+	  --threads $(THREADS) --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))
 
 .PHONY: changed_coverage changed_mutants changed_coverage_fault changed_mutants_fault
 
 # POWER TARGET
 # Sign-off's power at TT on the workload against the aim of release 1.1 (Kokanee-TXC specification,
-# section Power grid). The bad input is release 1.0's figure.
-POWER_TARGET_MW = 83.8
-POWER_FAULT = over 83.8 mW
+# section Power grid), with the energy a cycle at the bench's period beside it. The bad input is
+# release 1.0's figure.
+POWER_TARGET_MW ?= 83.8
+POWER_FAULT_REPORT ?= tests/cases/power_target_report.json
+POWER_FAULT = over $(POWER_TARGET_MW) mW
 
 power_target:
 	@rm -f $(CHECK_DIR)/power_target.txt
 	-@$(call own_check,power_target,60,$(CHECK_DIR)/power_target/target.log,\
-	  python3 checks/power_target.py $(SIGNOFF_REPORT) $(POWER_TARGET_MW))
+	  python3 checks/power_target.py $(SIGNOFF_REPORT) $(POWER_TARGET_MW) $(BENCH_PERIOD_NS))
 	@bash checks/verdict.sh $(CHECK_DIR) power_target target
 
 power_target_fault:
-	$(call fault_check,power_target,60,python3 checks/power_target.py tests/cases/power_target_report.json $(POWER_TARGET_MW),$(POWER_FAULT))
+	$(call fault_check,power_target,60,python3 checks/power_target.py $(POWER_FAULT_REPORT) $(POWER_TARGET_MW) \
+	  $(BENCH_PERIOD_NS),$(POWER_FAULT))
 
 .PHONY: power_target power_target_fault
 

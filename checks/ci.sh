@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Landing checks: the set-up's fault case, sign-off's function groups on release 1.1 and on the
-# patched copy of release 1.2 with its changed-code checks, the flow through placement
-# with its guards, equivalence of the placed netlist, the early sign-off run, the floorplan check
-# and the router cases of the notch's pins and of port delays against a reference pin.
+# Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
+# patched copy of release 1.2 and on the 1.2 GHz grade's copy, each copy with its changed-code
+# checks, the flow through placement with its guards, equivalence of the placed netlist, the early
+# sign-off run, the floorplan check and the router cases of the notch's pins and of port delays
+# against a reference pin.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,6 +44,11 @@ step eco_function make eco_function
 step eco_changed_code make THREADS="$THREADS" eco_changed_code
 step changed_coverage_fault make changed_coverage_fault
 step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
+
+# RELEASE 1.3 FUNCTION
+# The 1.2 GHz grade's configuration on its own copy, whose benches run at 0.833 ns.
+step grade_function make grade_function
+step grade_changed_code make THREADS="$THREADS" grade_changed_code
 
 # FLOW THROUGH PLACEMENT
 step flow make THREADS="$THREADS" place

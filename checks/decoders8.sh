@@ -1,7 +1,16 @@
 #!/usr/bin/env bash
 set -u
+period=0.937
+if [ "${1:-}" = "--period" ]; then
+  period=$2
+  shift 2
+fi
 if [ $# -lt 3 ]; then
-  echo "usage: decoders8.sh BENCH DECODERS OUT [TEST...]"
+  echo "usage: decoders8.sh [--period NS] BENCH DECODERS OUT [TEST...]"
+  exit 2
+fi
+if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "FAIL decoders8: the period $period is not a number of ns"
   exit 2
 fi
 bench=$1
@@ -16,7 +25,7 @@ failed=0
 # The simulator exits 0 even when the bench fails, and prints its own report after the bench's last line.
 for test in $tests; do
   log=$out/$test.log
-  timeout 120 "$bench" +test=$test +decoders=$decoders +period_ns=0.937 > "$log" 2>&1
+  timeout 120 "$bench" +test=$test +decoders=$decoders +period_ns="$period" > "$log" 2>&1
   code=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E '^ERROR|%Error' "$log"; then
@@ -37,5 +46,5 @@ if [ "$latency" -gt 13 ] || [ "$rate" -lt 450 ]; then
 fi
 
 verdict=$([ $failed -eq 0 ] && echo PASS || echo FAIL)
-echo "$verdict decoders8: $rate quads per thousand cycles, hit latency $latency cycles (+decoders=$decoders)"
+echo "$verdict decoders8: $rate quads per thousand cycles, hit latency $latency cycles (+decoders=$decoders, $period ns)"
 [ $failed -eq 0 ]

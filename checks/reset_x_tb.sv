@@ -37,7 +37,20 @@ module reset_x_tb;
     .scan_out   (scan_out)
   );
 
-  always #0.5 clk = ~clk;
+  // CLOCK
+  // 1 ns unless +period_ns gives the period. The high phase is rounded to 1 ps, as in the design's
+  // own testbench.
+  initial begin
+    real period_ns;
+    real high_ns;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
 
   localparam int RESET_CYCLES = 4;
   localparam int QUIET_CYCLES = 140;      // tag clear with every data input unknown
@@ -52,6 +65,8 @@ module reset_x_tb;
   int           misses;
   int           fills;
   int           due[$];
+  realtime      last_fall;
+  realtime      period_seen;
   logic [511:0] packets[$];
 
   // PACKETS
@@ -80,7 +95,11 @@ module reset_x_tb;
   endfunction
 
   // CONTROL OUTPUTS
+  // The clock period is measured here too. A process of its own would move the random seeds of
+  // the stimulus, and with them the base's run.
   always @(negedge clk) begin
+    period_seen = $realtime - last_fall;
+    last_fall = $realtime;
     if ($isunknown({req_ready, tex_valid, miss_valid})) begin
       unknown++;
       if (unknown <= 5)
@@ -154,9 +173,11 @@ module reset_x_tb;
     wait ((taken == QUADS + 1 && beats == QUADS && fills == misses) || cycle >= CYCLE_LIMIT);
 
     if (unknown == 0 && beats == QUADS) begin
-      $display("PASS reset_x: no unknown control output in %0d cycles, %0d beats, %0d misses", cycle, beats, misses);
+      $display("PASS reset_x: no unknown control output in %0d cycles of %0.3f ns, %0d beats, %0d misses",
+               cycle, period_seen, beats, misses);
     end else begin
-      $display("FAIL reset_x: unknown control outputs in %0d of %0d cycles, %0d of %0d beats", unknown, cycle, beats, QUADS);
+      $display("FAIL reset_x: unknown control outputs in %0d of %0d cycles of %0.3f ns, %0d of %0d beats",
+               unknown, cycle, period_seen, beats, QUADS);
       $error("reset_x failed");
     end
     $finish;

@@ -35,20 +35,39 @@ step tools make tools_present
 step tech_faults make tech_fault
 
 # FUNCTION
-step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
-  --out "$BUILD/signoff/ci"
+# The three configurations' function groups share no folder, so they run side by side, a lane each,
+# and each lane keeps its own order. A lane's lines are counted once all three have ended.
+base_function() {
+  step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
+    --out "$BUILD/signoff/ci"
+  step changed_coverage_fault make changed_coverage_fault
+  step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
+}
 
-# RELEASE 1.2 FUNCTION
-# The ECO's configuration on the patched copy, and the changed code's own coverage and mutant checks.
-step eco_function make eco_function
-step eco_changed_code make THREADS="$THREADS" eco_changed_code
-step changed_coverage_fault make changed_coverage_fault
-step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
+# The release 1.2 ECO's configuration on the patched copy, and the changed code's own coverage and
+# mutant checks.
+eco_function() {
+  step eco_function make eco_function
+  step eco_changed_code make THREADS="$THREADS" eco_changed_code
+}
 
-# RELEASE 1.3 FUNCTION
 # The 1.2 GHz grade's configuration on its own copy, whose benches run at 0.833 ns.
-step grade_function make grade_function
-step grade_changed_code make THREADS="$THREADS" grade_changed_code
+grade_function() {
+  step grade_function make grade_function
+  step grade_changed_code make THREADS="$THREADS" grade_changed_code
+}
+
+for lane in base_function eco_function grade_function; do
+  $lane > "$BUILD/ci/$lane.lane" 2>&1 &
+done
+wait
+for lane in base_function eco_function grade_function; do
+  cat "$BUILD/ci/$lane.lane"
+  passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
+  failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
+done
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 7 \
+  || { echo "FAIL function lanes: not every step of the three lanes reported"; failed=$((failed + 1)); }
 
 # FLOW THROUGH PLACEMENT
 step flow make THREADS="$THREADS" place

@@ -321,8 +321,8 @@ targets and the changed plan, with these results.
        block. The feed-through keeps the 63 ps that it has at 1.067 GHz.
        The interface and integration notes state the arrival that the
        parent must meet.
-     - The grade's signing run (setup at SS on ``rst_n`` to
-       ``miss_valid``), and ``test=reset`` unchanged.
+     - The grade's signing run (run 20: setup at SS on ``rst_n`` to
+       ``miss_valid`` +4.5 ps), and ``test=reset`` unchanged.
    * - R21
      - medium
      - The first energy aim of the grade was 5% over release 1.2's measured
@@ -333,7 +333,8 @@ targets and the changed plan, with these results.
        (78.5 pJ at 0.937 ns), so at most 82.4 pJ, which is 98.9 mW at
        0.833 ns. The 5% is stated as the allowance for upsizing and lower
        Vt. A miss is listed under the grade's own key.
-     - The grade's signing run and the project's power target check on it.
+     - The grade's signing run and the project's power target check on it
+       (run 20: 78.9 pJ, 94.74 mW).
    * - R22
      - medium
      - The first plan of the grade named the hit bypass as the path to
@@ -361,7 +362,8 @@ targets and the changed plan, with these results.
        of it, and a crashed run is a failed check.
      - The sign-off runs go one after another (base, ECO, grade, about 25
        minutes each), with layouts and own checks beside them.
-     - The release's ``make signoff`` from a clean clone.
+     - The release's ``make signoff`` from a clean clone (run 20: the
+       three runs one after another, each passing).
    * - R24
      - medium
      - The first plan of the grade counted RC correlation among the targets
@@ -372,7 +374,8 @@ targets and the changed plan, with these results.
        key (``kokanee_txc_1200.rc_correlation``), with figures renewed on
        the grade's run unless that run meets it. The README then states
        that the grade is not signed off.
-     - The grade's signing run and its pending rows.
+     - The grade's signing run and its pending rows (run 20: 21.6% mean
+       error, 52.3% of nets within 20%).
 
 Equivalent mutants
 ------------------

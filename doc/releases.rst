@@ -59,6 +59,21 @@ tag is a convenience and the commit is the name.
        its clock leaf. Router markers at the notch's request pins.
      - 2026-12-20
 
+   * - 1.3
+     - 70de84e
+     - Run 20, a clean clone of the commit beside the locked limits
+       (``runs/20_release_1_3.rst``). Release 1.3 is the 1.2 GHz speed
+       grade of release 1.2, signed under
+       ``signoff/kokanee_txc_1200.toml`` at 0.833 ns; releases 1.1 and 1.2
+       are rebuilt byte for byte and signed beside it.
+     - SIGNOFF PASS, 29 checks (grade), 29 (ECO) and 28 (base). Not signed
+       off: the project's RC correlation check misses on the grade, and its
+       power target check on releases 1.1 and 1.2.
+     - RC correlation of worst sink delay (21.6% mean error, 52.3% within
+       20%) in ``signoff/pending``. Feed-through setup +4.5 ps and FF hold
+       +8.5 ps. Router markers at the notch's request pins.
+     - 2026-12-21
+
 Building a release
 ------------------
 
@@ -79,7 +94,9 @@ sign-off command into ``build/signoff/full`` and the project's own checks,
 and ``make handoff`` writes the views and their manifest into
 ``build/handoff``. From release 1.2 on, ``make signoff`` also builds the
 ECO from its patches and signs it into ``build/signoff/bc1_rgb``, and ``make
-eco_handoff`` writes the ECO'd block's views into ``build/bc1_rgb/handoff``. The figures repeat exactly at eight threads. Sign-off's
+eco_handoff`` writes the ECO'd block's views into ``build/bc1_rgb/handoff``. From release 1.3 on, it
+also builds the 1.2 GHz grade and signs it into ``build/signoff/1200``, and ``make grade_handoff``
+writes the grade's views into ``build/1200/handoff``. The figures repeat exactly at eight threads. Sign-off's
 lock check compares the project's limits, testbench and reference model with
 the owner's locked copies where those are in place (runs 13 and 17), and is
 left out elsewhere (run 12).

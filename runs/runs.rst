@@ -209,6 +209,24 @@ without the 10,174.7 um2 of SRAMs.
      - 3
      - 0
      - 9,025.8
+   * - 20 release 1.3, grade
+     - 70de84e
+     - SIGNOFF PASS
+     - +4.5
+     - 0
+     - +8.5 (FF)
+     - 3
+     - 0
+     - 9,025.8
+   * - 20 release 1.3, base and ECO
+     - 70de84e
+     - SIGNOFF PASS, equal to run 18
+     - +4.3
+     - 0
+     - +8.3 / +7.5 (FF)
+     - 2
+     - 0
+     - 8,977.1 / 8,989.0
 
 RTL freeze
 ----------
@@ -257,3 +275,4 @@ Records
    17_release_1_1
    18_release_1_2
    19_grade_first_pass
+   20_release_1_3

@@ -16,6 +16,23 @@ kokanee_txc,setup_slack_ns,0.004295
 kokanee_txc,synth_cells,49171
 kokanee_txc,timed_endpoints,55828
 kokanee_txc,wire_length_um,500158
+kokanee_txc_1200,bench_cycles,2156
+kokanee_txc_1200,bench_hit_latency_cycles,10
+kokanee_txc_1200,bench_hit_quads_per_kcycle,1000
+kokanee_txc_1200,bench_stream_end_ns,1755
+kokanee_txc_1200,bench_stream_start_ns,747
+kokanee_txc_1200,cell_area_um2,9025.84
+kokanee_txc_1200,core_area_um2,44939.1
+kokanee_txc_1200,die_area_um2,45878.7
+kokanee_txc_1200,excepted_endpoints,0
+kokanee_txc_1200,exceptions,2
+kokanee_txc_1200,hold_slack_ns,0.00853
+kokanee_txc_1200,period_ns,0.833
+kokanee_txc_1200,power_mw,94.7355
+kokanee_txc_1200,setup_slack_ns,0.004548
+kokanee_txc_1200,synth_cells,49871
+kokanee_txc_1200,timed_endpoints,55908
+kokanee_txc_1200,wire_length_um,506055
 kokanee_txc_bc1_rgb,bench_cycles,2156
 kokanee_txc_bc1_rgb,bench_hit_latency_cycles,10
 kokanee_txc_bc1_rgb,bench_hit_quads_per_kcycle,1000

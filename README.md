@@ -5,7 +5,8 @@ mobile GPU. It takes pixel quads of sixteen bilinear taps from the address
 unit, finds the BC1 or BC3 blocks the taps fall in, fetches missing blocks from
 the L2 in order, and returns sixteen decoded RGBA8 texels a quad to the filter
 unit. It is one flat level, `kokanee_txc`, on ASAP7 at 1.067 GHz (0.937 ns),
-with ten SRAMs, inside an L-shaped outline.
+and at 1.2 GHz (0.833 ns) as the speed grade of release 1.3, with ten
+SRAMs, inside an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
@@ -31,7 +32,9 @@ with its own functional SDC. See the section on release 1.3 below.
 
 ## Targets and results
 
-Figures are from run 18 (`runs/18_release_1_2.rst`): a clean clone beside
+Figures of releases 1.1 and 1.2 are from run 18 (`runs/18_release_1_2.rst`),
+and run 20 rebuilt both layouts byte for byte and repeated every figure. Run
+18 was a clean clone beside
 the locked limits, built from RTL to GDS at eight threads by `make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`, `make eco_handoff` and
 `signoff run --release` on each configuration. The base's part ran at
@@ -62,13 +65,33 @@ specification's macro powers, so they are estimates.
 
 ## Status
 
-Neither release is signed off. The sign-off command gives SIGNOFF PASS on
-both configurations in run 18, but two of the specification's targets miss
-on both: the RC correlation of worst sink delay, and the power aim of
-83.8 mW, missed by 0.16 mW (release 1.1) and 0.19 mW (release 1.2). They
-stand in `signoff/pending`. Releases are named by their commit in the
-release table (`doc/releases.rst`): release 1.0 is commit 34bea6980f94,
-release 1.1 commit 8f76a01 and release 1.2 commit 43b22d8.
+No release is signed off. The sign-off command gives SIGNOFF PASS on all
+three configurations in run 20, but the RC correlation of worst sink delay
+misses on all three, and the power aim of 83.8 mW on releases 1.1 and 1.2,
+by 0.16 mW (release 1.1) and 0.19 mW (release 1.2). They stand in
+`signoff/pending`. Releases are named by their commit in the release table
+(`doc/releases.rst`): release 1.0 is commit 34bea6980f94, release 1.1
+commit 8f76a01, release 1.2 commit 43b22d8 and release 1.3 commit 70de84e.
+
+Closed in release 1.3 (runs 19 and 20):
+- the specification's section for the grade (clock, port budgets with
+  `rst_n` at 281 ps, scaled SRAM estimates, energy aim, latency counted
+  again, known misses), the interface and integration notes (budgets, the
+  parent's reset arrival, clock latency and port timing of the grade's
+  views), the plan review rows R20 to R24 with the run or test that covers
+  each, and the flow note's section on closing a faster grade;
+- the grade's sources (release 1.2's copy, the period in its design
+  description) and its flow, in `build/1200` with the released scripts; the
+  new flow parameters left release 1.1's and release 1.2's DEFs
+  byte-identical to run 18's;
+- the trial at placement (every path group met, no RTL change), the first
+  full pass and the signing run, with every sign-off check passing at
+  0.833 ns and the energy aim met;
+- every own check on the grade with its simulations at 0.833 ns, and each
+  design-dependent bad input seen to fail in the grade's context (`make
+  grade_own_faults`);
+- CI runs the grade's lock, design, bench, mutant and coverage groups and its
+  changed-code checks, beside those of the other two configurations.
 
 Closed in release 1.2:
 - the specification and interface change (bit 3 of operation 0), the plan
@@ -95,6 +118,8 @@ routing, ECO stage, GDS and hand-off views, the timer agreement, the
 measured hold margin, and the power breakdown.
 
 Open:
+- RC correlation of worst sink delay, on all three configurations (figures
+  above; release 1.3: 21.6% mean error, 52.3% within 20%).
 - Power: 83.96 mW (release 1.1) and 83.99 mW (release 1.2) against the aim
   of 83.8 mW. Three clock gates took 4.1 mW and the router's power steps
   and the tree's slew aim about 0.9 mW (runs 15 and 16). The rest is work
@@ -102,7 +127,7 @@ Open:
   (28.7 mW), which sign-off counts on top of the specification's estimates.
   Gating the idle FIFO SRAMs' clocks would cut only that double-counted
   part, and was not done.
-- RC correlation of worst sink delay (figures above). The router keeps the
+- The cause of the RC miss: the router keeps the
   global route's footprint but picks the layer of each run itself and adds
   vias, so the path resistance to the worst sink differs by about 19% a net
   (run 06). Neither holding the router to its guides' layers (run 10) nor a
@@ -115,41 +140,57 @@ Open:
   as it fills the notch with an obstruction that the pins touch (run 09,
   `tests/cases/notch_pins`). Sign-off's routing, DRC and LVS checks report
   nothing there.
-- The reset feed-through from `rst_n` to `miss_valid` closes with 4.3 ps. Its
-  cells sit at its pins and its four stages are set by the port budgets and
-  sign-off's port-buffer rule (run 12).
+- The reset feed-through from `rst_n` to `miss_valid` closes with 4.3 ps
+  (4.5 ps in release 1.3, whose `rst_n` budget keeps its gap). Its cells sit
+  at its pins and its four stages are set by the port budgets and sign-off's
+  port-buffer rule (run 12).
+- Release 1.3's flow through global placement and its equivalence proof are
+  not in CI, which takes about 18 minutes with the three configurations'
+  function groups; `make signoff` runs them.
 - Draining the FIFO path costs throughput when misses come one at a time
   (plan review R11, `test=drain`).
 - `make model` runs outside CI and needs Debian's `rumur`.
-- Not checked: the hand-off views in a parent design, and scan patterns for
-  the clock gates' capture behaviour (no ATPG in the flow).
+- Not checked: the hand-off views of any release in a parent design, and
+  scan patterns for the clock gates' capture behaviour (no ATPG in the
+  flow).
 
 ## Release 1.3: the 1.2 GHz grade
 
-Work in progress. The figures are from run 19 (`runs/19_grade_first_pass.rst`,
-commit de22ff0), the grade's trial placement and first full pass in the
-development build, not a signing run. Timing, power and IR figures rest on
-the SRAMs' typical-only views and are estimates.
+![Routed layout of the grade](runs/layout_1200.png)
 
-| Target | Limit | Grade, run 19 |
+Release 1.3 (commit 70de84e) is release 1.2 closed at 0.833 ns. Its layout
+is its own, with the same macro placement as release 1.2 and release 1.2's
+outline, pins and pin order, which sign-off's frozen check holds against
+release 1.2's routed layout. No report of the grade called for an RTL
+change: release 1.2's RTL, repaired at 0.833 ns by the released flow, met
+every path group at placement (run 19, `runs/19_grade_first_pass.rst`).
+
+Figures are from run 20 (`runs/20_release_1_3.rst`): a clean clone of
+70de84e beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` at
+eight threads for all three configurations one after another, then the
+three blocks' hand-off views and `signoff run --release` on each. Timing,
+power and IR figures rest on the SRAMs' typical-only views and are
+estimates.
+
+| Target | Limit | Release 1.3, grade (run 20) |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS | every check passes but the record, which has no row for the grade until a `--record` run writes it |
-| Setup, func mode, 0.833 ns | WNS >= 0 at every corner | SS +4.5 ps (reset feed-through; register paths +11.4 ps by the open timer), TT +22.1, FF +32.1 |
-| Hold | WNS >= 0 at every corner | SS +28.0 ps, TT +18.3, FF +8.5 |
-| Port budgets | 292 / 334 / 417 in, 292 / 334 / 459 out, `rst_n` 281 | met; port skew 9.0 ps |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (its first record row written by this run); `--release`: see below |
+| Setup, func mode, 0.833 ns | WNS >= 0 at every corner | SS +4.5 ps (reset feed-through; register paths +17.7 ps), TT +22.1, FF +32.1 |
+| Hold, func mode | WNS >= 0 at every corner | SS +28.0 ps, TT +18.3, FF +8.5 |
+| Clock uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC |
+| Port budgets | 292 / 334 / 417 in, 292 / 334 / 459 out, `rst_n` 281 | met; `rst_n` to `miss_valid` +4.5 ps; port skew 9.0 ps (at most 41.7) |
 | Clock slew | <= 60 ps at TT | 37.2 ps; skew 25.8 ps |
-| Hit throughput, latency | >= 990 quads per 1000 cycles, <= 13 cycles | 1000, 10 cycles |
+| Hit throughput | >= 990 quads per 1000 cycles | 1000 |
+| Hit latency | <= 13 cycles | 10 (11 with 8 decoders) |
 | Cells | about 50,000 | 49,871 synthesized, 63,291 placed |
-| Energy at TT on the workload | <= 82.4 pJ a cycle (98.9 mW at 0.833 ns) | 78.9 pJ (94.74 mW) |
+| SLVT share | <= 25% of cells | 6.5% synthesized, 5.4% routed |
+| Die area | at most 45,878.8 um2 | 45,878.7 um2, release 1.2's outline (frozen check) |
 | Static IR drop | <= 3% per rail | 0.89% |
-| Die area | the frozen outline | release 1.2's outline, pins and pin order (frozen check) |
-
-No report of the grade called for an RTL change: release 1.1's RTL, repaired
-at 0.833 ns by the released flow, met every path group at placement.
-Still to run on the grade: the project's own checks (scan shift, reset X,
-SLVT share, RC correlation, stage margins, timer agreement, energy aim,
-8 decoders, changed-code checks), its hand-off views and the release bars,
-and the signing run that writes its record row.
+| Energy at TT on the workload | <= 82.4 pJ a cycle (98.9 mW at 0.833 ns) | 78.9 pJ (94.74 mW); release 1.2: 78.7 pJ |
+| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 7.9% mean error, 92.1% within 20% (met) |
+| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.6% mean error, 52.3% within 20% (**not met**, pending) |
+| Stage margins, by path group | loss per stage within its margin | met; worst use 44.6 ps of 50 (input to register, placement to clock tree) |
+| Timer agreement | flow's timer within 3 ps of sign-off's after the tree | met at every stage |
 
 ## Building
 
@@ -167,12 +208,18 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 | `make synth` | netlist in `build/synth/` |
 | `make build/pnr/7_eco.gds` | floorplan to routed, ECO'd and streamed layout in `build/pnr/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan chains, port timing and a manifest in `build/handoff/` |
-| `make signoff` | everything from a clean checkout to GDS for release 1.1 and for the release 1.2 ECO, the sign-off command on both configurations and the project's own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS for release 1.1, the release 1.2 ECO and the release 1.3 grade, the sign-off command on each configuration, one after another, and the project's own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco_sources`, `make eco_synth` | the patched copy of release 1.2 in `build/bc1_rgb/src`, and its synthesis |
 | `make eco_netlist` | the ECO netlist: the routed base's netlist with the changed cones, proved equal to the patched RTL |
 | `make eco_layout` | the ECO stage on the routed base and its GDS in `build/bc1_rgb/pnr/` |
 | `make eco_handoff` | the hand-off views of the ECO'd block in `build/bc1_rgb/handoff/` |
 | `make eco_own_checks`, `make eco_own_faults` | the project's own checks on the patched copy and the ECO's layout, and their bad inputs |
+| `make grade_sources`, `make grade_synth` | the grade's copy in `build/1200/src` (release 1.2's patches and the grade's), and its synthesis at 0.833 ns |
+| `make grade_place`, `make grade_layout` | the grade's layout in `build/1200/pnr`, to placement or to GDS |
+| `make grade_trial_placement` | worst paths by group of a saved stage of the grade (any stage name), in `build/1200/trial` |
+| `make grade_handoff` | the grade's hand-off views in `build/1200/handoff/` |
+| `make grade_own_checks`, `make grade_own_faults` | the project's own checks on the grade, at 0.833 ns, and their bad inputs |
+| `make grade_equivalence`, `make grade_equivalence_placed` | equivalence of the grade's synthesized and placed netlists with its RTL |
 | `make own_checks` | scan shift, reset X, SLVT share, RC correlation, stage margins, timer agreement, power target, 8 decoders |
 | `make power_breakdown` | sign-off's power by kind, unit, threshold voltage and register activity, after `make signoff` |
 | `make timer_agreement` | the flow's timer against sign-off's at every stage after the tree, and the hold margin's figures |
@@ -180,12 +227,13 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 | `make floorplan_check` | the placed design against the floorplan and scan targets |
 | `make route_trial TRIAL=NAME` | a correlation trial of runs 10 and 11 (`guide_layers`, `no_timing`, `layer_plan`) |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
-| `make runs/layout.png PICTURE_DEF=build/pnr/7_eco.def` | the picture above (needs ImageMagick) |
+| `make runs/layout.png PICTURE_DEF=build/bc1_rgb/pnr/8_bc1_rgb.def`, `make runs/layout_1200.png` | the pictures of release 1.2 and of the grade (needs ImageMagick) |
 
 `make ci` runs the technology set-up on its bad input, sign-off's lock,
-design, bench, mutants and coverage checks on release 1.1 and on the patched
-copy of release 1.2, the changed-code coverage and mutant checks of the RTL
-patch with their bad inputs, the flow through placement (it
+design, bench, mutants and coverage checks on release 1.1, on the patched
+copy of release 1.2 and on the grade's copy at 0.833 ns (the three side by
+side), the changed-code coverage and mutant checks of the RTL patch in both
+copies, with their bad inputs, the flow through placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist, `signoff run --early` on the placed DEF, the floorplan check, and
@@ -207,7 +255,8 @@ thread count (`THREADS`, 8 unless given).
 | `flow/` | technology set-up, stage scripts and settings |
 | `checks/` | the project's own checks |
 | `eco/` | the release 1.2 ECO: patches of the RTL, model, bench and design file (`eco/bc1_rgb/`), and its make rules |
-| `signoff/` | sign-off configurations of release 1.1 and of the release 1.2 ECO, the locked limits and the open items |
+| `grade/` | the release 1.3 speed grade: its functional SDC and design-description patch (`grade/1200/`), its make rules and the trial report script |
+| `signoff/` | sign-off configurations of release 1.1, the release 1.2 ECO and the release 1.3 grade, the locked limits and the open items |
 | `tools/` | everything that names the four tools |
 | `doc/` | specification, interface note, plan review, integration notes, flow note |
 | `runs/` | run table, records and the sign-off record |

@@ -306,19 +306,31 @@ eco_checks = CHECK_DIR=$(1) RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(eco_bench_file
   CHANGED_PATCH=$(ECO_RTL_PATCH) CHANGED_SOURCE=$(ECO_SRC)
 ECO_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
 
-signoff_bc1_rgb_run: eco_sources eco_layout | signoff_base_run
+# $(call config_run,CONFIGURATION,SIGN-OFF FOLDER,NAME,CHECK FOLDER) signs a configuration other than the
+# base, with its log and exit code as build/signoff/NAME.log and NAME.exit.
+define config_run
 	@mkdir -p $(BUILD)/signoff
-	rm -f $(ECO_BUILD)/checks/*.txt
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff/bc1_rgb.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/bc1_rgb.exit; tail -n 1 $(BUILD)/signoff/bc1_rgb.log
+	rm -f $(4)/*.txt
+	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) > $(BUILD)/signoff/$(3).log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/$(3).exit; tail -n 1 $(BUILD)/signoff/$(3).log
+endef
+
+# $(call config_summary,CONFIGURATION NAME,NAME,CHECK FOLDER,CHECKS) lists its own checks in
+# build/signoff/NAME_own_checks.txt, and fails if sign-off failed or a failed check has no pending row.
+define config_summary
+	bash checks/own_summary.sh --config $(1) $(3) signoff/pending $(4) \
+	  > $(BUILD)/signoff/$(2)_own_checks.txt; \
+	  status=$$?; cat $(BUILD)/signoff/$(2)_own_checks.txt; \
+	  test "$$(cat $(BUILD)/signoff/$(2).exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/$(2).log"; status=1; }; \
+	  exit $$status
+endef
+
+signoff_bc1_rgb_run: eco_sources eco_layout | signoff_base_run
+	$(call config_run,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),bc1_rgb,$(ECO_BUILD)/checks)
 
 signoff_bc1_rgb: signoff_bc1_rgb_run
 	-$(MAKE) --no-print-directory eco_own_checks
-	bash checks/own_summary.sh --config $(ECO_CONFIG_NAME) $(ECO_BUILD)/checks signoff/pending $(ECO_OWN_CHECKS) \
-	  > $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
-	  status=$$?; cat $(BUILD)/signoff/bc1_rgb_own_checks.txt; \
-	  test "$$(cat $(BUILD)/signoff/bc1_rgb.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/bc1_rgb.log"; status=1; }; \
-	  exit $$status
+	$(call config_summary,$(ECO_CONFIG_NAME),bc1_rgb,$(ECO_BUILD)/checks,$(ECO_OWN_CHECKS))
 
 eco_own_checks: eco_sources eco_layout
 	$(MAKE) -k $(ECO_OWN_CHECKS) $(call eco_checks,$(ECO_BUILD)/checks,$(ECO_SIGNOFF_OUT)) \
@@ -363,18 +375,11 @@ grade_checks = $(addprefix -o ,$(GRADE_KEPT)) \
   CHANGED_SOURCE=$(GRADE_SRC) CHANGED_UNCOVERED="$(GRADE_RTL_PATCHES)"
 
 signoff_1200_run: grade_sources grade_layout | signoff_bc1_rgb_run
-	@mkdir -p $(BUILD)/signoff
-	rm -f $(GRADE_BUILD)/checks/*.txt
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) > $(BUILD)/signoff/1200.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/1200.exit; tail -n 1 $(BUILD)/signoff/1200.log
+	$(call config_run,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(GRADE),$(GRADE_BUILD)/checks)
 
 signoff_1200: signoff_1200_run
 	-$(MAKE) --no-print-directory grade_own_checks
-	bash checks/own_summary.sh --config $(GRADE_CONFIG_NAME) $(GRADE_BUILD)/checks signoff/pending $(GRADE_OWN_CHECKS) \
-	  > $(BUILD)/signoff/1200_own_checks.txt; \
-	  status=$$?; cat $(BUILD)/signoff/1200_own_checks.txt; \
-	  test "$$(cat $(BUILD)/signoff/1200.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/1200.log"; status=1; }; \
-	  exit $$status
+	$(call config_summary,$(GRADE_CONFIG_NAME),$(GRADE),$(GRADE_BUILD)/checks,$(GRADE_OWN_CHECKS))
 
 grade_own_checks: grade_sources grade_layout
 	$(MAKE) -k $(GRADE_OWN_CHECKS) $(call grade_checks,$(GRADE_BUILD)/checks,$(GRADE_SIGNOFF_OUT)) \

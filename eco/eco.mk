@@ -20,16 +20,21 @@ ECO_BASE_DB = $(PNR_DIR)/7_eco.odb
 ECO_COPIED = $(shell cat rtl/files.f) rtl/files.f $(wildcard tb/*.sv model/*.sv) design.json
 
 # PATCHED COPY
-# The copy's file lists name its own files, so sign-off and synthesis read the patched sources.
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+# $(call patched_copy,FOLDER,PATCHES) copies the sources into FOLDER and applies PATCHES in order. The
+# copy's file lists name its own files, so sign-off and synthesis read the patched sources.
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb model design.json $(1)/
+	for patch in $(2); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
 	done
-	sed -i 's:"\(rtl\|tb\|model\)/:"$(ECO_SRC)/\1/:' $(ECO_SRC)/design.json
-	sed -i 's:^rtl/:$(ECO_SRC)/rtl/:' $(ECO_SRC)/rtl/files.f
-	! grep -q -E '"(rtl|tb|model)/' $(ECO_SRC)/design.json
+	sed -i 's:"\(rtl\|tb\|model\)/:"$(1)/\1/:' $(1)/design.json
+	sed -i 's:^rtl/:$(1)/rtl/:' $(1)/rtl/files.f
+	! grep -q -E '"(rtl|tb|model)/' $(1)/design.json
+endef
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco_sources: $(ECO_SRC)/design.json
 

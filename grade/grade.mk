@@ -28,17 +28,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -o $(TECH_DIR)/tech.tcl -o $(TECH_DIR)
 # PATCHED COPY
 # Release 1.2's patches first, then the grade's period and its own RTL patches, each of which names
 # the path report of the grade that called for it.
-GRADE_COPIED = $(shell cat rtl/files.f) rtl/files.f $(wildcard tb/*.sv model/*.sv) design.json
-
-$(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(GRADE_COPIED)
-	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	cp -r rtl tb model design.json $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
-	done
-	sed -i 's:"\(rtl\|tb\|model\)/:"$(GRADE_SRC)/\1/:' $(GRADE_SRC)/design.json
-	sed -i 's:^rtl/:$(GRADE_SRC)/rtl/:' $(GRADE_SRC)/rtl/files.f
-	! grep -q -E '"(rtl|tb|model)/' $(GRADE_SRC)/design.json
+$(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 	grep -q '"period_ns": 0.833' $(GRADE_SRC)/design.json
 
 grade_sources: $(GRADE_SRC)/design.json

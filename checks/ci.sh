@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
 # patched copy of release 1.2 and on the 1.2 GHz grade's copy, each copy with its changed-code
-# checks, the flow through placement with its guards, equivalence of the placed netlist, the early
+# checks, the flow through placement of the base and of the grade, the guards on their bad inputs,
+# equivalence of each placed netlist, the early
 # sign-off run, the floorplan check and the router cases of the notch's pins and of port delays
 # against a reference pin.
 set -u
@@ -51,10 +52,13 @@ eco_function() {
   step eco_changed_code make THREADS="$THREADS" eco_changed_code
 }
 
-# The 1.2 GHz grade's configuration on its own copy, whose benches run at 0.833 ns.
+# The 1.2 GHz grade's configuration on its own copy, whose benches run at 0.833 ns, and its flow
+# through placement with the equivalence proof of the placed netlist.
 grade_function() {
   step grade_function make grade_function
   step grade_changed_code make THREADS="$THREADS" grade_changed_code
+  step grade_flow make THREADS="$THREADS" grade_place
+  step grade_equivalence make THREADS="$THREADS" grade_equivalence_placed
 }
 
 for lane in base_function eco_function grade_function; do
@@ -66,7 +70,7 @@ for lane in base_function eco_function grade_function; do
   passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
   failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
 done
-test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 7 \
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 9 \
   || { echo "FAIL function lanes: not every step of the three lanes reported"; failed=$((failed + 1)); }
 
 # FLOW THROUGH PLACEMENT

@@ -186,10 +186,11 @@ What failed or went unchecked
   specification's definition.
 - The grade's worst path is the reset feed-through at +4.5 ps, and its worst
   hold at FF +8.5 ps. Both are within the targets.
-- The grade's flow through global placement and its equivalence proof are
-  not in CI, whose trial on edc7c5a took 17.5 minutes beside the signing
-  run, with the three configurations' function groups side by side.
-  ``make signoff`` runs them.
+- CI now runs the three configurations' function groups side by side, and
+  the grade's flow through placement with its placed netlist's equivalence
+  proof in the grade's lane (20 steps). Its time was measured only with
+  sign-off runs beside it (17.5 minutes on edc7c5a, without the grade's
+  flow), not on an idle machine.
 - The changed-code coverage check's bad input in the grade's context reuses
   release 1.1's sources and design description, at 0.937 ns.
 - An ECO or grade own-check target run with another thread count than its

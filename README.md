@@ -90,8 +90,10 @@ Closed in release 1.3 (runs 19 and 20):
 - every own check on the grade with its simulations at 0.833 ns, and each
   design-dependent bad input seen to fail in the grade's context (`make
   grade_own_faults`);
-- CI runs the grade's lock, design, bench, mutant and coverage groups and its
-  changed-code checks, beside those of the other two configurations.
+- CI runs the grade's lock, design, bench, mutant and coverage groups, its
+  changed-code checks, and its flow through placement with the equivalence
+  proof of the placed netlist, in a lane beside those of the other two
+  configurations.
 
 Closed in release 1.2:
 - the specification and interface change (bit 3 of operation 0), the plan
@@ -144,9 +146,6 @@ Open:
   (4.5 ps in release 1.3, whose `rst_n` budget keeps its gap). Its cells sit
   at its pins and its four stages are set by the port budgets and sign-off's
   port-buffer rule (run 12).
-- Release 1.3's flow through global placement and its equivalence proof are
-  not in CI, which takes about 18 minutes with the three configurations'
-  function groups; `make signoff` runs them.
 - Draining the FIFO path costs throughput when misses come one at a time
   (plan review R11, `test=drain`).
 - `make model` runs outside CI and needs Debian's `rumur`.
@@ -233,7 +232,8 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 design, bench, mutants and coverage checks on release 1.1, on the patched
 copy of release 1.2 and on the grade's copy at 0.833 ns (the three side by
 side), the changed-code coverage and mutant checks of the RTL patch in both
-copies, with their bad inputs, the flow through placement (it
+copies, with their bad inputs, the grade's flow through placement with the
+equivalence proof of its placed netlist, the base's flow through placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist, `signoff run --early` on the placed DEF, the floorplan check, and

@@ -121,7 +121,11 @@ measured hold margin, and the power breakdown.
 
 Open:
 - RC correlation of worst sink delay, on all three configurations (figures
-  above; release 1.3: 21.6% mean error, 52.3% within 20%).
+  above; release 1.3: 21.6% mean error, 52.3% within 20%). The router keeps
+  the global route's footprint but picks the layer of each run itself and
+  adds vias, so the path resistance to the worst sink differs by about 19%
+  a net (run 06). Neither holding the router to its guides' layers (run 10)
+  nor a layer plan by length class (run 11) brought it within reach.
 - Power: 83.96 mW (release 1.1) and 83.99 mW (release 1.2) against the aim
   of 83.8 mW. Three clock gates took 4.1 mW and the router's power steps
   and the tree's slew aim about 0.9 mW (runs 15 and 16). The rest is work
@@ -129,11 +133,6 @@ Open:
   (28.7 mW), which sign-off counts on top of the specification's estimates.
   Gating the idle FIFO SRAMs' clocks would cut only that double-counted
   part, and was not done.
-- The cause of the RC miss: the router keeps the
-  global route's footprint but picks the layer of each run itself and adds
-  vias, so the path resistance to the worst sink differs by about 19% a net
-  (run 06). Neither holding the router to its guides' layers (run 10) nor a
-  layer plan by length class (run 11) brought it within reach.
 - The ECO stage leaves each new flop where the router's update placed it,
   beside its data. One of them, far from its clock leaf, has the block's
   worst clock slew (46.7 ps) and slows its leaf's other flops by 3.5 ps, so
@@ -149,6 +148,11 @@ Open:
 - Draining the FIFO path costs throughput when misses come one at a time
   (plan review R11, `test=drain`).
 - `make model` runs outside CI and needs Debian's `rumur`.
+- Weaknesses of the checks: in the grade's context, the changed-code
+  coverage check's bad input reuses release 1.1's sources at 0.937 ns; and
+  an own-check target of the ECO or the grade run at another thread count
+  than its layout's rebuilds that layout first, since the stage stamps hold
+  the thread count.
 - Not checked: the hand-off views of any release in a parent design, and
   scan patterns for the clock gates' capture behaviour (no ATPG in the
   flow).

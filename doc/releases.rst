@@ -66,7 +66,8 @@ tag is a convenience and the commit is the name.
        grade of release 1.2, signed under
        ``signoff/kokanee_txc_1200.toml`` at 0.833 ns; releases 1.1 and 1.2
        are rebuilt byte for byte and signed beside it.
-     - SIGNOFF PASS, 29 checks (grade), 29 (ECO) and 28 (base). Not signed
+     - SIGNOFF PASS, 29 checks (grade), 29 (ECO) and 28 (base). ``signoff
+       run --release`` PASS on all three, 30, 30 and 29 checks. Not signed
        off: the project's RC correlation check misses on the grade, and its
        power target check on releases 1.1 and 1.2.
      - RC correlation of worst sink delay (21.6% mean error, 52.3% within

@@ -172,9 +172,24 @@ breakdown by kind, unit, threshold voltage and register activity is in
 Release bars
 ------------
 
-``signoff run --release`` runs on each configuration, one after another,
-after the hand-off views. They had not ended when this record was first
-committed.
+``signoff run --release`` judged each configuration, one after another,
+after the hand-off views, with every recorded figure compared with
+``runs/signoff.csv``. The grade's rows are the ones that this run's
+``--record`` wrote::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS kokanee_txc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+    PASS  frozen       5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS kokanee_txc_bc1_rgb: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+    PASS  frozen       3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS kokanee_txc_1200: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
 
 What failed or went unchecked
 -----------------------------

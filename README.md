@@ -66,7 +66,7 @@ specification's macro powers, so they are estimates.
 ## Status
 
 No release is signed off. The sign-off command gives SIGNOFF PASS on all
-three configurations in run 20, but the RC correlation of worst sink delay
+three configurations in run 20, with `--release` as well, but the RC correlation of worst sink delay
 misses on all three, and the power aim of 83.8 mW on releases 1.1 and 1.2,
 by 0.16 mW (release 1.1) and 0.19 mW (release 1.2). They stand in
 `signoff/pending`. Releases are named by their commit in the release table
@@ -177,7 +177,7 @@ estimates.
 
 | Target | Limit | Release 1.3, grade (run 20) |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (its first record row written by this run); `--release`: see below |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (its first record rows written by this run); `--release` SIGNOFF PASS, 30 checks, record 19 of 19 |
 | Setup, func mode, 0.833 ns | WNS >= 0 at every corner | SS +4.5 ps (reset feed-through; register paths +17.7 ps), TT +22.1, FF +32.1 |
 | Hold, func mode | WNS >= 0 at every corner | SS +28.0 ps, TT +18.3, FF +8.5 |
 | Clock uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC |

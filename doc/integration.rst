@@ -458,6 +458,16 @@ rst_n to req_ready   230 (gap)  182.5   109.2   163.9   101.8
 rst_n to tex_valid   188 (gap)  128.2   73.1    118.0   69.2
 ===================  =========  ======  ======  ======  ======
 
+The grade's supply straps are release 1.2's, and run 20 measured a static
+drop of 0.89% (6.2 mV, the worse rail) at the workload's activity at
+0.833 ns, 30% of the 3% limit, which leaves 2.11% to the levels above
+(estimate, with the specification's SRAM powers scaled to the clock). Its
+power at TT on the workload is 94.74 mW, or 78.9 pJ a cycle (estimate).
+The grade's own chain file lists its 13,081 flops in the same sixteen chains:
+chains 1, 2, 4, 5, 9 to 11, 14 and 15 hold 818 flops and keep a bit's
+polarity from ``scan_in`` to ``scan_out``, and the others hold 817 and invert
+it.
+
 Flat sign-off of the grade (run 20) gave setup +4.5 ps at SS on ``rst_n`` to
 ``miss_valid``, which the view gives 40.6 ps of its 63 ps gap, hold +8.5 ps
 at FF and a port skew of 9.0 ps. These are estimates, since they rest on the

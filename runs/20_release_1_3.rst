@@ -203,9 +203,8 @@ What failed or went unchecked
   hold at FF +8.5 ps. Both are within the targets.
 - CI now runs the three configurations' function groups side by side, and
   the grade's flow through placement with its placed netlist's equivalence
-  proof in the grade's lane (20 steps). Its time was measured only with
-  sign-off runs beside it (17.5 minutes on edc7c5a, without the grade's
-  flow), not on an idle machine.
+  proof in the grade's lane. From a clean clone of fe335f8 with an empty
+  home folder, its 20 steps passed in 864 s.
 - The changed-code coverage check's bad input in the grade's context reuses
   release 1.1's sources and design description, at 0.937 ns.
 - An ECO or grade own-check target run with another thread count than its

@@ -34,10 +34,15 @@ guards_faults: $(BUILD)/pnr/3_gpl.odb
 # PICTURE FOR THE README AND RUN RECORDS
 # Drawn from the newest layout given, then scaled to about 100 kB.
 PICTURE_DEF ?= $(BUILD)/pnr/4_place.def
+# $(call layout_picture,DEF,FOLDER) draws DEF into $@, with the full-size picture and log in FOLDER.
+define layout_picture
+	PICTURE_DEF=$(1) PICTURE_FILE=$(2)/layout_full.png TECH_DIR=$(TECH_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/report_picture.tcl > $(2)/layout.log 2>&1
+	magick $(2)/layout_full.png -resize 900x -colors 64 $@
+endef
+
 runs/layout.png: $(PICTURE_DEF) flow/report_picture.tcl
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(BUILD)/pictures/layout_full.png TECH_DIR=$(BUILD)/tech \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/report_picture.tcl > $(BUILD)/pictures/layout.log 2>&1
-	magick $(BUILD)/pictures/layout_full.png -resize 900x -colors 64 $@
+	$(call layout_picture,$(PICTURE_DEF),$(BUILD)/pictures)
 
 # SIGN-OFF GROUPS
 bench:

@@ -346,7 +346,6 @@ eco_own_faults: eco_sources eco_layout
 # numbers in the grade's copy.
 GRADE_CONFIG_NAME = $(basename $(notdir $(GRADE_CONFIG)))
 GRADE_SIGNOFF_OUT = $(BUILD)/signoff/$(GRADE)
-GRADE_PERIOD_NS = 0.833
 GRADE_OWN_CHECKS = $(ECO_OWN_CHECKS)
 GRADE_FAULTS = $(ECO_FAULTS) power_target_fault
 grade_bench_files = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(GRADE_SRC)/design.json)

@@ -2,9 +2,8 @@
 # Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
 # patched copy of release 1.2 and on the 1.2 GHz grade's copy, each copy with its changed-code
 # checks, the flow through placement of the base and of the grade, the guards on their bad inputs,
-# equivalence of each placed netlist, the early
-# sign-off run, the floorplan check and the router cases of the notch's pins and of port delays
-# against a reference pin.
+# equivalence of each placed netlist, the early sign-off run, the floorplan check and the router
+# cases of the notch's pins and of port delays against a reference pin.
 set -u
 cd "$(dirname "$0")/.."
 

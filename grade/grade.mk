@@ -9,6 +9,7 @@ GRADE_DIR = grade/$(GRADE)
 GRADE_BUILD = $(BUILD)/$(GRADE)
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_PNR = $(GRADE_BUILD)/pnr
+GRADE_PERIOD_NS = 0.833
 GRADE_CONFIG = signoff/$(TOP)_$(GRADE).toml
 GRADE_SDC_FUNC = $(GRADE_DIR)/$(TOP)_$(GRADE)_func.sdc
 GRADE_RTL_PATCHES = $(sort $(wildcard $(GRADE_DIR)/rtl_*.patch))
@@ -30,7 +31,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -o $(TECH_DIR)/tech.tcl -o $(TECH_DIR)
 # the path report of the grade that called for it.
 $(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(ECO_COPIED)
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
-	grep -q '"period_ns": 0.833' $(GRADE_SRC)/design.json
+	grep -q '"period_ns": $(GRADE_PERIOD_NS)' $(GRADE_SRC)/design.json
 
 grade_sources: $(GRADE_SRC)/design.json
 
@@ -87,6 +88,4 @@ $(GRADE_BUILD)/checks/stage_margins/%.spef: FORCE
 # PICTURE OF THE GRADE'S ROUTED LAYOUT
 runs/layout_$(GRADE).png: $(GRADE_PNR)/7_eco.def flow/report_picture.tcl
 	@mkdir -p $(GRADE_BUILD)/pictures
-	PICTURE_DEF=$< PICTURE_FILE=$(GRADE_BUILD)/pictures/layout_full.png TECH_DIR=$(TECH_DIR) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/report_picture.tcl > $(GRADE_BUILD)/pictures/layout.log 2>&1
-	magick $(GRADE_BUILD)/pictures/layout_full.png -resize 900x -colors 64 $@
+	$(call layout_picture,$<,$(GRADE_BUILD)/pictures)

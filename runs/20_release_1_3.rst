@@ -204,7 +204,7 @@ What failed or went unchecked
 - CI now runs the three configurations' function groups side by side, and
   the grade's flow through placement with its placed netlist's equivalence
   proof in the grade's lane. From a clean clone of fe335f8 with an empty
-  home folder, its 20 steps passed in 864 s.
+  home folder, its 20 steps passed in 864 s, and in 908 s on 9a88304.
 - The changed-code coverage check's bad input in the grade's context reuses
   release 1.1's sources and design description, at 0.937 ns.
 - An ECO or grade own-check target run with another thread count than its

@@ -242,7 +242,7 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist, `signoff run --early` on the placed DEF, the floorplan check, and
 the router cases of the notch's pins and of port delays against a reference
-pin. It took 864 s from a clean clone of fe335f8. Each check that the project writes also
+pin. It took 908 s from a clean clone of 9a88304. Each check that the project writes also
 runs on a bad input from `tests/cases/` and must fail there. Every result goes
 under `build/`, which a clean checkout creates. Runs repeat exactly at a fixed
 thread count (`THREADS`, 8 unless given).

@@ -658,3 +658,230 @@ and no lever in this flow reaches it. It stays listed for the grade under
 run, unless that run meets it. While it is listed, the grade does not count
 as signed off, like the two earlier releases, even where the sign-off command
 passes.
+
+Release 1.4: the 32 KB derivative
+---------------------------------
+
+GPU configurations for larger displays sample larger textures, and their
+tiles' working sets overflow 16 KB, so every extra miss costs L2 bandwidth
+that the shader cores share. Release 1.4 is a derivative with twice the
+cache, 32 KB, as configuration ``kokanee_txc_32k``. Its function (the BC1
+alpha mode included), interface, port budgets, clock (1.067 GHz, 0.937 ns),
+modes ``func`` and ``shift``, scan and clock gating are release 1.2's; its
+memories, outline and floorplan are its own. The top stays ``kokanee_txc``
+and ``DECODERS`` stays 16. Releases 1.1, 1.2 and 1.3 stay as they are.
+
+The derivative's sources are release 1.2's patched copy with the patches of
+``derivative/32k/`` on top, which make applies to a copy in
+``build/32k/src``: the RTL patch, the bench and model patches, and the
+design description, which names the new SRAM and passes ``+sets=256`` to
+every bench run. The whole flow runs on that copy in the derivative's own
+build folder. What the derivative sets differently (SRAM list, macro
+arrangement, allowed orientations, outline, spare cells) enters as a file
+or parameter of its own whose default is the base's, so that releases 1.1,
+1.2 and 1.3 rebuild byte for byte.
+
+Cache organization
+~~~~~~~~~~~~~~~~~~
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Cache                              4 banks x 256 sets x 2 ways x 16 B = 32 KB
+Block index split                  bank [1:0], set [9:2], tag = slot's two
+                                   upper bits and index [26:10], 19 bits
+Tag banks                          4 x fakeram_256x64, one word a set
+Data banks                         8 x fakeram_256x128, two a bank, one a way
+Latency FIFO                       2 x fakeram7_64x256, 128 passes (unchanged)
+SRAM area                          17,157 um2 (release 1.2: 10,175 um2)
+Hit latency                        10 cycles (limit 13), unchanged
+Hit throughput                     1 quad a cycle with 16 decoders, unchanged
+=================================  ==========================================
+
+A tag word holds the two ways' {valid, format, tag} and the victim bit in
+release 1.2's order, with the tag one bit wider: 2 x 21 + 1 = 43 of 64 bits,
+the rest written zero. A latency FIFO word grows by the four banks' extra set
+bit, from 163 to 167 of 256 bits. The miss address stays the slot's upper
+bits and the 27-bit block index, 29 bits. Nothing else changes: pipeline,
+bypass rule, FIFO depth, fill buffer, miss order, decoders.
+
+Data bank. Each bank's two SRAMs take the set as address. The tag compare
+drives a chip enable where it drove release 1.2's address bit: a read or a
+fill enables only the SRAM of its way, and the way is registered with the
+read. In the cycle after, that register selects between the two SRAMs' read
+data, ahead of head control's holding register. The one-cycle path from tag
+read to data enable keeps its length in logic; its wire is longer (section
+Floorplan).
+
+Tag walk. After reset and on an invalidate the tag stage clears every set of
+every tag bank, one set a cycle, so the walk takes 256 cycles where it took
+128. ``req_ready`` stays low for the walk after reset, and an invalidate
+holds the front end for 256 cycles.
+
+SRAM models. ``models/fakeram_256x64.sv`` models the new tag SRAM in the
+style of the other three: write when enabled and writing, read data valid in
+the cycle after a read and X in every other cycle.
+
+Bench, model and capacity case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench and model serve the derivative through patches that only
+add. The set count becomes a plusarg, ``+sets``, read as ``+decoders`` is,
+whose default is release 1.2's 128. The stimulus's set field, the model's
+index split (set bits [SETBITS+1:2], tag above them), the number of cycles
+that the bench's monitor allows for the walk, and the sets at the walk's end
+that the reset and invalidate runs look at follow it. Every run at the
+default keeps its release 1.2 stream, and every same-set, eviction and
+refill case still lands in one set at 256 sets. Sign-off passes no parameter
+to the bench, so the derivative's design description passes ``+sets=256``
+to every bench run, and every own check that simulates the derivative
+(8 decoders, changed-code mutants, reset X, capacity) passes it too.
+
+The capacity case shows what the derivative is for. A working set of 1,536
+blocks, three quarters of the derivative's 2,048 lines, is spread evenly over
+the four banks and all 256 sets (one and a half blocks a set), in one format,
+and visited twice. On the derivative the second visit misses nothing. On
+release 1.2, whose 1,024 lines hold two thirds of the set, the second visit
+misses, and the check must then fail: that is its bad input. The case runs as
+an own check (``make derivative_capacity``), since the sign-off bench list is
+at its twelve.
+
+SRAM power and power aim
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's 3 mW a data bank is split over the bank's two SRAMs,
+1.5 mW each, since a read or a fill enables one of them. A tag bank of twice
+the depth is taken at 2.0 mW (longer bit lines, twice the leakage), and a
+FIFO SRAM stays at 2.0 mW. These are estimates, as before.
+
+====================================  =========  =====  ========
+SRAM                                  Estimate   Count  Total
+====================================  =========  =====  ========
+data bank way, fakeram_256x128        1.5 mW     8      12.0 mW
+tag bank, fakeram_256x64              2.0 mW     4      8.0 mW
+FIFO SRAM, fakeram7_64x256            2.0 mW     2      4.0 mW
+all fourteen                                     14     24.0 mW
+====================================  =========  =====  ========
+
+The aim is release 1.1's 83.8 mW for what the two designs share, plus what
+sign-off counts for what the derivative adds: four more SRAMs at about
+3.05 mW each of Liberty power (release 1.3's signing run measured 28.55 pJ a
+cycle over ten SRAMs, taken at 0.937 ns) and 2.0 mW more of estimates. That
+gives 98.0 mW at TT on the workload, 91.8 pJ a cycle, held by the project's
+power check. A miss is listed under ``kokanee_txc_32k.power_target``, and
+the breakdown by unit and kind is reported against release 1.2's.
+
+Outline
+~~~~~~~
+
+The outline is release 1.1's L, sized for the derivative at its first
+synthesis by the base's rule: the standard cells' Liberty area and the
+SRAMs' LEF area make 47% of the L's core, whose bounding rectangle is 1.5:1
+with the notch 40% of its width by 45% of its height in the north-east
+corner, snapped to the base's grids (0.432 um in x, 2.16 um in y). With
+about 7,100 um2 of cells and 17,157 um2 of SRAMs the plan expects about
+310 x 207 um. The outline is frozen at the derivative's RTL freeze and then
+held as four numbers in the derivative's settings.
+
+Pins stand on the same edges in the same order as release 1.2's: requests on
+the notch's two inner edges with the clock and scan enable at its inner
+corner, texels on the south edge in tap order, misses and fills on the west
+edge, and scan ports on the edges that no interface uses. Sign-off holds the
+order against release 1.2's routed layout; the positions follow the new
+outline.
+
+Floorplan
+~~~~~~~~~
+
+A slice of tag over two data SRAMs is 216 um tall with halos, taller than
+the leg, and slices two SRAMs wide need about 240 um of a leg of about
+186 um. The west leg therefore stands five columns of SRAMs from the top of
+the south band to the north edge: four data columns, each a bank's way 0 over
+its way 1, and one column of the four tag SRAMs between banks 1 and 2. Way 0
+is mirrored in y (MX), so both ways' address and enable pins meet at the
+column's middle, and way 1's read pins face the crossbar below. Each tag SRAM
+stands as near as it can to the middle of its bank's column. Every SRAM keeps
+its pins west, onto a channel of at least 10 um, with release 1.1's halos.
+The FIFO SRAMs sit under the merge in the east part, facing each other across
+head control's channel as in release 1.1. The south band, about 32 um under
+the leg, holds the crossbar, the decoders in tap order and the output; the
+fill buffer and miss queue sit by the west edge.
+
+::
+
+      +----+----+----+----+----+--------------+ north
+      | D0 | D1 | T0 | D2 | D3 |    notch     |
+      | w0 | w0 | T1 | w0 | w0 |  (address    |
+      |----|----| T2 |----|----|   unit)      |
+      | D0 | D1 | T3 | D2 | D3 |              |
+      | w1 | w1 |    | w1 | w1 +--------------+
+      |    |    |    |    |    | merge        |
+      |    |    |    |    |    | FIFO  FIFO   |
+      +----+----+----+----+----+--------------+
+      | fill/miss  crossbar, decoders, output |  south band
+      +---------------------------------------+ south
+
+The tag-to-enable path is the known risk: a bank's enable logic sits by its
+column while the tag SRAM stands up to two column pitches away, about
+110 um of wire. It is met in this order: floorplan (tag and enable logic
+placement), then cells, and only then a register on the way select, which
+costs a hit cycle (11 of 13) and changes the bypass, so it goes through the
+pipeline model and the throughput and latency runs first. A larger outline
+is no remedy, since at the same proportions the column pitch stays the same.
+
+Spare cells
+~~~~~~~~~~~
+
+From this derivative on, a new layout carries spare cells for metal-only
+ECOs. Groups named ``spare_*`` stand on a grid of about 40 um over the core,
+about 1% of the placed cells, each group two NAND2, two NOR2, two inverters,
+two buffers, an AOI22, a two-input mux and two scan flops. The kit's library
+has no mux cell, so an AO22 serves, with one of the group's inverters giving
+the select's complement in the ECO. Inputs are tied through tie cells,
+outputs left open, flop clocks tied low, and the flops stay out of the scan
+chains. They are placed after detailed placement and before the clock tree,
+fixed, and listed in the hand-off. The project's scan checks name
+``spare_*`` as their one exception, since those flops have no clock to shift
+with, and a check of the derivative counts the groups and their spacing.
+
+Targets
+~~~~~~~
+
+==============================  ==============================================
+Target                          Limit
+==============================  ==============================================
+Setup, ``func``                 WNS >= 0 at SS, at 0.937 ns
+Setup, ``shift``                WNS >= 0 at SS, at 10 ns
+Hold, both modes                WNS >= 0 at every corner
+Port budgets and skew           as release 1.2's
+SLVT share                      at most 25% of cells
+Static IR drop                  within 3% per rail, at the estimates above
+Hit throughput                  at least 990 quads per 1000 cycles
+Hit latency                     at most 13 cycles
+Cells                           about 49,900 expected, limit 100,000
+Starting utilization            47% of the L at the first synthesis
+Signal layers                   M7 and below
+RC correlation                  the same bars as release 1.2
+Stage margins                   as in section Stage margins
+Power at TT on the workload     at most 98.0 mW (section SRAM power)
+==============================  ==============================================
+
+Latency
+~~~~~~~
+
+The pipeline keeps release 1.2's stages (section Pipeline). The data bank's
+read select by the registered way sits in the cycle that ends at edge 5,
+with the SRAM's read data, ahead of head control's holding register and the
+crossbar register; the tag compare's
+chip enable sits in the cycle that ends at edge 4, where the address bit
+was. The hit latency stays 10 cycles (9.37 ns) against 13, and a one-pass
+quad takes 11 with 8 decoders. A registered way select would add edge 4a
+and make it 11 cycles with 16 decoders.
+
+Known misses carried
+~~~~~~~~~~~~~~~~~~~~
+
+The worst-sink-delay half of RC correlation misses on releases 1.1, 1.2 and
+1.3, and no lever in this flow reaches it. It is listed for the derivative
+under ``kokanee_txc_32k.rc_correlation`` unless the derivative's run meets
+it, and while it is listed the derivative does not count as signed off.

@@ -17,6 +17,7 @@ include flow/power.mk
 include tools/trials.mk
 include eco/eco.mk
 include grade/grade.mk
+include derivative/derivative.mk
 -include eco/eco_netlist.mk
 include tools/eco_proof.mk
 -include checks/checks.mk

@@ -109,31 +109,7 @@ proc master_size {master} {
   list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
 }
 
-set tags [find_macros $tag_master $tag_pattern $slices]
-set datas [find_macros $data_master $data_pattern $slices]
-set fifos [find_macros $fifo_master $fifo_pattern 2]
-lassign [master_size $tag_master] tag_width tag_height
-lassign [master_size $data_master] data_width data_height
-lassign [master_size $fifo_master] fifo_width fifo_height
-
-# Each slice is a column of the west leg, tag bank over data bank, pins west into the slice's own channel.
-set slice_width [expr {($leg_east - $margin) / $slices}]
-set tag_y [snap_down [expr {$core_north - $tag_height}] $macro_grid_y]
-set data_y [snap_down [expr {$tag_y - $data_height}] $macro_grid_y]
-for {set slice 0} {$slice < $slices} {incr slice} {
-  set x [snap_down [expr {$margin + ($slice + 1) * $slice_width - $tag_width}] $macro_grid_x]
-  place_macro -macro_name [lindex $tags $slice] -location [list $x $tag_y] -orientation R0 -exact
-  place_macro -macro_name [lindex $datas $slice] -location [list $x $data_y] -orientation R0 -exact
-}
-
-# FIFO SRAMs face each other across the head control channel, below the merge.
-# Their tops stay below the slices, so that no short rows are left between the two groups.
-set fifo_top [expr {min($lower_north - $merge_depth, $data_y - 2 * $macro_halo_y)}]
-set fifo_y [snap_down [expr {$fifo_top - $fifo_height}] $macro_grid_y]
-set east_x [snap_down [expr {$core_east - $fifo_width}] $macro_grid_x]
-set west_x [snap_down [expr {$east_x - $fifo_channel - $fifo_width}] $macro_grid_x]
-place_macro -macro_name [lindex $fifos 0] -location [list $west_x $fifo_y] -orientation MY -exact
-place_macro -macro_name [lindex $fifos 1] -location [list $east_x $fifo_y] -orientation R0 -exact
+source $::env(FLOORPLAN_MACROS)
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -179,7 +155,6 @@ place_along $requests [list \
 # Misses and fills face the L2 on the west edge, beside the fill buffer and miss queue. rst_n reaches
 # miss_valid through one AND gate with 93 ps between their port budgets, so it sits right beside it,
 # at the north end, from where tex_valid and req_ready, with more time, are also in reach.
-set slice_bottom [expr {$data_y - $macro_halo_y}]
 set l2_ports [list rst_n miss_valid]
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend l2_ports "miss_addr\[$bit\]"
@@ -188,7 +163,7 @@ lappend l2_ports fill_valid
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend l2_ports "fill_data\[$bit\]"
 }
-place_along $l2_ports [list [list 0 [expr {$slice_bottom - $gap}] 0 $gap $horizontal 1]]
+place_along $l2_ports [list [list 0 [expr {$l2_pins_top - $gap}] 0 $gap $horizontal 1]]
 
 # Scan ports take the edges that no interface uses, each chain's input beside its output.
 set scans {}
@@ -196,7 +171,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scans "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_along $scans [list \
-  [list 0 $slice_bottom 0 [expr {$die_height - $gap}] $horizontal 1] \
+  [list 0 $l2_pins_top 0 [expr {$die_height - $gap}] $horizontal 1] \
   [list $gap $die_height [expr {$notch_x - $gap}] $die_height $vertical -1] \
   [list $die_width [expr {$notch_y - $gap}] $die_width $gap $horizontal -1]]
 

@@ -7,10 +7,12 @@ PICTURE_DIR ?= $(BUILD)/pictures
 NETLIST ?= $(BUILD)/synth/kokanee_txc.v
 SDC_FUNC ?= constraints/kokanee_txc_func.sdc
 SDC_SHIFT ?= constraints/kokanee_txc_shift.sdc
-# A speed grade names its own settings and margins (flow/settings.tcl, flow/margins.tcl); the base
-# names none.
+# A speed grade or derivative names its own settings and margins (flow/settings.tcl,
+# flow/margins.tcl); the base names none.
 GRADE_SETTINGS ?=
 GRADE_MARGINS ?=
+# A derivative with other SRAMs places them with a script of its own.
+FLOORPLAN_MACROS ?= flow/macros.tcl
 # Outline frozen at RTL freeze from the first synthesis (49,039 cells, 6,945.8 um2), as
 # "die_width die_height notch_width notch_height" in um; empty computes it from the netlist.
 OUTLINE ?= 262.224 174.960 104.976 77.760
@@ -18,7 +20,7 @@ OPENROAD ?= openroad
 
 export THREADS PNR_DIR TECH_DIR PICTURE_DIR NETLIST OUTLINE
 export SDC = $(SDC_FUNC)
-export SDC_SHIFT GRADE_SETTINGS GRADE_MARGINS
+export SDC_SHIFT GRADE_SETTINGS GRADE_MARGINS FLOORPLAN_MACROS
 
 # $(call run_stage,SCRIPT,NAME) runs a stage script with its log and time beside its database.
 define run_stage
@@ -55,7 +57,8 @@ $(PNR_DIR)/routed_picture.sha: $(PNR_DIR)/7_eco.def
 $(PNR_DIR)/pictures.sha: $(PNR_DIR)/4_place.def
 
 # FLOORPLAN
-INPUTS_1_floorplan = $(TECH_INPUTS) $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
+INPUTS_1_floorplan = $(TECH_INPUTS) $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl $(FLOORPLAN_MACROS) flow/pins.tcl \
+  flow/scan_swap.tcl
 SETTINGS_1_floorplan = $(OUTLINE) $(THREADS)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)

@@ -61,8 +61,8 @@ proc require_legal_macros {outline_report} {
     if {$grid > 0 && ($x0 % $grid != 0 || $y0 % $grid != 0)} {
       error "guard: macro $name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
-      error "guard: macro $name is in [$inst getOrient], not R0 or MY"
+    if {[$inst getOrient] ni $::macro_orientations} {
+      error "guard: macro $name is in [$inst getOrient], not one of $::macro_orientations"
     }
     foreach other $boxes {
       lassign $other other_name ox0 oy0 ox1 oy1

@@ -28,6 +28,9 @@ set macro_halo_y 1.08
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set macro_channel 10.0             ;# least free width in front of SRAM pins
+set data_per_bank 1
+set macro_orientations {R0 MY}
+set macro_arrangement slices
 
 # PINS
 set pin_corner_gap 2.0
@@ -77,14 +80,17 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band 20.0                ;# height of a band of the stitch order
 set scan_column 3.0               ;# width of a column within a band
 
+# SPARE CELLS
+set spare_pitch 0                 ;# um between spare groups, none where 0
+
 # CLOCK TREE
 set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
 set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's
 
-# SPEED GRADE
-# A speed grade may name a file of its own settings in GRADE_SETTINGS. It is read last, so that its
-# values take the place of the ones above. The base and its ECO name none.
+# SPEED GRADE OR DERIVATIVE
+# A speed grade or a derivative may name a file of its own settings in GRADE_SETTINGS. It is read
+# last, so that its values take the place of the ones above. The base and its ECO name none.
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }

@@ -11,7 +11,7 @@ set platform [file join $env(FLOW_HOME) platforms asap7]
 source [file join [file dirname [info script]] cells.tcl]
 source [file join [file dirname [info script]] rc_fit.tcl]
 
-# Changes of a fault test, read over the lists
+# Changes of a derivative or of a fault test, read over the lists
 if {$changes ne ""} { source $changes }
 
 # Everything is written to a scratch folder, which replaces OUT_DIR only when all checks pass

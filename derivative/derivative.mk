@@ -1,0 +1,67 @@
+# 32 KB DERIVATIVE: RELEASE 1.4
+# Release 1.2 with twice the cache: fourteen SRAMs, an outline and a floorplan of its own. Its
+# sources are release 1.2's patched copy with the patches of derivative/32k/ on top, copied under
+# the build folder. The whole flow runs on that copy in a build folder of the derivative's own,
+# with the released flow's scripts; what it sets differently (SRAM list, macro arrangement,
+# orientations, outline, spare cells) enters as a file or parameter whose default is the base's.
+DERIVATIVE = 32k
+DERIVATIVE_DIR = derivative/$(DERIVATIVE)
+DERIVATIVE_BUILD = $(BUILD)/$(DERIVATIVE)
+DERIVATIVE_SRC = $(DERIVATIVE_BUILD)/src
+DERIVATIVE_PNR = $(DERIVATIVE_BUILD)/pnr
+DERIVATIVE_CONFIG = signoff/$(TOP)_$(DERIVATIVE).toml
+DERIVATIVE_PATCHES = $(ECO_PATCHES) $(addprefix $(DERIVATIVE_DIR)/,design.patch rtl.patch tb.patch model.patch)
+DERIVATIVE_SETS = 256
+# Outline frozen at the derivative's RTL freeze; empty computes it from the derivative's netlist.
+DERIVATIVE_OUTLINE =
+
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory \
+  BUILD=$(DERIVATIVE_BUILD) TECH_DIR=$(DERIVATIVE_BUILD)/tech TECH_CHANGES=$(DERIVATIVE_DIR)/tech.tcl \
+  PNR_DIR=$(DERIVATIVE_PNR) PICTURE_DIR=$(DERIVATIVE_BUILD)/pictures \
+  NETLIST=$(DERIVATIVE_BUILD)/synth/$(TOP).v FILE_LIST=$(DERIVATIVE_SRC)/rtl/files.f \
+  GRADE_SETTINGS=$(DERIVATIVE_DIR)/settings.tcl FLOORPLAN_MACROS=$(DERIVATIVE_DIR)/macros.tcl \
+  OUTLINE="$(DERIVATIVE_OUTLINE)" HANDOFF_DIR=$(DERIVATIVE_BUILD)/handoff
+
+# PATCHED COPY
+$(DERIVATIVE_SRC)/design.json: $(DERIVATIVE_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(DERIVATIVE_SRC),$(DERIVATIVE_PATCHES))
+	grep -q '"+test=workload +sets=$(DERIVATIVE_SETS)"' $(DERIVATIVE_SRC)/design.json
+
+derivative_sources: $(DERIVATIVE_SRC)/design.json
+
+# SYNTHESIS AND LAYOUT
+derivative_synth: $(DERIVATIVE_SRC)/design.json
+	$(DERIVATIVE_MAKE) synth
+
+derivative_floorplan: derivative_synth
+	$(DERIVATIVE_MAKE) floorplan
+
+derivative_place: derivative_synth
+	$(DERIVATIVE_MAKE) place
+
+derivative_cts: derivative_synth
+	$(DERIVATIVE_MAKE) cts
+
+derivative_route: derivative_synth
+	$(DERIVATIVE_MAKE) route
+
+derivative_layout: derivative_synth
+	$(DERIVATIVE_MAKE) eco
+
+derivative_handoff: derivative_layout
+	$(DERIVATIVE_MAKE) handoff
+
+# EQUIVALENCE
+derivative_equivalence: derivative_synth
+	$(DERIVATIVE_MAKE) equivalence
+
+derivative_equivalence_placed: derivative_place
+	$(DERIVATIVE_MAKE) equivalence_placed PLACED_DB=$(DERIVATIVE_PNR)/4_place.odb
+
+# SIGN-OFF GROUPS OF THE DERIVATIVE
+derivative_bench: derivative_sources
+	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(DERIVATIVE)_bench
+
+.PHONY: derivative_sources derivative_synth derivative_floorplan derivative_place derivative_cts \
+        derivative_route derivative_layout derivative_handoff derivative_equivalence \
+        derivative_equivalence_placed derivative_bench

@@ -10,6 +10,8 @@ SIGNOFF_LAYOUT ?= $(PNR_DIR)/7_eco.gds
 FINAL_DB ?= $(basename $(SIGNOFF_LAYOUT)).odb
 MODELS = $(wildcard models/*.sv)
 BENCH_PERIOD_NS ?= 0.937
+# Plusargs that a configuration's design description gives every bench run, for own runs of the bench
+BENCH_PLUSARGS ?=
 OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement power_target decoders8
 
 # Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
@@ -247,12 +249,12 @@ decoders8: $(DECODERS8_BENCH)
 	-@$(call own_check,decoders8,120,$(DECODERS8_DIR)/elaboration.log,\
 	  yosys -q -s $(DECODERS8_DIR)/elaborate.ys && echo PASS decoders8: elaborated with eight decoders)
 	-@$(call own_check,decoders8,300,$(DECODERS8_DIR)/bench.log,bash checks/decoders8.sh --period $(BENCH_PERIOD_NS) \
-	  $(DECODERS8_BENCH) 8 $(DECODERS8_DIR) $(DECODERS8_TESTS))
+	  $(addprefix --plusarg ,$(BENCH_PLUSARGS)) $(DECODERS8_BENCH) 8 $(DECODERS8_DIR) $(DECODERS8_TESTS))
 	@bash checks/verdict.sh $(CHECK_DIR) decoders8 elaboration bench
 
 decoders8_fault: $(DECODERS8_BENCH)
 	$(call fault_check,decoders8,300,bash checks/decoders8.sh --period $(BENCH_PERIOD_NS) \
-	  $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
+	  $(addprefix --plusarg ,$(BENCH_PLUSARGS)) $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
 
 # ALL OWN CHECKS
 own_checks: $(OWN_CHECKS)
@@ -273,7 +275,7 @@ SIGNOFF_FLAGS ?=
 # One sign-off run goes at a time, as each takes most of the machine's memory, while the later
 # layouts and the earlier configurations' own checks run beside them.
 signoff:
-	$(MAKE) --no-print-directory -k -j3 signoff_base signoff_bc1_rgb signoff_1200
+	$(MAKE) --no-print-directory -k -j4 signoff_base signoff_bc1_rgb signoff_1200 signoff_32k
 
 signoff_base_run: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
@@ -387,6 +389,53 @@ grade_own_checks: grade_sources grade_layout
 grade_own_faults: grade_sources grade_layout
 	$(MAKE) -k $(GRADE_FAULTS) $(call grade_checks,$(GRADE_BUILD)/checks,$(GRADE_SIGNOFF_OUT))
 
+# THE DERIVATIVE'S OWN CHECKS
+# The derivative's checks run in a make of their own on its copy, its technology set-up, its
+# synthesis and its layout. Every bench run gets +sets=256. Its changed lines are those of its own
+# RTL patch, applied last to the copy, so their line numbers are the copy's.
+DERIVATIVE_CONFIG_NAME = $(basename $(notdir $(DERIVATIVE_CONFIG)))
+DERIVATIVE_SIGNOFF_OUT = $(BUILD)/signoff/$(DERIVATIVE)
+DERIVATIVE_OWN_CHECKS = $(ECO_OWN_CHECKS)
+DERIVATIVE_FAULTS = $(ECO_FAULTS) power_target_fault
+derivative_bench_files = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(DERIVATIVE_SRC)/design.json)
+
+# Power aim of the derivative at TT on the workload: 98.0 mW (Kokanee-TXC specification, section
+# Release 1.4: the 32 KB derivative, SRAM power and power aim). The bad input is release 1.0's
+# figure with what the derivative adds, 88.2 + 4 x 3.05 + 2.0 mW.
+DERIVATIVE_POWER_MW = 98.0
+DERIVATIVE_POWER_FAULT_REPORT = tests/cases/power_target_32k_report.json
+
+# $(call derivative_checks,CHECK FOLDER,SIGN-OFF FOLDER) gives the settings of a make run in the
+# derivative's context. As for the grade, that make must not lay the derivative out again or remake
+# its technology set-up; derivative_layout builds them in the derivative's own make.
+DERIVATIVE_TECH = $(DERIVATIVE_BUILD)/tech
+DERIVATIVE_KEPT = $(DERIVATIVE_BUILD)/synth/$(TOP).v $(DERIVATIVE_TECH)/tech.tcl $(DERIVATIVE_TECH)/rc.tcl \
+  $(addprefix $(DERIVATIVE_PNR)/,4_place.odb 5_cts.odb 6_final.odb 7_eco.odb 7_eco.def 7_eco.gds chains.txt)
+derivative_checks = $(addprefix -o ,$(DERIVATIVE_KEPT)) \
+  CHECK_DIR=$(1) PNR_DIR=$(DERIVATIVE_PNR) TECH_DIR=$(DERIVATIVE_TECH) NETLIST=$(DERIVATIVE_BUILD)/synth/$(TOP).v \
+  GRADE_SETTINGS=$(DERIVATIVE_DIR)/settings.tcl FLOORPLAN_MACROS=$(DERIVATIVE_DIR)/macros.tcl \
+  OUTLINE="$(DERIVATIVE_OUTLINE)" \
+  RTL_DIR=$(DERIVATIVE_SRC)/rtl BENCH_FILES="$(derivative_bench_files)" SYNTH_NETLIST=$(DERIVATIVE_BUILD)/synth/$(TOP).v \
+  SCAN_DB=$(DERIVATIVE_PNR)/7_eco.odb SCAN_CHAINS=$(DERIVATIVE_PNR)/chains.txt FINAL_DB=$(DERIVATIVE_PNR)/7_eco.odb \
+  SIGNOFF_OUT=$(2) STAGES="$(STAGES)" DECODERS8_TESTS="latency workload bc1_mode" \
+  BENCH_PLUSARGS=+sets=$(DERIVATIVE_SETS) POWER_TARGET_MW=$(DERIVATIVE_POWER_MW) \
+  POWER_FAULT_REPORT=$(DERIVATIVE_POWER_FAULT_REPORT) CHANGED_PATCH=$(DERIVATIVE_DIR)/rtl.patch \
+  CHANGED_SOURCE=$(DERIVATIVE_SRC)
+
+signoff_32k_run: derivative_sources derivative_layout | signoff_1200_run
+	$(call config_run,$(DERIVATIVE_CONFIG),$(DERIVATIVE_SIGNOFF_OUT),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks)
+
+signoff_32k: signoff_32k_run
+	-$(MAKE) --no-print-directory derivative_own_checks
+	$(call config_summary,$(DERIVATIVE_CONFIG_NAME),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks,$(DERIVATIVE_OWN_CHECKS))
+
+derivative_own_checks: derivative_sources derivative_layout
+	$(MAKE) -k $(DERIVATIVE_OWN_CHECKS) $(call derivative_checks,$(DERIVATIVE_BUILD)/checks,$(DERIVATIVE_SIGNOFF_OUT)) \
+	  RC_REFERENCE=$$(ls $(DERIVATIVE_SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+
+derivative_own_faults: derivative_sources derivative_layout
+	$(MAKE) -k $(DERIVATIVE_FAULTS) $(call derivative_checks,$(DERIVATIVE_BUILD)/checks,$(DERIVATIVE_SIGNOFF_OUT))
+
 # ECO FUNCTION IN CI
 # Sign-off's function groups on the patched copy, and the changed-code checks on what they leave.
 ECO_CI_OUT = $(BUILD)/signoff/ci_bc1_rgb
@@ -406,8 +455,20 @@ grade_function: grade_sources
 grade_changed_code: grade_sources
 	$(MAKE) -k changed_coverage changed_mutants $(call grade_checks,$(GRADE_BUILD)/ci_checks,$(GRADE_CI_OUT))
 
+# DERIVATIVE FUNCTION IN CI
+DERIVATIVE_CI_OUT = $(BUILD)/signoff/ci_$(DERIVATIVE)
+
+derivative_function: derivative_sources
+	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,mutants,coverage --out $(DERIVATIVE_CI_OUT)
+
+derivative_changed_code: derivative_sources
+	$(MAKE) -k changed_coverage changed_mutants \
+	  $(call derivative_checks,$(DERIVATIVE_BUILD)/ci_checks,$(DERIVATIVE_CI_OUT))
+
 .PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_checks signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
         signoff_1200 signoff_1200_run grade_own_checks grade_own_faults grade_function grade_changed_code \
+        signoff_32k signoff_32k_run derivative_own_checks derivative_own_faults derivative_function \
+        derivative_changed_code \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 
 # CHANGED CODE

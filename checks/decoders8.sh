@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 set -u
 period=0.937
-if [ "${1:-}" = "--period" ]; then
-  period=$2
+plusargs=()
+while [ "${1:-}" = "--period" ] || [ "${1:-}" = "--plusarg" ]; do
+  case $1 in
+    --period) period=$2 ;;
+    --plusarg) plusargs+=("$2") ;;
+  esac
   shift 2
-fi
+done
 if [ $# -lt 3 ]; then
-  echo "usage: decoders8.sh [--period NS] BENCH DECODERS OUT [TEST...]"
+  echo "usage: decoders8.sh [--period NS] [--plusarg +NAME=VALUE]... BENCH DECODERS OUT [TEST...]"
   exit 2
 fi
 if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
@@ -25,7 +29,7 @@ failed=0
 # The simulator exits 0 even when the bench fails, and prints its own report after the bench's last line.
 for test in $tests; do
   log=$out/$test.log
-  timeout 120 "$bench" +test=$test +decoders=$decoders +period_ns="$period" > "$log" 2>&1
+  timeout 120 "$bench" +test=$test +decoders=$decoders +period_ns="$period" "${plusargs[@]}" > "$log" 2>&1
   code=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E '^ERROR|%Error' "$log"; then
@@ -46,5 +50,5 @@ if [ "$latency" -gt 13 ] || [ "$rate" -lt 450 ]; then
 fi
 
 verdict=$([ $failed -eq 0 ] && echo PASS || echo FAIL)
-echo "$verdict decoders8: $rate quads per thousand cycles, hit latency $latency cycles (+decoders=$decoders, $period ns)"
+echo "$verdict decoders8: $rate quads per thousand cycles, hit latency $latency cycles (+decoders=$decoders, $period ns${plusargs[*]:+, ${plusargs[*]}})"
 [ $failed -eq 0 ]

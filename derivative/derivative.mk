@@ -65,3 +65,23 @@ derivative_bench: derivative_sources
 .PHONY: derivative_sources derivative_synth derivative_floorplan derivative_place derivative_cts \
         derivative_route derivative_layout derivative_handoff derivative_equivalence \
         derivative_equivalence_placed derivative_bench
+
+# TRIAL REPORTS
+# Worst paths by group on a saved stage of the derivative, as for the speed grade.
+DERIVATIVE_TRIAL_DIR = $(DERIVATIVE_BUILD)/trial
+derivative_trial_%: $(DERIVATIVE_BUILD)/checks/stage_margins/%.spef flow/trial_paths.tcl
+	@mkdir -p $(DERIVATIVE_TRIAL_DIR)
+	STAGE=$* STAGE_DEF=$(DERIVATIVE_BUILD)/checks/stage_margins/$*.def STAGE_SPEF=$< \
+	  CHECK_OUT=$(DERIVATIVE_TRIAL_DIR) TECH_DIR=$(DERIVATIVE_BUILD)/tech SDC_FUNC=$(SDC_FUNC) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/trial_paths.tcl \
+	  > $(DERIVATIVE_TRIAL_DIR)/$*.log 2>&1 || { tail -20 $(DERIVATIVE_TRIAL_DIR)/$*.log; exit 1; }
+	@cat $(DERIVATIVE_TRIAL_DIR)/$*_groups.txt
+
+$(DERIVATIVE_BUILD)/checks/stage_margins/%.spef: FORCE
+	$(DERIVATIVE_MAKE) STAGES=$* $@
+.PRECIOUS: $(DERIVATIVE_BUILD)/checks/stage_margins/%.spef
+
+# PICTURE OF THE DERIVATIVE'S LAYOUT
+runs/layout_$(DERIVATIVE).png: $(DERIVATIVE_PNR)/7_eco.def flow/report_picture.tcl
+	@mkdir -p $(DERIVATIVE_BUILD)/pictures
+	$(call layout_picture,$<,$(DERIVATIVE_BUILD)/pictures)

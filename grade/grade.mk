@@ -74,10 +74,10 @@ grade_bench: grade_sources
 # grade's functional SDC: worst slack, endpoints, failing endpoints and their total, then the worst
 # three paths of each group in a report of its own.
 GRADE_TRIAL_DIR = $(GRADE_BUILD)/trial
-grade_trial_%: $(GRADE_BUILD)/checks/stage_margins/%.spef grade/trial_paths.tcl
+grade_trial_%: $(GRADE_BUILD)/checks/stage_margins/%.spef flow/trial_paths.tcl
 	@mkdir -p $(GRADE_TRIAL_DIR)
 	STAGE=$* STAGE_DEF=$(GRADE_BUILD)/checks/stage_margins/$*.def STAGE_SPEF=$< CHECK_OUT=$(GRADE_TRIAL_DIR) \
-	  SDC_FUNC=$(GRADE_SDC_FUNC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit grade/trial_paths.tcl \
+	  SDC_FUNC=$(GRADE_SDC_FUNC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/trial_paths.tcl \
 	  > $(GRADE_TRIAL_DIR)/$*.log 2>&1 || { tail -20 $(GRADE_TRIAL_DIR)/$*.log; exit 1; }
 	@cat $(GRADE_TRIAL_DIR)/$*_groups.txt
 

@@ -11,8 +11,16 @@ lassign [master_size $fifo_master] fifo_width fifo_height
 # column's share of the leg, pins west into the column's own channel.
 set columns [list 0 1 tag 2 3]
 set column_width [expr {($leg_east - $margin) / [llength $columns]}]
-set way0_y [snap_down [expr {$core_north - $data_height}] $macro_grid_y]
-set way1_y [snap_down [expr {$way0_y - $data_height}] $macro_grid_y]
+# Mirrored in y, the SRAM's pins fall between the M4 tracks unless it is moved by twice the
+# tracks' offset from the grid, less its own height.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_offset - track_pitch
+set track_offset [expr {$track_offset / double($dbu)}]
+set track_pitch [expr {$track_pitch / double($dbu)}]
+set mirror_shift [expr {fmod(fmod(2 * $track_offset - $data_height, $track_pitch) + $track_pitch, $track_pitch)}]
+set way1_y [snap_down [expr {$core_north - 2 * $data_height - $mirror_shift}] $macro_grid_y]
+set way0_y [expr {$way1_y + $data_height + $mirror_shift}]
+
 set column 0
 foreach bank $columns {
   incr column

@@ -21,6 +21,7 @@ include derivative/derivative.mk
 -include eco/eco_netlist.mk
 include tools/eco_proof.mk
 -include checks/checks.mk
+-include checks/spares.mk
 
 # LANDING CHECKS
 ci:

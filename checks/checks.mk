@@ -256,6 +256,42 @@ decoders8_fault: $(DECODERS8_BENCH)
 	$(call fault_check,decoders8,300,bash checks/decoders8.sh --period $(BENCH_PERIOD_NS) \
 	  $(addprefix --plusarg ,$(BENCH_PLUSARGS)) $(DECODERS8_BENCH) 16 $(FAULT_DIR)/decoders8 $(DECODERS8_TESTS),$(DECODERS8_FAULT))
 
+# CAPACITY
+# A working set of 1,536 blocks, spread evenly over banks and sets and read twice, must miss nothing
+# on its second visit (Kokanee-TXC specification, section Release 1.4: the 32 KB derivative, Bench,
+# model and capacity case). The bad input is release 1.2, which holds 1,024 blocks, at its own 128
+# sets with the same bench.
+CAPACITY_DIR = $(CHECK_DIR)/capacity
+CAPACITY_SETS ?= 128
+CAPACITY_FAULT_RTL ?= $(ECO_SRC)/rtl/files.f
+CAPACITY_FAULT = ^FAIL capacity: [1-9][0-9]* misses in the second visit
+
+# $(call capacity_bench,FILE LIST,FOLDER) builds the bench with the RTL of FILE LIST in FOLDER.
+define capacity_bench
+	@mkdir -p $(2)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module $(TOP)_tb -Mdir $(2) -f $(1) checks/clock_gate_cell.sv $(MODELS) $(BENCH_FILES) \
+	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+$(CAPACITY_DIR)/obj/V$(TOP)_tb: $(RTL_FILES) $(RTL_SOURCES) $(MODELS) $(BENCH_FILES) checks/clock_gate_cell.sv
+	$(call capacity_bench,$(RTL_FILES),$(@D))
+
+$(FAULT_DIR)/capacity/obj/V$(TOP)_tb: $(CAPACITY_FAULT_RTL) $(MODELS) $(BENCH_FILES) checks/clock_gate_cell.sv
+	$(call capacity_bench,$(CAPACITY_FAULT_RTL),$(@D))
+
+capacity: $(CAPACITY_DIR)/obj/V$(TOP)_tb
+	@rm -f $(CHECK_DIR)/capacity.txt $(CAPACITY_DIR)/*.txt
+	-@$(call own_check,capacity,360,$(CAPACITY_DIR)/bench.log,bash checks/capacity.sh --period $(BENCH_PERIOD_NS) \
+	  $< $(CAPACITY_SETS) $(CAPACITY_DIR))
+	@bash checks/verdict.sh $(CHECK_DIR) capacity bench
+
+capacity_fault: $(FAULT_DIR)/capacity/obj/V$(TOP)_tb
+	$(call fault_check,capacity,360,bash checks/capacity.sh --period $(BENCH_PERIOD_NS) $< 128 \
+	  $(FAULT_DIR)/capacity,$(CAPACITY_FAULT))
+
+.PHONY: capacity capacity_fault
+
 # ALL OWN CHECKS
 own_checks: $(OWN_CHECKS)
 own_faults: $(addsuffix _fault,$(OWN_CHECKS))
@@ -395,8 +431,8 @@ grade_own_faults: grade_sources grade_layout
 # RTL patch, applied last to the copy, so their line numbers are the copy's.
 DERIVATIVE_CONFIG_NAME = $(basename $(notdir $(DERIVATIVE_CONFIG)))
 DERIVATIVE_SIGNOFF_OUT = $(BUILD)/signoff/$(DERIVATIVE)
-DERIVATIVE_OWN_CHECKS = $(ECO_OWN_CHECKS)
-DERIVATIVE_FAULTS = $(ECO_FAULTS) power_target_fault
+DERIVATIVE_OWN_CHECKS = $(ECO_OWN_CHECKS) capacity spare_cells
+DERIVATIVE_FAULTS = $(ECO_FAULTS) power_target_fault capacity_fault spare_cells_fault
 derivative_bench_files = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(DERIVATIVE_SRC)/design.json)
 
 # Power aim of the derivative at TT on the workload: 98.0 mW (Kokanee-TXC specification, section
@@ -420,7 +456,8 @@ derivative_checks = $(addprefix -o ,$(DERIVATIVE_KEPT)) \
   SIGNOFF_OUT=$(2) STAGES="$(STAGES)" DECODERS8_TESTS="latency workload bc1_mode" \
   BENCH_PLUSARGS=+sets=$(DERIVATIVE_SETS) POWER_TARGET_MW=$(DERIVATIVE_POWER_MW) \
   POWER_FAULT_REPORT=$(DERIVATIVE_POWER_FAULT_REPORT) CHANGED_PATCH=$(DERIVATIVE_DIR)/rtl.patch \
-  CHANGED_SOURCE=$(DERIVATIVE_SRC)
+  CHANGED_SOURCE=$(DERIVATIVE_SRC) CAPACITY_SETS=$(DERIVATIVE_SETS) \
+  SPARE_DEF=$(DERIVATIVE_PNR)/7_eco.def SPARE_CHAINS=$(DERIVATIVE_PNR)/chains.txt
 
 signoff_32k_run: derivative_sources derivative_layout | signoff_1200_run
 	$(call config_run,$(DERIVATIVE_CONFIG),$(DERIVATIVE_SIGNOFF_OUT),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks)
@@ -455,6 +492,13 @@ grade_function: grade_sources
 grade_changed_code: grade_sources
 	$(MAKE) -k changed_coverage changed_mutants $(call grade_checks,$(GRADE_BUILD)/ci_checks,$(GRADE_CI_OUT))
 
+# The capacity check on the derivative and its bad input, in the derivative's context.
+derivative_capacity: derivative_sources
+	$(MAKE) capacity $(call derivative_checks,$(DERIVATIVE_BUILD)/ci_checks,$(DERIVATIVE_CI_OUT))
+
+derivative_capacity_fault: derivative_sources eco_sources
+	$(MAKE) capacity_fault $(call derivative_checks,$(DERIVATIVE_BUILD)/ci_checks,$(DERIVATIVE_CI_OUT))
+
 # DERIVATIVE FUNCTION IN CI
 DERIVATIVE_CI_OUT = $(BUILD)/signoff/ci_$(DERIVATIVE)
 
@@ -468,7 +512,7 @@ derivative_changed_code: derivative_sources
 .PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_checks signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
         signoff_1200 signoff_1200_run grade_own_checks grade_own_faults grade_function grade_changed_code \
         signoff_32k signoff_32k_run derivative_own_checks derivative_own_faults derivative_function \
-        derivative_changed_code \
+        derivative_changed_code derivative_capacity derivative_capacity_fault \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 
 # CHANGED CODE

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
-# patched copy of release 1.2 and on the 1.2 GHz grade's copy, each copy with its changed-code
-# checks, the flow through placement of the base and of the grade, the guards on their bad inputs,
-# equivalence of each placed netlist, the early sign-off run, the floorplan check and the router
-# cases of the notch's pins and of port delays against a reference pin.
+# patched copy of release 1.2, on the 1.2 GHz grade's copy and on the 32 KB derivative's copy, each
+# copy with its changed-code checks, the derivative's capacity check, the flow through placement of
+# the base, the grade and the derivative, the guards on their bad inputs, equivalence of each placed
+# netlist, the early sign-off runs, the floorplan checks and the router cases of the notch's pins
+# and of port delays against a reference pin.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,8 +36,8 @@ step tools make tools_present
 step tech_faults make tech_fault
 
 # FUNCTION
-# The three configurations' function groups share no folder, so they run side by side, a lane each,
-# and each lane keeps its own order. A lane's lines are counted once all three have ended.
+# The four configurations' function groups share no folder, so they run side by side, a lane each,
+# and each lane keeps its own order. A lane's lines are counted once all four have ended.
 base_function() {
   step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
     --out "$BUILD/signoff/ci"
@@ -60,17 +61,32 @@ grade_function() {
   step grade_equivalence make THREADS="$THREADS" grade_equivalence_placed
 }
 
-for lane in base_function eco_function grade_function; do
+# The 32 KB derivative's configuration on its own copy, whose bench runs take +sets=256, its
+# capacity check with its bad input, and its flow through placement with the floorplan check, the
+# early sign-off run and the equivalence proof of the placed netlist.
+derivative_function() {
+  step derivative_function make derivative_function
+  step derivative_changed_code make THREADS="$THREADS" derivative_changed_code
+  step derivative_capacity make THREADS="$THREADS" derivative_capacity derivative_capacity_fault
+  step derivative_flow make THREADS="$THREADS" derivative_place
+  step derivative_floorplan make THREADS="$THREADS" derivative_floorplan_check derivative_floorplan_check_faults
+  step derivative_early signoff run signoff/kokanee_txc_32k.toml --early "$BUILD/32k/pnr/4_place.def" \
+    --out "$BUILD/signoff/early_32k"
+  step derivative_equivalence make THREADS="$THREADS" derivative_equivalence_placed
+}
+
+lanes="base_function eco_function grade_function derivative_function"
+for lane in $lanes; do
   $lane > "$BUILD/ci/$lane.lane" 2>&1 &
 done
 wait
-for lane in base_function eco_function grade_function; do
+for lane in $lanes; do
   cat "$BUILD/ci/$lane.lane"
   passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
   failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
 done
-test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 9 \
-  || { echo "FAIL function lanes: not every step of the three lanes reported"; failed=$((failed + 1)); }
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 16 \
+  || { echo "FAIL function lanes: not every step of the four lanes reported"; failed=$((failed + 1)); }
 
 # FLOW THROUGH PLACEMENT
 step flow make THREADS="$THREADS" place

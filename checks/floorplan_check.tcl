@@ -212,18 +212,20 @@ set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 
 check macro_count {
-  set text "[llength $tags] tag banks, [llength $datas] data banks, [llength $fifos] FIFO SRAMs of [llength $macros] macros"
-  list [expr {[llength $tags] == $slices && [llength $datas] == $slices && [llength $fifos] == 2 \
-    && [llength $macros] == 2 * $slices + 2 ? "ok" : "bad"}] $text
+  set kind [expr {$data_per_bank == 1 ? "data banks" : "data SRAMs"}]
+  set text "[llength $tags] tag banks, [llength $datas] $kind, [llength $fifos] FIFO SRAMs of [llength $macros] macros"
+  list [expr {[llength $tags] == $slices && [llength $datas] == $slices * $data_per_bank && [llength $fifos] == 2 \
+    && [llength $macros] == $slices * (1 + $data_per_bank) + 2 ? "ok" : "bad"}] $text
 }
 
 check macro_orientation {
-  set found [lmap inst $macros { expr {[$inst getOrient] in {R0 MY} ? [continue] : "[$inst getName] [$inst getOrient]"} }]
-  list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] macros not in R0 or MY [sample $found]"
+  set found [lmap inst $macros { expr {[$inst getOrient] in $macro_orientations ? [continue] : "[$inst getName] [$inst getOrient]"} }]
+  set allowed "[join [lrange $macro_orientations 0 end-1] ", "] or [lindex $macro_orientations end]"
+  list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] macros not in $allowed [sample $found]"
 }
 
-# The SRAM pins lie on the west edge of the master, so R0 faces them west and MY east. A strip in
-# front of them must stay inside the core and clear of every other macro and its halo.
+# The SRAM pins lie on the west edge of the master, so R0 and MX face them west and MY east. A strip
+# in front of them must stay inside the core and clear of every other macro and its halo.
 check macro_channels {
   set found {}
   set reach [expr {round($macro_channel * $dbu)}]
@@ -251,30 +253,88 @@ check macro_channels {
   list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] macros without a free channel of $macro_channel um at their pins [sample $found]"
 }
 
-check macro_slices {
-  set found {}
-  foreach tag $tags data $datas {
-    if {$tag eq "" || $data eq ""} {
-      lappend found "unpaired bank"
-      continue
+# The base stands a tag bank over each data bank, the derivative four data columns and a tag column.
+if {$macro_arrangement eq "slices"} {
+  check macro_slices {
+    set found {}
+    foreach tag $tags data $datas {
+      if {$tag eq "" || $data eq ""} {
+        lappend found "unpaired bank"
+        continue
+      }
+      set tag_box [box_of [$tag getBBox]]
+      set data_box [box_of [$data getBBox]]
+      if {[lindex $tag_box 0] != [lindex $data_box 0] || [$tag getOrient] ne [$data getOrient]
+          || [lindex $tag_box 1] < [lindex $data_box 3]} {
+        lappend found "[$tag getName] over [$data getName]"
+      }
     }
-    set tag_box [box_of [$tag getBBox]]
-    set data_box [box_of [$data getBBox]]
-    if {[lindex $tag_box 0] != [lindex $data_box 0] || [$tag getOrient] ne [$data getOrient]
-        || [lindex $tag_box 1] < [lindex $data_box 3]} {
-      lappend found "[$tag getName] over [$data getName]"
+    set order [lmap tag $tags { lindex [box_of [$tag getBBox]] 0 }]
+    if {$order ne [lsort -integer $order]} {
+      lappend found "slices out of bank order"
     }
+    lassign $fifos fifo_first fifo_second
+    if {[llength $fifos] == 2 && !([$fifo_first getOrient] eq "MY" && [$fifo_second getOrient] eq "R0"
+        && [lindex [box_of [$fifo_first getBBox]] 2] < [lindex [box_of [$fifo_second getBBox]] 0])} {
+      lappend found "FIFO SRAMs do not face each other"
+    }
+    list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] faults in the slices and the FIFO pair [sample $found]"
   }
-  set order [lmap tag $tags { lindex [box_of [$tag getBBox]] 0 }]
-  if {$order ne [lsort -integer $order]} {
-    lappend found "slices out of bank order"
+} elseif {$macro_arrangement eq "columns"} {
+  check macro_columns {
+    set found {}
+    set way0s [macros_of $data_master ${data_pattern}way0]
+    set way1s [macros_of $data_master ${data_pattern}way1]
+    if {[llength $way0s] != $slices || [llength $way1s] != $slices} {
+      lappend found "[llength $way0s] way 0 and [llength $way1s] way 1 SRAMs for $slices banks"
+    }
+
+    # Way 0, mirrored, stands on way 1 with no other macro between them.
+    set columns {}
+    foreach way0 $way0s way1 $way1s {
+      if {$way0 eq "" || $way1 eq ""} {
+        continue
+      }
+      lassign [box_of [$way0 getBBox]] x0 y0 x1 y1
+      lassign [box_of [$way1 getBBox]] wx0 wy0 wx1 wy1
+      if {[$way0 getOrient] ne "MX" || [$way1 getOrient] ne "R0" || $x0 != $wx0 || $y0 < $wy1} {
+        lappend found "[$way0 getName] over [$way1 getName]"
+      }
+      foreach other $macros {
+        if {$other ne $way0 && $other ne $way1 && [overlaps [box_of [$other getBBox]] [list $x0 $wy1 $x1 $y0]]} {
+          lappend found "[$other getName] between [$way0 getName] and [$way1 getName]"
+        }
+      }
+      lappend columns [list $x0 $x1]
+    }
+    set order [lmap column $columns { lindex $column 0 }]
+    if {$order ne [lsort -integer -unique $order]} {
+      lappend found "data columns out of bank order"
+    }
+
+    # The tag column stands between the columns of banks 1 and 2.
+    set tag_xs [lsort -unique [lmap tag $tags { lindex [box_of [$tag getBBox]] 0 }]]
+    set tag_turned [lmap tag $tags { expr {[$tag getOrient] eq "R0" ? [continue] : [$tag getName]} }]
+    if {[llength $tag_xs] != 1 || [llength $tag_turned]} {
+      lappend found "tag SRAMs not in one column in R0"
+    } elseif {[llength $columns] == $slices} {
+      lassign [box_of [[lindex $tags 0] getBBox]] tag_x0 - tag_x1
+      if {$tag_x0 < [lindex $columns 1 1] || $tag_x1 > [lindex $columns 2 0]} {
+        lappend found "tag column not between banks 1 and 2"
+      }
+    }
+
+    lassign $fifos fifo_first fifo_second
+    if {[llength $fifos] == 2 && !([$fifo_first getOrient] eq "MY" && [$fifo_second getOrient] eq "R0"
+        && [lindex [box_of [$fifo_first getBBox]] 2] < [lindex [box_of [$fifo_second getBBox]] 0])} {
+      lappend found "FIFO SRAMs do not face each other"
+    }
+    list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] faults in the data and tag columns and the FIFO pair [sample $found]"
   }
-  lassign $fifos fifo_first fifo_second
-  if {[llength $fifos] == 2 && !([$fifo_first getOrient] eq "MY" && [$fifo_second getOrient] eq "R0"
-      && [lindex [box_of [$fifo_first getBBox]] 2] < [lindex [box_of [$fifo_second getBBox]] 0])} {
-    lappend found "FIFO SRAMs do not face each other"
+} else {
+  check macro_arrangement {
+    list bad "no check for the arrangement $macro_arrangement"
   }
-  list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] faults in the slices and the FIFO pair [sample $found]"
 }
 
 check macro_halos {
@@ -498,8 +558,14 @@ check scan_cover {
     }
   }
   set found {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+      # Spare flops are kept for metal-only ECOs and their clocks are tied, so they cannot shift.
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+      }
       if {![dict exists $listed [$inst getName]] || [dict get $listed [$inst getName]] != 1} {
         lappend found [$inst getName]
       }
@@ -507,7 +573,11 @@ check scan_cover {
     }
   }
   set found [concat $found [dict keys $listed]]
-  list [expr {[llength $found] ? "bad" : "ok"}] "[llength $found] scan flops missing, repeated or unknown [sample $found]"
+  set text "[llength $found] scan flops missing, repeated or unknown"
+  if {$spares} {
+    append text ", $spares spare flops left out"
+  }
+  list [expr {[llength $found] ? "bad" : "ok"}] "$text [sample $found]"
 }
 
 check scan_links {

@@ -51,6 +51,14 @@ derivative_layout: derivative_synth
 derivative_handoff: derivative_layout
 	$(DERIVATIVE_MAKE) handoff
 
+# FLOORPLAN CHECK
+# The derivative's settings give the check its SRAM list, orientations and arrangement.
+derivative_floorplan_check: derivative_place
+	$(DERIVATIVE_MAKE) floorplan_check
+
+derivative_floorplan_check_faults: derivative_place
+	$(DERIVATIVE_MAKE) floorplan_check_faults FLOORPLAN_FAULTS=tests/cases/floorplan_faults_32k.tcl
+
 # EQUIVALENCE
 derivative_equivalence: derivative_synth
 	$(DERIVATIVE_MAKE) equivalence
@@ -64,7 +72,8 @@ derivative_bench: derivative_sources
 
 .PHONY: derivative_sources derivative_synth derivative_floorplan derivative_place derivative_cts \
         derivative_route derivative_layout derivative_handoff derivative_equivalence \
-        derivative_equivalence_placed derivative_bench
+        derivative_equivalence_placed derivative_bench derivative_floorplan_check \
+        derivative_floorplan_check_faults
 
 # TRIAL REPORTS
 # Worst paths by group on a saved stage of the derivative, as for the speed grade.

@@ -305,3 +305,22 @@ clock edge as the block's registers see it, because it reaches
 ``miss_valid``, ``req_ready`` and ``tex_valid`` without a register (section
 Reset). It comes from the parent's reset synchronizer for this block. In
 scan shift every budget is 3 ns.
+
+Release 1.4: the 32 KB derivative
+---------------------------------
+
+Release 1.4 holds 32 KB: four banks of 256 sets of two ways. At its ports it
+behaves as release 1.2, BC1 alpha mode included, by every rule of this note
+and with the same port budgets, clock, hit latency and throughput, except for
+the length of the tag walk and for which blocks share a set.
+
+The set is block index bits [9:2] and the tag the slot's upper bits with bits
+[26:10]. Blocks whose indices differ only in bit 9 no longer share a set, so
+a working set of up to 2,048 blocks spread evenly over banks and sets stays
+in the cache, where release 1.2 holds 1,024. Replacement and miss order
+follow the same rules per set.
+
+After ``rst_n`` rises, the tags are cleared set by set for 256 cycles with
+``req_ready`` low. A request offered in the first cycle after reset is taken
+at most 260 cycles after the first cycle with ``rst_n`` high. An invalidate
+likewise holds the front end for the 256 cycles of its walk.

@@ -833,11 +833,16 @@ Spare cells
 ~~~~~~~~~~~
 
 From this derivative on, a new layout carries spare cells for metal-only
-ECOs. Groups named ``spare_*`` stand on a grid of about 40 um over the core,
-about 1% of the placed cells, each group two NAND2, two NOR2, two inverters,
-two buffers, an AOI22, a two-input mux and two scan flops. The kit's library
-has no mux cell, so an AO22 serves, with one of the group's inverters giving
-the select's complement in the ECO. Inputs are tied through tie cells,
+ECOs. Groups named ``spare_*`` stand on a grid of 36 um over the core, each
+group three NAND2, three NOR2, three inverters, three buffers, an AOI22, a
+two-input mux, two scan flops and the tie cell that holds their inputs. The
+SRAM columns and the notch take a third of the core, so groups of two of each
+on a 40 um grid came to about half of the 1% of placed cells that we aim for;
+the finer grid and the third gate of each kind bring it near 1%. A grid point
+that falls in an SRAM's halo moves to the nearest free spot within a quarter
+pitch, so that the channels between the columns get their groups. The kit's
+library has no mux cell, so an AO22 serves, with one of the group's
+inverters giving the select's complement in the ECO. Inputs are tied through tie cells,
 outputs left open, flop clocks tied low, and the flops stay out of the scan
 chains. They are placed after detailed placement and before the clock tree,
 fixed, and listed in the hand-off. The project's scan checks name

@@ -77,11 +77,11 @@ $(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_gpl.sha
 	$(call run_stage,flow/global_place.tcl,3_gpl)
 
 # DETAILED PLACEMENT AND REPAIR
-INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl flow/feedthrough.tcl
+INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl flow/feedthrough.tcl flow/spares.tcl
 SETTINGS_4_place = $(THREADS)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 	$(call run_stage,flow/place.tcl,4_place)
-	@grep -E '^place:|^(Net|Percentage drop) ' $(PNR_DIR)/4_place.log
+	@grep -E '^place:|^spares:|^(Net|Percentage drop) ' $(PNR_DIR)/4_place.log
 
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
@@ -224,8 +224,9 @@ floorplan_check: $(PNR_DIR)/4_place.def
 	CHECK_DEF=$(PNR_DIR)/4_place.def CHECK_CHAINS=$(PNR_DIR)/chains.txt $(FLOORPLAN_CHECK)
 
 # The faulty copy must fail the check, on each fault that it carries.
+FLOORPLAN_FAULTS ?= tests/cases/floorplan_faults.tcl
 floorplan_check_faults: $(PNR_DIR)/4_place.def
-	$(PNR) tests/cases/floorplan_faults.tcl > $(PNR_DIR)/floorplan_faults.log 2>&1 \
+	$(PNR) $(FLOORPLAN_FAULTS) > $(PNR_DIR)/floorplan_faults.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/floorplan_faults.log; exit 1; }
 	if CHECK_DEF=$(PNR_DIR)/faults/4_place.def CHECK_CHAINS=$(PNR_DIR)/faults/chains.txt \
 	  $(FLOORPLAN_CHECK) > $(PNR_DIR)/faults/check.log 2>&1; then \

@@ -21,11 +21,29 @@ proc require_constrained {} {
   sta::redirect_string_begin
   check_setup -verbose
   set log [sta::redirect_string_end]
-  if {[string trim $log] ne ""} {
+
+  # Spare flops wait for a metal-only ECO with their clocks tied low, so a warning that lists
+  # spare_* pins and nothing else is passed.
+  set kept {}
+  set spare_pins 0
+  foreach warning [regexp -all -inline {\S[^\n]*(?:\n[ \t]+\S[^\n]*)*} $log] {
+    set pins [lrange [split $warning \n] 1 end]
+    set spares [lsearch -all -inline -regexp $pins {^\s*spare_\S+$}]
+    if {[llength $pins] && [llength $spares] == [llength $pins]} {
+      incr spare_pins [llength $spares]
+    } else {
+      lappend kept $warning
+    }
+  }
+  if {[llength $kept]} {
     puts $log
     error "guard: check_setup found unconstrained or unclocked logic"
   }
-  puts "guard: every endpoint constrained"
+  if {$spare_pins} {
+    puts "guard: every endpoint constrained, $spare_pins spare flop pins unclocked"
+  } else {
+    puts "guard: every endpoint constrained"
+  }
 }
 
 proc require_legal_macros {outline_report} {

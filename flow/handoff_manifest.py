@@ -1,4 +1,5 @@
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -16,6 +17,8 @@ VIEWS = [
     ("scan chains", "{top}_chains.txt"),
 ]
 
+SPARE_CELL = re.compile(r"^\s*(\w+)\s+((spare_\d+)_\w+)\s*\(")
+
 
 def git(*words):
     result = subprocess.run(["git", *words], capture_output=True, text=True)
@@ -30,6 +33,17 @@ def digest(path):
         for chunk in iter(lambda: view.read(1 << 20), b""):
             hasher.update(chunk)
     return hasher.hexdigest()
+
+
+def spare_cells(netlist):
+    groups = {}
+    with open(netlist) as text:
+        for line in text:
+            match = SPARE_CELL.match(line)
+            if match:
+                master, name, group = match.groups()
+                groups.setdefault(group, []).append((name, master))
+    return groups
 
 
 def main():
@@ -76,10 +90,23 @@ def main():
     ]
     for view, name, size, checksum in rows:
         lines.append(f"{view:<18} {name:<22} {size:>11}  {checksum}")
+
+    # SPARE CELLS
+    # A layout with spare cells lists each group's cells, for the metal-only ECOs that will use them.
+    groups = spare_cells(folder / f"{top}.v")
+    if groups:
+        cells = sum(len(members) for members in groups.values())
+        lines += ["", f"spare cells: {len(groups)} groups, {cells} cells", f"{'group':<10} {'cell':<18} master"]
+        for group in sorted(groups, key=lambda name: int(name.split("_")[1])):
+            for name, master in sorted(groups[group]):
+                lines.append(f"{group:<10} {name:<18} {master}")
+
     staged = manifest.with_name(manifest.name + ".new")
     staged.write_text("\n".join(lines) + "\n")
     staged.replace(manifest)
     print(f"handoff: manifest of {len(rows)} views at commit {commit[:7]}, {tree}")
+    if groups:
+        print(f"handoff: {len(groups)} spare groups listed")
 
 
 if __name__ == "__main__":

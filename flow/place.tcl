@@ -18,6 +18,11 @@ source flow/feedthrough.tcl
 detailed_placement
 check_placement
 
+# SPARE CELLS
+if {$spare_pitch > 0} {
+  source flow/spares.tcl
+}
+
 # REPORTS
 set dbu [$block getDbUnitsPerMicron]
 lassign {0.0 0.0} cell_area macro_area

@@ -24,7 +24,8 @@ set flop_capture [concat [without_memories [all_registers -data_pins]] \
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-group_path -name sram2reg -from $sram_launch -to [concat $flop_capture $sram_capture]
+group_path -name sram2sram -from $sram_launch -to $sram_capture
+group_path -name sram2reg -from $sram_launch -to $flop_capture
 group_path -name reg2sram -from $flop_launch -to $sram_capture
 group_path -name in2sram -from $inputs -to $sram_capture
 group_path -name reg2reg -from $flop_launch -to $flop_capture
@@ -34,7 +35,7 @@ group_path -name in2out -from $inputs -to $outputs
 
 # WORST PATHS BY GROUP
 set summary [open $out/${stage}_groups.txt w]
-foreach group {sram2reg reg2sram in2sram reg2reg in2reg reg2out in2out} {
+foreach group {sram2sram sram2reg reg2sram in2sram reg2reg in2reg reg2out in2out} {
   set paths [find_timing_paths -path_delay max -path_group [list $group] -sort_by_slack \
     -group_path_count 1000000 -endpoint_path_count 1]
   if {![llength $paths]} {

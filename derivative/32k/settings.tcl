@@ -6,4 +6,4 @@ set macro_arrangement columns
 set tag_slots {3 0 1 2}           ;# bank of each tag slot, north to south
 
 # SPARE CELLS
-set spare_pitch 40.0
+set spare_pitch 36.0

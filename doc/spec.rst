@@ -709,7 +709,11 @@ Data bank. Each bank's two SRAMs take the set as address. The tag compare
 drives a chip enable where it drove release 1.2's address bit: a read or a
 fill enables only the SRAM of its way, and the way is registered with the
 read. In the cycle after, that register selects between the two SRAMs' read
-data, ahead of head control's holding register. The one-cycle path from tag
+data, ahead of head control's holding register. The SRAMs of bank N are
+``u_data_bank_N.u_way0`` and ``u_data_bank_N.u_way1``, and the block of the
+line in set S and way W stands in word S of way W's SRAM. An SRAM is enabled
+only in a cycle in which its bank's wrapper is enabled with that way, so that
+an idle way draws no read power. The one-cycle path from tag
 read to data enable keeps its length in logic; its wire is longer (section
 Floorplan).
 

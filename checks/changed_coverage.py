@@ -3,12 +3,14 @@ import re
 import sys
 from pathlib import Path
 
-from changed_lines import PatchError, added_lines, code
+from changed_lines import PatchError, added_lines, code, instance_lines
 
 UNCOVERED = re.compile(r"^(\S.*):(\d+)\t([^\t]*)\t([^\t]*)\t(.*)$")
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 WIRING = re.compile(r"^\s*(assign\b|\.\w+\s*\()")
 DECLARATION = re.compile(r"^\s*((input|output|inout)\b[^=]*[,;]?\s*(//.*)?$|(logic|wire|reg|bit)\b[^=]*;)")
+CONSTANT = re.compile(r"^\s*(localparam|parameter)\b[^;]*[,;]?\s*(//.*)?$")
+KEYWORD = re.compile(r"^\s*(begin|end|endcase|endgenerate|endfunction|endpackage|endmodule)\b\s*(:\s*\w+)?\s*(//.*)?$")
 
 
 def fail(message):
@@ -31,9 +33,11 @@ def main():
     except PatchError as error:
         fail(str(error))
     changed = {(source / name).resolve(): {number: text for number, text in lines.items()
-                                           if code(text) and not DECLARATION.match(text)}
+                                           if code(text) and not DECLARATION.match(text)
+                                           and not CONSTANT.match(text)}
                for name, lines in added.items()}
     names = {(source / name).resolve(): name for name in added}
+    roles = {(source / name).resolve(): instance_lines((source / name).read_text()) for name in added}
     total = sum(map(len, changed.values()))
     if not total:
         fail(f"{patch} adds no RTL code line")
@@ -72,16 +76,23 @@ def main():
                     counts[point] = counts.get(point, 0) + int(match.group(2))
                     pointed.add((file, number))
     # A continuous assignment or a port connection holds no line or branch point of the simulator, so
-    # such a line is left to the changed-code mutant check, which sticks each of them at 0 and 1. Any
-    # other changed line without a point means that the run did not read the patched copy.
+    # such a line is left to the changed-code mutant check, which sticks each of them at 0 and 1. An
+    # instance's header and closing line and a bare block keyword hold no logic. Any other changed line
+    # without a point means that the run did not read the patched copy.
     pointless = [(file, number) for file in changed for number in changed[file] if (file, number) not in pointed]
     if not counts:
         fail(f"no coverage point of any changed line in {folder}/line0, so the run did not read the patched copy")
+    structural = []
     for file, number in pointless:
-        if not WIRING.match(changed[file][number]):
+        text = changed[file][number]
+        if roles[file].get(number, ("",))[0] in ("header", "end") or KEYWORD.match(text):
+            structural.append((file, number))
+            print(f"no point: {names[file]}:{number} {text.strip()} (structural)")
+            continue
+        if not WIRING.match(text):
             fail(f"no coverage point on {names[file]}:{number}, which is no continuous assignment or port "
                  f"connection, so the run did not read the patched copy")
-        print(f"no point: {names[file]}:{number} {changed[file][number].strip()} (left to the mutant check)")
+        print(f"no point: {names[file]}:{number} {text.strip()} (left to the mutant check)")
 
     missed = []
     for line in uncovered_file.read_text().splitlines():
@@ -97,7 +108,9 @@ def main():
     lines_points = sum(1 for point in counts if point[3] == "line")
     branch_points = sum(1 for point in counts if point[3] == "branch")
     figure = (f"{total} changed code lines in {len(changed)} file{'s' if len(changed) != 1 else ''}, {lines_points} line and {branch_points} "
-              f"branch points on them, {len(pointless)} assignments or connections without a point")
+              f"branch points on them, {len(pointless) - len(structural)} assignments or connections without a point")
+    if structural:
+        figure += f", {len(structural)} structural lines without a point"
     for item in missed:
         print(f"not covered: {item}")
     if missed:

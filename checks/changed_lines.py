@@ -1,4 +1,5 @@
 import re
+from bisect import bisect_right
 from pathlib import Path
 
 HUNK = re.compile(r"^@@ -\d+(?:,(\d+))? \+(\d+)(?:,(\d+))? @@")
@@ -73,3 +74,110 @@ def added_lines(patch, source):
             if new:
                 added.setdefault(name, {})[place + index + 1] = line
     return added
+
+
+# INSTANCES
+# Words that begin a statement or declaration, so a line that begins with one is never read as the
+# master of an instance. Gate primitives are among them, so their instances are not read either.
+KEYWORDS = {
+    "always", "always_comb", "always_ff", "always_latch", "and", "assert", "assign", "assume", "automatic",
+    "begin", "bit", "buf", "byte", "case", "casex", "casez", "class", "clocking", "const", "cover",
+    "covergroup", "default", "defparam", "disable", "do", "else", "end", "endcase", "endclass",
+    "endfunction", "endgenerate", "endinterface", "endmodule", "endpackage", "endtask", "enum", "export",
+    "final", "for", "force", "foreach", "forever", "fork", "function", "generate", "genvar", "if", "import",
+    "initial", "inout", "input", "int", "integer", "interface", "join", "let", "localparam", "logic",
+    "longint", "modport", "module", "nand", "negedge", "nor", "not", "or", "output", "package", "parameter",
+    "posedge", "primitive", "priority", "property", "real", "reg", "release", "repeat", "return", "sequence",
+    "shortint", "signed", "static", "string", "struct", "supply0", "supply1", "task", "time", "tri",
+    "typedef", "union", "unique", "unique0", "unsigned", "var", "void", "wait", "wand", "while", "wire",
+    "wor", "xnor", "xor"}
+WORD = re.compile(r"[ \t]*([A-Za-z_]\w*)\s*")
+INSTANCE_NAME = re.compile(r"\s*([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)*\(")
+CONNECTION = re.compile(r"^\.(\w+)\s*(?:\(.*\))?$", re.S)
+
+
+def uncommented(text):
+    """The text with its comments blanked, so that offsets and line numbers stay those of the file."""
+    def blank(match):
+        return re.sub(r"[^\n]", " ", match.group(0))
+    return re.sub(r"/\*.*?\*/|//[^\n]*", blank, text, flags=re.S)
+
+
+def closing(text, start):
+    """Offset of the bracket that closes the one at start, or -1."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] in "([{":
+            depth += 1
+        elif text[index] in ")]}":
+            depth -= 1
+            if depth == 0:
+                return index
+    return -1
+
+
+def items(text, first, last):
+    """(offset, text) of each top-level comma-separated item between two offsets."""
+    found, depth, start = [], 0, first
+    for index in range(first, last):
+        if text[index] in "([{":
+            depth += 1
+        elif text[index] in ")]}":
+            depth -= 1
+        elif text[index] == "," and depth == 0:
+            found.append((start, text[start:index]))
+            start = index + 1
+    found.append((start, text[start:last]))
+    return [(offset + len(item) - len(item.lstrip()), item.strip()) for offset, item in found if item.strip()]
+
+
+def instance_lines(text):
+    """What each line of a module instance holds, as {line number: (role, master, instance, port)}.
+    The role is 'header' for the master, parameter list brackets and instance name, 'parameter' for
+    a parameter override, 'port' for a connection (port None when made by position or .*), 'several'
+    for a line with more than one of them, 'continued' for the further lines of one, and 'end' for
+    the closing ');'. Only instances whose master begins its line are read."""
+    body = uncommented(text)
+    starts = [0] + [match.end() for match in re.finditer(r"\n", body)]
+
+    def line_of(offset):
+        return bisect_right(starts, offset)
+
+    roles = {}
+    for start in starts:
+        word = WORD.match(body, start)
+        if not word or word.group(1) in KEYWORDS:
+            continue
+        master, position, parameters = word.group(1), word.end(), []
+        if body.startswith("#", position):
+            bracket = re.compile(r"#\s*\(").match(body, position)
+            if not bracket:
+                continue
+            close = closing(body, bracket.end() - 1)
+            if close < 0:
+                continue
+            parameters = items(body, bracket.end(), close)
+            position = close + 1
+        name = INSTANCE_NAME.match(body, position)
+        if not name or name.group(1) in KEYWORDS:
+            continue
+        close = closing(body, name.end() - 1)
+        if close < 0 or not re.compile(r"\s*;").match(body, close + 1):
+            continue
+        ports = items(body, name.end(), close)
+
+        held = {}
+        for kind, found in (("parameter", parameters), ("port", ports)):
+            for offset, item in found:
+                match = CONNECTION.match(item)
+                port = match.group(1) if kind == "port" and match else None
+                if line_of(offset) in held:
+                    held[line_of(offset)] = ("several", master, name.group(1), None)
+                held.setdefault(line_of(offset), (kind, master, name.group(1), port))
+                for number in range(line_of(offset) + 1, line_of(offset + len(item) - 1) + 1):
+                    held.setdefault(number, ("continued", master, name.group(1), None))
+        for number in range(line_of(word.start(1)), line_of(name.end() - 1) + 1):
+            held.setdefault(number, ("header", master, name.group(1), None))
+        held.setdefault(line_of(close), ("end", master, name.group(1), None))
+        roles.update(held)
+    return roles

@@ -8,7 +8,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from changed_lines import PatchError, added_lines, code
+from changed_lines import PatchError, added_lines, closing as bracket_end, code, instance_lines, items, uncommented
 
 SELECT = "changed_mutants::id"
 PACKAGE = """package changed_mutants;
@@ -48,6 +48,9 @@ QUIET = re.compile(r"^(?:(?:end\s+)?else\s+)?(?:begin|end|endcase|endgenerate|en
                    r"(?:always_ff|always_latch)\s*@\s*\([^)]*\)\s*(?:begin)?|always_comb\s*(?:begin)?|"
                    r"end\s+else(?:\s+begin)?|(?:unique\s+|priority\s+)?case\s*\(.*\)|for\s*\(.*\)\s*begin(?:\s*:\s*\w+)?|"
                    r"begin\s*:\s*\w+|end\s*:\s*\w+|default\s*:\s*begin|\w+\s*:\s*begin)?\s*;?$")
+MODULE = re.compile(r"\bmodule\s+(?:(?:automatic|static)\s+)?([A-Za-z_]\w*)\s*(?:import\s+[\w:*,\s]+;\s*)*")
+DIRECTION = re.compile(r"^(input|output|inout)\b")
+PORT_NAME = re.compile(r"([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)*$")
 RESET = re.compile(r"\bif\s*\(\s*(?:!|~)\s*rst_n\s*\)|\bif\s*\(\s*rst\s*\)")
 
 
@@ -296,9 +299,46 @@ def distinct(original, found):
     return kept, dropped
 
 
+# PORT DIRECTIONS
+# Directions come from the ANSI port list of each module, or from the body's port declarations for a
+# list of bare names. A port that two declarations give different directions is left out, so that
+# its direction is never guessed.
+def port_directions(texts):
+    found = {}
+    for text in texts:
+        body = uncommented(text)
+        for match in MODULE.finditer(body):
+            position = match.end()
+            if body.startswith("#", position):
+                position = bracket_end(body, body.index("(", position)) + 1
+            list_start = re.compile(r"\s*\(").match(body, position)
+            if not list_start:
+                continue
+            close = bracket_end(body, list_start.end() - 1)
+            end = body.find("endmodule", close)
+            if close < 0 or end < 0:
+                continue
+            ports = found.setdefault(match.group(1), {})
+            declared = [item for _, item in items(body, list_start.end(), close)]
+            if not any(DIRECTION.match(item) for item in declared):
+                declared = [part for statement in re.findall(r";\s*((?:input|output|inout)\b[^;]*)", body[close:end])
+                            for _, part in items(statement, 0, len(statement))]
+            direction = None
+            for item in declared:
+                item = re.sub(r"=.*", "", item, flags=re.S).strip()
+                if DIRECTION.match(item):
+                    direction = DIRECTION.match(item).group(1)
+                name = PORT_NAME.search(item)
+                if direction and name:
+                    ports.setdefault(name.group(1), set()).add(direction)
+    return {module: {port: directions.pop() for port, directions in ports.items() if len(directions) == 1}
+            for module, ports in found.items()}
+
+
 # WHAT A LINE HOLDS
-def skipped(line):
-    """Why a line holds no mutant site, or None when it holds code."""
+def skipped(line, role=None):
+    """Why a line holds no mutant site, or None when it holds code. The role is the line's part in an
+    instance, as instance_lines gives it."""
     body = code(line)
     if not line.strip():
         return "blank"
@@ -310,7 +350,30 @@ def skipped(line):
         return "constant declaration"
     if QUIET.match(body):
         return "block keywords"
+    if role and role[0] == "header":
+        return "instance header"
+    if role and role[0] == "end" and body == ");":
+        return "instance end"
+    if role and role[0] == "parameter":
+        return "parameter override"
     return None
+
+
+def connection_skipped(place, role, directions):
+    """'output connection' or 'inout connection' for a port that the instance drives, None for an
+    input; the check fails when the direction cannot be found."""
+    kind, master, instance, port = role
+    if port is None:
+        fail(f"{place} connects {master} {instance} by position or .*, so the direction of its ports "
+             "cannot be found")
+    if master not in directions:
+        fail(f"no declaration of module {master} in the design files or models, so the direction of "
+             f"port .{port} on {place} cannot be found")
+    if port not in directions[master]:
+        fail(f"module {master} declares no port {port} with one direction, so the direction of port .{port} "
+             f"on {place} cannot be found")
+    direction = directions[master][port]
+    return None if direction == "input" else f"{direction} connection"
 
 
 # SITES OF A LINE
@@ -470,6 +533,10 @@ def main():
     subprocess.run(["rm", "-rf", str(out)], check=True)
     mutated_dir.mkdir(parents=True)
     design_texts = [Path(path).read_text() for path in design["files"] if Path(path).is_file()]
+    missing = [path for path in arguments.models if not Path(path).is_file()]
+    if missing:
+        fail(f"no model file {', '.join(missing)}")
+    directions = port_directions(design_texts + [Path(path).read_text() for path in arguments.models])
     types = structs(design_texts)
     constants = typed_constants(design_texts)
     mutants = []
@@ -483,10 +550,20 @@ def main():
         text = (source / name).read_text()
         scope = Scope(text, types, constants)
         resets = reset_lines(text)
+        roles = instance_lines(text)
         lines = text.splitlines()
         for line_number in sorted(added[name]):
             place = f"{name}:{line_number}"
-            reason = skipped(lines[line_number - 1])
+            role = roles.get(line_number)
+            reason = skipped(lines[line_number - 1], role)
+            if not reason and role and role[0] == "several":
+                unread.append(place)
+                continue
+            if not reason and role and role[0] == "port":
+                reason = connection_skipped(place, role, directions)
+            elif not reason and re.match(r"^\s*\.\w+\s*\(", lines[line_number - 1]):
+                fail(f"{place} is a port connection of no instance that could be read, so its direction "
+                     "cannot be found")
             if reason:
                 skips.append((place, reason))
                 continue

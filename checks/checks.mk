@@ -266,19 +266,19 @@ CAPACITY_SETS ?= 128
 CAPACITY_FAULT_RTL ?= $(ECO_SRC)/rtl/files.f
 CAPACITY_FAULT = ^FAIL capacity: [1-9][0-9]* misses in the second visit
 
-# $(call capacity_bench,FILE LIST,FOLDER) builds the bench with the RTL of FILE LIST in FOLDER.
-define capacity_bench
-	@mkdir -p $(2)
+# $(call bench_binary,FILE LIST,BENCH FILES,FOLDER) builds the bench on the RTL of FILE LIST in FOLDER.
+define bench_binary
+	@mkdir -p $(3)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --top-module $(TOP)_tb -Mdir $(2) -f $(1) checks/clock_gate_cell.sv $(MODELS) $(BENCH_FILES) \
-	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	  --top-module $(TOP)_tb -Mdir $(3) -f $(1) checks/clock_gate_cell.sv $(MODELS) $(2) \
+	  > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
 endef
 
 $(CAPACITY_DIR)/obj/V$(TOP)_tb: $(RTL_FILES) $(RTL_SOURCES) $(MODELS) $(BENCH_FILES) checks/clock_gate_cell.sv
-	$(call capacity_bench,$(RTL_FILES),$(@D))
+	$(call bench_binary,$(RTL_FILES),$(BENCH_FILES),$(@D))
 
 $(FAULT_DIR)/capacity/obj/V$(TOP)_tb: $(CAPACITY_FAULT_RTL) $(MODELS) $(BENCH_FILES) checks/clock_gate_cell.sv
-	$(call capacity_bench,$(CAPACITY_FAULT_RTL),$(@D))
+	$(call bench_binary,$(CAPACITY_FAULT_RTL),$(BENCH_FILES),$(@D))
 
 capacity: $(CAPACITY_DIR)/obj/V$(TOP)_tb
 	@rm -f $(CHECK_DIR)/capacity.txt $(CAPACITY_DIR)/*.txt
@@ -562,11 +562,20 @@ $(CHANGED_FAULT_DIR)/coverage/report.json: $(CHANGED_FAULT_COPY)
 	signoff run $(CHANGED_FAULT_DIR)/signoff.toml --only lock,design,bench,coverage --out $(@D) \
 	  > $(CHANGED_FAULT_DIR)/coverage.log 2>&1 || { tail -20 $(CHANGED_FAULT_DIR)/coverage.log; exit 1; }
 
+# A third test patch reads two clock gate instances as added on the first patch's copy. Their header
+# and closing lines hold no point, and the coverage check must still fail on the unreached flag.
+# Without the cell models the mutant check cannot find the direction of the cell's ports.
+CHANGED_INSTANCE_PATCH = tests/cases/changed_code/instances.patch
+CHANGED_FAULT_STRUCTURAL = ^FAIL changed_coverage: 1 of the changed lines .*rtl/txc_head_ctrl.sv:73 \(if\).* structural lines without a point
+CHANGED_FAULT_DIRECTION = ^FAIL changed_mutants: no declaration of module ICGx1_ASAP7_75t_R .* port \.CLK on rtl/txc_clock_gate.sv:10
+
 changed_coverage_fault: $(CHANGED_FAULT_DIR)/coverage/report.json
 	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_FAULT_PATCH) \
 	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/coverage/coverage,$(CHANGED_FAULT_COVERAGE))
 	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_FAULT_PATCH) \
 	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/missing/coverage,$(CHANGED_FAULT_MISSING))
+	$(call fault_check,changed_coverage,60,python3 checks/changed_coverage.py $(CHANGED_INSTANCE_PATCH) \
+	  $(CHANGED_FAULT_DIR)/src $(CHANGED_FAULT_DIR)/coverage/coverage,$(CHANGED_FAULT_STRUCTURAL))
 
 # A second test patch splits an assignment over two lines, which the mutant generator must name
 # rather than pass over.
@@ -581,6 +590,9 @@ changed_mutants_fault: $(CHANGED_FAULT_COPY) $(CHANGED_UNREAD_DIR)/src/design.js
 	$(call fault_check,changed_mutants,60,python3 checks/changed_mutants.py --patch $(CHANGED_UNREAD_PATCH) \
 	  --source $(CHANGED_UNREAD_DIR)/src --design $(CHANGED_UNREAD_DIR)/src/design.json \
 	  --out $(CHANGED_UNREAD_DIR)/bench --list,$(CHANGED_FAULT_UNREAD))
+	$(call fault_check,changed_mutants,60,python3 checks/changed_mutants.py --patch $(CHANGED_INSTANCE_PATCH) \
+	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) \
+	  --out $(CHANGED_FAULT_DIR)/instances --list,$(CHANGED_FAULT_DIRECTION))
 	$(call fault_check,changed_mutants,900,python3 checks/changed_mutants.py --patch $(CHANGED_FAULT_PATCH) \
 	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) --out $(CHANGED_FAULT_DIR)/bench \
 	  --threads $(THREADS) --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))

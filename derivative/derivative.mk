@@ -73,7 +73,34 @@ derivative_bench: derivative_sources
 .PHONY: derivative_sources derivative_synth derivative_floorplan derivative_place derivative_cts \
         derivative_route derivative_layout derivative_handoff derivative_equivalence \
         derivative_equivalence_placed derivative_bench derivative_floorplan_check \
-        derivative_floorplan_check_faults
+        derivative_floorplan_check_faults derivative_streams derivative_streams_fault
+
+# RELEASE 1.2'S STREAMS
+# The bench and model patches only add, so at the default set count every bench run of release 1.2
+# must give the same log with them as without. Both benches run on release 1.2's RTL; the bad input
+# runs the patched bench at +sets=256, where the walk outlasts release 1.2's.
+STREAMS_DIR = $(DERIVATIVE_BUILD)/streams
+STREAMS_PATCHES = $(ECO_PATCHES) $(addprefix $(DERIVATIVE_DIR)/,tb.patch model.patch)
+streams_bench_files = $(addprefix $(1)/,model/txc_ref_model.sv tb/kokanee_txc_stimulus.sv tb/kokanee_txc_tb.sv)
+streams_runs = $$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  $(ECO_SRC)/design.json | sed 's/.*/"&"/' | tr '\n' ' ')
+
+$(STREAMS_DIR)/src/design.json: $(STREAMS_PATCHES) $(ECO_COPIED)
+	$(call patched_copy,$(STREAMS_DIR)/src,$(STREAMS_PATCHES))
+
+$(STREAMS_DIR)/reference/V$(TOP)_tb: $(ECO_SRC)/design.json $(MODELS)
+	$(call bench_binary,$(ECO_SRC)/rtl/files.f,$(call streams_bench_files,$(ECO_SRC)),$(@D))
+
+$(STREAMS_DIR)/patched/V$(TOP)_tb: $(STREAMS_DIR)/src/design.json $(ECO_SRC)/design.json $(MODELS)
+	$(call bench_binary,$(ECO_SRC)/rtl/files.f,$(call streams_bench_files,$(STREAMS_DIR)/src),$(@D))
+
+derivative_streams: $(STREAMS_DIR)/reference/V$(TOP)_tb $(STREAMS_DIR)/patched/V$(TOP)_tb
+	eval bash checks/same_streams.sh $^ $(STREAMS_DIR)/runs $(streams_runs)
+
+derivative_streams_fault: $(STREAMS_DIR)/reference/V$(TOP)_tb $(STREAMS_DIR)/patched/V$(TOP)_tb
+	if eval bash checks/same_streams.sh $^ $(STREAMS_DIR)/fault $(streams_runs) -- +sets=256 \
+	  > $(STREAMS_DIR)/fault.log; then cat $(STREAMS_DIR)/fault.log; echo "same_streams passed its bad input"; exit 1; fi
+	grep -E '^FAIL same_streams: 12 of 12 runs differ' $(STREAMS_DIR)/fault.log
 
 # TRIAL REPORTS
 # Worst paths by group on a saved stage of the derivative, as for the speed grade.

@@ -441,9 +441,10 @@ build folder of its own, and the released builds stay as they were.
   one names every folder again.
 - Trial report. ``make grade_trial_placement`` (or any saved stage) times
   the stage at SS with the open timer on the stage's own parasitics and
-  splits the paths into seven groups, with paths at SRAM pins apart from
+  splits the paths into eight groups, with paths at SRAM pins apart from
   those between flops, since the SRAMs' fixed access and setup leave them
-  less room.
+  less room (``flow/trial_paths.tcl``; run 19 had seven, before SRAM-to-SRAM
+  paths got a group of their own).
 
 What limited and what moved (run 19). Timed at 0.833 ns, release 1.1's
 routed layout missed by 38.1 ps on the tag path and by 34.1 ps on the
@@ -455,6 +456,53 @@ gained 1,215 cells at placement. The clock tree came out 15 ps longer at SS
 every stage, as its budget sets it (rst_n at 281 ps keeps its 63 ps). Power
 rose with the clock, from 83.99 to 94.74 mW, but energy a cycle only from
 78.7 to 78.9 pJ.
+
+A derivative with its own floorplan
+-----------------------------------
+
+Release 1.4 has fourteen SRAMs of other masters and an outline of its own,
+so it needs more than a grade's parameters. It is still a full build of the
+released scripts in its own folder (``build/32k``), and every setting it
+changes enters as a file or make variable whose default is the base's. The
+released configurations rebuilt with these in place give run 20's DEFs byte
+for byte (md5 7c74c900, 26e986db and 7a6dc088 at commit 63b6e72).
+
+- Technology lists. ``TECH_CHANGES`` names a file that the technology
+  set-up reads over its own lists (``derivative/32k/tech.tcl``, the SRAM
+  list), written to the derivative's own ``TECH_DIR``.
+- Macro placement. ``flow/floorplan.tcl`` sources the script that
+  ``FLOORPLAN_MACROS`` names: ``flow/macros.tcl`` (the base's slices,
+  moved there unchanged) or ``derivative/32k/macros.tcl``. Each sets
+  ``l2_pins_top``, where the west edge's miss and fill pins end and the scan
+  ports begin, so that the pin order stays release 1.2's.
+- Settings. ``derivative/32k/settings.tcl`` (read last, as a grade's is)
+  sets the tag master, two data SRAMs a bank, the orientations that the
+  guards and the floorplan check allow (R0, MY and MX), the column
+  arrangement that the floorplan check judges, and the spare pitch.
+- Outline. ``OUTLINE`` is empty until the derivative's RTL freeze, so the
+  floorplan sizes the L from the derivative's netlist by the base's rule.
+
+Mirrored SRAMs. Way 0 is mirrored in y (MX) over way 1, so that both ways'
+address and enable pins meet at the column's middle. A fakeram's M4 pins sit
+on the tracks only when its origin does in R0, so a mirrored one is moved by
+twice the tracks' offset less its height, 24 nm here, or the router finds no
+access point on its pins (DRT-0073, run 21).
+
+Spare cells. ``flow/spares.tcl`` runs at the end of the placement stage when
+``spare_pitch`` is above zero. On a grid centred on the core it adds a group
+at each point with room, or at the nearest free spot within a quarter pitch
+where the point falls in an SRAM's halo, the notch or the core's edge, so
+that the channels between the columns get groups too. Each group's inputs,
+flop clocks included, hang on one tie-low cell. The placed cells are locked
+while detailed placement legalizes the spares, and the spares are then
+fixed. The gates and tie nets are marked don't-touch so that repair neither
+sizes nor removes them. The flops are not, since a don't-touch flop stops
+the tree builder. The guard on unconstrained logic passes a warning that
+lists spare flop pins and nothing else, and the floorplan check's scan
+cover leaves ``spare_*`` out. ``make spare_cells`` checks groups, grid,
+spacing, reach, ties, open outputs and flops on a configuration's final DEF,
+with four bad layouts (``make spare_cells_fault``). A metal-only ECO must
+clear a tie net's don't-touch before it connects a spare to it.
 
 What failed and how it was met
 ------------------------------

@@ -345,11 +345,15 @@ eco_checks = CHECK_DIR=$(1) RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(eco_bench_file
 ECO_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
 
 # $(call config_run,CONFIGURATION,SIGN-OFF FOLDER,NAME,CHECK FOLDER) signs a configuration other than the
-# base, with its log and exit code as build/signoff/NAME.log and NAME.exit.
+# base, with its log and exit code as build/signoff/NAME.log and NAME.exit, and SIGNOFF_FLAGS_NAME as
+# its flags. The derivative is not released yet, so --record leaves its rows out until its signing run.
+SIGNOFF_FLAGS_bc1_rgb = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1200 = $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_32k = $(filter-out --record,$(SIGNOFF_FLAGS))
 define config_run
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(4)/*.txt
-	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) > $(BUILD)/signoff/$(3).log 2>&1; \
+	signoff run $(1) $(SIGNOFF_FLAGS_$(3)) --out $(2) > $(BUILD)/signoff/$(3).log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/$(3).exit; tail -n 1 $(BUILD)/signoff/$(3).log
 endef
 

@@ -12,8 +12,9 @@ DERIVATIVE_PNR = $(DERIVATIVE_BUILD)/pnr
 DERIVATIVE_CONFIG = signoff/$(TOP)_$(DERIVATIVE).toml
 DERIVATIVE_PATCHES = $(ECO_PATCHES) $(addprefix $(DERIVATIVE_DIR)/,design.patch rtl.patch tb.patch model.patch)
 DERIVATIVE_SETS = 256
-# Outline frozen at the derivative's RTL freeze; empty computes it from the derivative's netlist.
-DERIVATIVE_OUTLINE =
+# Outline frozen at the derivative's RTL freeze: the value that its first synthesis gave at 47 %
+# (die width and height, notch width and height, um). Empty computes it again from the netlist.
+DERIVATIVE_OUTLINE = 311.040 207.360 124.416 92.880
 
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory \
   BUILD=$(DERIVATIVE_BUILD) TECH_DIR=$(DERIVATIVE_BUILD)/tech TECH_CHANGES=$(DERIVATIVE_DIR)/tech.tcl \

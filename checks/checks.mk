@@ -459,7 +459,7 @@ derivative_checks = $(addprefix -o ,$(DERIVATIVE_KEPT)) \
   SCAN_DB=$(DERIVATIVE_PNR)/7_eco.odb SCAN_CHAINS=$(DERIVATIVE_PNR)/chains.txt FINAL_DB=$(DERIVATIVE_PNR)/7_eco.odb \
   SIGNOFF_OUT=$(2) STAGES="$(STAGES)" DECODERS8_TESTS="latency workload bc1_mode" \
   BENCH_PLUSARGS=+sets=$(DERIVATIVE_SETS) POWER_TARGET_MW=$(DERIVATIVE_POWER_MW) \
-  POWER_FAULT_REPORT=$(DERIVATIVE_POWER_FAULT_REPORT) CHANGED_PATCH=$(DERIVATIVE_DIR)/rtl.patch \
+  POWER_FAULT_REPORT=$(DERIVATIVE_POWER_FAULT_REPORT) CHANGED_PATCH=$(DERIVATIVE_DIR)/rtl.patch CHANGED_CHECKERS=$(DERIVATIVE_DIR)/data_bank_check.sv \
   CHANGED_SOURCE=$(DERIVATIVE_SRC) CAPACITY_SETS=$(DERIVATIVE_SETS) \
   SPARE_DEF=$(DERIVATIVE_PNR)/7_eco.def SPARE_CHAINS=$(DERIVATIVE_PNR)/chains.txt
 
@@ -527,6 +527,10 @@ CHANGED_PATCH ?= $(ECO_RTL_PATCH)
 CHANGED_SOURCE ?= $(ECO_SRC)
 CHANGED_COVERAGE ?= $(SIGNOFF_OUT)/coverage
 CHANGED_DIR = $(CHECK_DIR)/changed_mutants
+# Checks of a configuration's own that the mutants' bench compiles beside the bench, where a mutant
+# shows nothing at the ports (the derivative's data-bank pin check). Sign-off's bench keeps to the
+# ports, so they stay out of its file list.
+CHANGED_CHECKERS ?=
 
 # A speed grade's own RTL patches, named in CHANGED_UNCOVERED, add lines that CHANGED_PATCH does not
 # hold. Both checks then fail at once instead of judging part of the change.
@@ -541,12 +545,12 @@ changed_coverage:
 	@bash checks/verdict.sh $(CHECK_DIR) changed_coverage report
 
 # One bench holds every mutant, so the time-out covers a build of some minutes and the runs.
-changed_mutants: $(MODELS)
+changed_mutants: $(MODELS) $(CHANGED_CHECKERS)
 	@rm -f $(CHECK_DIR)/changed_mutants.txt $(CHANGED_DIR)/*.txt
 	-@$(call own_check,changed_mutants,900,$(CHANGED_DIR)/mutants.log,$(call changed_stop,changed_mutants)\
 	  python3 checks/changed_mutants.py --patch $(CHANGED_PATCH) --source $(CHANGED_SOURCE) \
 	  --design $(CHANGED_SOURCE)/design.json --out $(CHANGED_DIR)/bench --threads $(THREADS) \
-	  --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS))
+	  --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS) $(CHANGED_CHECKERS))
 	@bash checks/verdict.sh $(CHECK_DIR) changed_mutants mutants
 
 # The bad input is a test patch on the base sources, whose flag is set on a line that is never

@@ -376,6 +376,77 @@ targets and the changed plan, with these results.
        that the grade is not signed off.
      - The grade's signing run and its pending rows (run 20: 21.6% mean
        error, 52.3% of nets within 20%).
+   * - R25
+     - high
+     - The first plan made the set count a bench parameter with release
+       1.2's default. Sign-off builds the bench from the design description,
+       which passes plusargs but no parameter, so every sign-off run of the
+       derivative would simulate 128 sets against a 256-set block: the walk
+       holds ``req_ready`` low for 256 cycles, the monitor stops the run
+       about 133 cycles after reset, and bench, gate simulation, coverage
+       and mutants all fail, while the model picks sets from bits [8:2].
+     - The set count is a plusarg, ``+sets``, read as ``+decoders`` is, with
+       128 as its default. The derivative's design description passes
+       ``+sets=256`` to every bench run, and every own check that simulates
+       the derivative passes it. The stimulus's set field, the model's index
+       split, the monitor's walk bound and the walk's end sets follow it.
+     - The derivative's twelve bench runs under sign-off at 256 sets (run
+       22), and ``make derivative_streams``: release 1.2's twelve runs give
+       byte-equal logs with and without the patches at the default, and its
+       bad input (the patched bench at 256 sets on release 1.2) fails all
+       twelve.
+   * - R26
+     - medium
+     - The first plan built the derivative as the speed grade is. The
+       released floorplan script looks for ten SRAMs of the base's masters,
+       stacks each tag on its data bank and keeps the FIFO SRAMs below the
+       slices, and the floorplan guards and check allow only R0 and MY,
+       while the plan needs MX for way 0.
+     - The derivative's SRAM list, arrangement and orientations enter as its
+       own macro script (``derivative/32k/macros.tcl``) and settings whose
+       defaults are the base's, with the FIFO SRAMs under the merge in the
+       east part. Releases 1.1, 1.2 and 1.3 are rebuilt and compared byte
+       for byte.
+     - The derivative's floorplan check (23 of 23, run 21), and the rebuilt
+       routed DEFs of the three released configurations against run 20's
+       (run 22).
+   * - R27
+     - medium
+     - About 32 spare groups of two scan flops leave about 64 scan flops out
+       of the chains, and the project's scan-cover check fails whenever a
+       scan flop is missing from the chain file.
+     - The project's scan checks name ``spare_*`` as their one exception,
+       with its reason, and a check of the derivative counts the spare
+       groups and their spacing.
+     - The derivative's scan shift check and the spare-cell check with its
+       bad inputs (run 22).
+   * - R28
+     - medium
+     - The first plan gave the derivative's power no aim. Sign-off counts
+       each SRAM's Liberty power on top of the estimates, so four more SRAMs
+       and 2.0 mW more of estimates put the derivative near 98 mW, and the
+       power check at 83.8 mW would fail with no listed row. No aim at all
+       would move the aim quietly, the pattern that R17 and R21 rejected.
+     - The aim is release 1.1's 83.8 mW for what the designs share plus
+       what sign-off counts for what the derivative adds: 98.0 mW at TT on
+       the workload, 91.8 pJ a cycle, with a miss listed under the
+       derivative's key.
+     - The derivative's first-pass sign-off and the power check on it (run
+       22); its bad input is a report of 102.4 mW.
+   * - R29
+     - medium
+     - The first plan's last remedy for the tag-to-enable path was a larger
+       outline. At the same proportions the column pitch stays about 30 um,
+       so the wire does not shorten, and only a slice-height outline (about
+       375 x 250 um, 31% utilization) would help, which misses the 47%
+       target.
+     - The remedy is dropped. The path is met by floorplan, then cells, then
+       a registered way select taken through the pipeline model and the
+       throughput and latency runs, and the outline stays at 47%.
+     - The derivative's trial placement report by path group (run 21: the
+       tag-to-enable group +116.9 ps placed, +157.5 ps routed), so no
+       register was added; ``test=workload`` and ``test=latency`` at 256
+       sets give 1,000 quads a kcycle and 10 cycles.
 
 Equivalent mutants
 ------------------

@@ -787,6 +787,15 @@ about 7,100 um2 of cells and 17,157 um2 of SRAMs the plan expects about
 310 x 207 um. The outline is frozen at the derivative's RTL freeze and then
 held as four numbers in the derivative's settings.
 
+RTL freeze. The derivative's first synthesis (run 21: 7,049.4 um2 of cells,
+17,157.0 um2 of SRAMs, 46.92% of a core of 51,590.6 um2) gave, and its RTL
+freeze holds, a die of 311.040 x 207.360 um with the notch 124.416 x
+92.880 um from (186.624, 114.480) to the north-east corner: a die area of
+64,497.3 um2 as sign-off measures it, the bounding rectangle (release 1.2:
+45,878.7 um2), of which the L covers 52,941.5 um2. ``DERIVATIVE_OUTLINE`` in the
+derivative's make file pins these four numbers, and the first full pass
+(run 22) was laid out with them.
+
 Pins stand on the same edges in the same order as release 1.2's: requests on
 the notch's two inner edges with the clock and scan enable at its inner
 corner, texels on the south edge in tap order, misses and fills on the west

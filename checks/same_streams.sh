@@ -41,7 +41,12 @@ for index in "${!runs[@]}"; do
     echo "FAIL same_streams: the reference bench gave no verdict on ${runs[$index]}"
     exit 1
   fi
-  cmp -s "$out/reference/$index.log" "$out/patched/$index.log" || differ+=("${runs[$index]}")
+  # The simulator's line for $finish names the bench's source file, which lies in another copy for
+  # each bench; that one line is compared with the file's folder taken out.
+  for side in reference patched; do
+    sed -E 's|^- [^ ]*/(tb/[^/ ]+:[0-9]+: Verilog \$finish)$|- \1|' "$out/$side/$index.log" > "$out/$side/$index.cmp"
+  done
+  cmp -s "$out/reference/$index.cmp" "$out/patched/$index.cmp" || differ+=("${runs[$index]}")
 done
 
 if [ ${#differ[@]} -gt 0 ]; then

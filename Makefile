@@ -36,9 +36,10 @@ guards_faults: $(BUILD)/pnr/3_gpl.odb
 # PICTURE FOR THE README AND RUN RECORDS
 # Drawn from the newest layout given, then scaled to about 100 kB.
 PICTURE_DEF ?= $(BUILD)/pnr/4_place.def
-# $(call layout_picture,DEF,FOLDER) draws DEF into $@, with the full-size picture and log in FOLDER.
+# $(call layout_picture,DEF,FOLDER[,TECHNOLOGY FOLDER]) draws DEF into $@, with the full-size picture
+# and log in FOLDER, reading the views of the technology folder given (the base's by default).
 define layout_picture
-	PICTURE_DEF=$(1) PICTURE_FILE=$(2)/layout_full.png TECH_DIR=$(TECH_DIR) \
+	PICTURE_DEF=$(1) PICTURE_FILE=$(2)/layout_full.png TECH_DIR=$(or $(3),$(TECH_DIR)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/report_picture.tcl > $(2)/layout.log 2>&1
 	magick $(2)/layout_full.png -resize 900x -colors 64 $@
 endef

@@ -121,4 +121,4 @@ $(DERIVATIVE_BUILD)/checks/stage_margins/%.spef: FORCE
 # PICTURE OF THE DERIVATIVE'S LAYOUT
 runs/layout_$(DERIVATIVE).png: $(DERIVATIVE_PNR)/7_eco.def flow/report_picture.tcl
 	@mkdir -p $(DERIVATIVE_BUILD)/pictures
-	$(call layout_picture,$<,$(DERIVATIVE_BUILD)/pictures)
+	$(call layout_picture,$<,$(DERIVATIVE_BUILD)/pictures,$(DERIVATIVE_BUILD)/tech)

@@ -148,9 +148,23 @@ lappend requests req_valid req_ready {*}$corner_pins
 for {set bit 255} {$bit >= 0} {incr bit -1} {
   lappend requests "req_data\[$bit\]"
 }
-place_along $requests [list \
-  [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
-  [list $notch_x $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]]
+# A layout that keeps another's pin edges (request_pin_counts, scan_pin_counts) gives each edge piece
+# that layout's number of pins. Sign-off's frozen check counts a pin to the side of the die's
+# bounding rectangle that its centre lies nearest, so the notch's south edge is then cut where that
+# side changes into a western part (the north side's) and an eastern part (the east side's). A pin's
+# centre stands half a pin length below the edge, so that point is die_width - notch_height less
+# half a pin length.
+if {[llength $request_pin_counts] > 0} {
+  set side_change [expr {$die_width - ($die_height - $notch_y) - $::pin_length / 2}]
+  place_along $requests [list \
+    [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
+    [list $notch_x $notch_y $side_change $notch_y $vertical -1] \
+    [list $side_change $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]] 0.0 $request_pin_counts
+} else {
+  place_along $requests [list \
+    [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
+    [list $notch_x $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]]
+}
 
 # Misses and fills face the L2 on the west edge, beside the fill buffer and miss queue. rst_n reaches
 # miss_valid through one AND gate with 93 ps between their port budgets, so it sits right beside it,
@@ -173,7 +187,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 place_along $scans [list \
   [list 0 $l2_pins_top 0 [expr {$die_height - $gap}] $horizontal 1] \
   [list $gap $die_height [expr {$notch_x - $gap}] $die_height $vertical -1] \
-  [list $die_width [expr {$notch_y - $gap}] $die_width $gap $horizontal -1]]
+  [list $die_width [expr {$notch_y - $gap}] $die_width $gap $horizontal -1]] 0.0 $scan_pin_counts
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

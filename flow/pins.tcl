@@ -14,7 +14,22 @@ proc on_track {value layer} {
 # Pins are spread evenly, in list order, along a path of edge pieces {x0 y0 x1 y1 layer inward},
 # where inward is the sign of the step from the edge into the die. A setback moves every pin inward,
 # off the edge, by that many um; the block's floorplan uses none.
-proc place_along {names pieces {setback 0.0}} {
+# With counts, one a piece, each piece takes that many of the names in turn, spread evenly along it.
+proc place_along {names pieces {setback 0.0} {counts {}}} {
+  if {[llength $counts] > 0} {
+    if {[llength $counts] != [llength $pieces]} {
+      error "place_along: [llength $counts] counts for [llength $pieces] edge pieces"
+    }
+    if {[tcl::mathop::+ {*}$counts] != [llength $names]} {
+      error "place_along: counts add up to [tcl::mathop::+ {*}$counts], not [llength $names] pins"
+    }
+    set first 0
+    foreach piece $pieces count $counts {
+      place_along [lrange $names $first [expr {$first + $count - 1}]] [list $piece] $setback
+      incr first $count
+    }
+    return
+  }
   set total 0.0
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1

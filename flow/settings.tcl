@@ -37,6 +37,11 @@ set pin_corner_gap 2.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.5
+# Pins a piece of edge, to keep another layout's pin edges in an outline of other proportions: the
+# requests on the notch's west edge and on the two parts of its south edge, the scan ports on the
+# upper west, north and east edges. Empty spreads each group evenly over its edges.
+set request_pin_counts {}
+set scan_pin_counts {}
 set corner_pins {clk scan_en}
 
 # TAPS

@@ -7,3 +7,11 @@ set tag_slots {3 0 1 2}           ;# bank of each tag slot, north to south
 
 # SPARE CELLS
 set spare_pitch 36.0
+
+# PINS
+# Release 1.2's pins on each edge piece, so that the derivative's wider outline keeps every pin on
+# release 1.2's edge: requests 219 on the notch's west edge, 78 on its south edge west of the point
+# where the die's east side becomes the nearest, 219 east of it; scan ports 10 on the upper west
+# edge, 14 on the north edge and 8 on the east edge (Kokanee-TXC integration notes, Outline and pins).
+set request_pin_counts {219 78 219}
+set scan_pin_counts {10 14 8}

@@ -463,7 +463,7 @@ derivative_checks = $(addprefix -o ,$(DERIVATIVE_KEPT)) \
   CHANGED_SOURCE=$(DERIVATIVE_SRC) CAPACITY_SETS=$(DERIVATIVE_SETS) \
   SPARE_DEF=$(DERIVATIVE_PNR)/7_eco.def SPARE_CHAINS=$(DERIVATIVE_PNR)/chains.txt
 
-signoff_32k_run: derivative_sources derivative_layout | signoff_1200_run
+signoff_32k_run: derivative_sources derivative_layout $(DERIVATIVE_FROZEN_START) | signoff_1200_run
 	$(call config_run,$(DERIVATIVE_CONFIG),$(DERIVATIVE_SIGNOFF_OUT),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks)
 
 signoff_32k: signoff_32k_run

@@ -67,6 +67,14 @@ derivative_equivalence: derivative_synth
 derivative_equivalence_placed: derivative_place
 	$(DERIVATIVE_MAKE) equivalence_placed PLACED_DB=$(DERIVATIVE_PNR)/4_place.odb
 
+# START OF THE FROZEN CHECK
+# Sign-off holds the derivative's pin order against release 1.2's routed layout, read without release
+# 1.2's tag SRAMs, whose views are not the derivative's (derivative/frozen_start.py).
+DERIVATIVE_FROZEN_START = $(DERIVATIVE_BUILD)/frozen/release_1_2.def
+$(DERIVATIVE_FROZEN_START): $(ECO_DEF) derivative/frozen_start.py
+	@mkdir -p $(@D)
+	python3 derivative/frozen_start.py $< $@ fakeram7_128x64
+
 # SIGN-OFF GROUPS OF THE DERIVATIVE
 derivative_bench: derivative_sources
 	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(DERIVATIVE)_bench

@@ -9,8 +9,11 @@ synth = "build/32k/synth/kokanee_txc.v"
 def = "build/32k/pnr/7_eco.def"
 gds = "build/32k/pnr/7_eco.gds"
 
+# The start is release 1.2's routed layout without its four tag SRAMs, fakeram7_128x64, which the
+# derivative does not use and whose views are not the derivative's (make's rule for it in
+# derivative/derivative.mk).
 [frozen]
-start = "build/bc1_rgb/pnr/8_bc1_rgb.def"
+start = "build/32k/frozen/release_1_2.def"
 keep = ["pin_order"]
 reason = """the derivative drops into the parent's floorplan in release 1.2's place, with its pins on the \
 same edges in the same order; its outline, and so its pin positions, are its own"""

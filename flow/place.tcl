@@ -13,7 +13,22 @@ repair_design -case_ports
 detailed_placement
 
 # TIMING
+# With hold_input_nets set, the input ports' nets are left as they are during this repair, so that no
+# port loses its input buffer before the feed-through gates below are built (sign-off's port-buffer
+# rule; the derivative's rst_n, run 22).
+if {$hold_input_nets} {
+  set input_nets [lmap bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    [$bterm getNet] getName
+  }]
+  set_dont_touch $input_nets
+}
 repair_timing -setup -setup_margin $setup_margin(placement)
+if {$hold_input_nets} {
+  unset_dont_touch $input_nets
+}
 source flow/feedthrough.tcl
 detailed_placement
 check_placement

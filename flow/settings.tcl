@@ -42,6 +42,8 @@ set pin_length 0.5
 # upper west, north and east edges. Empty spreads each group evenly over its edges.
 set request_pin_counts {}
 set scan_pin_counts {}
+# 1 leaves the input ports' nets untouched by placement's timing repair (see flow/place.tcl).
+set hold_input_nets 0
 set corner_pins {clk scan_en}
 
 # TAPS

@@ -15,3 +15,8 @@ set spare_pitch 36.0
 # edge, 14 on the north edge and 8 on the east edge (Kokanee-TXC integration notes, Outline and pins).
 set request_pin_counts {219 78 219}
 set scan_pin_counts {10 14 8}
+
+# PORT NETS
+# Placement's repair took rst_n's input buffer away in the derivative's wider die, so that rst_n met
+# its AND gate unbuffered and sign-off's port-buffer rule failed (run 22b).
+set hold_input_nets 1

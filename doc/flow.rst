@@ -479,8 +479,22 @@ for byte (md5 7c74c900, 26e986db and 7a6dc088 at commit 63b6e72).
   sets the tag master, two data SRAMs a bank, the orientations that the
   guards and the floorplan check allow (R0, MY and MX), the column
   arrangement that the floorplan check judges, and the spare pitch.
-- Outline. ``OUTLINE`` is empty until the derivative's RTL freeze, so the
-  floorplan sizes the L from the derivative's netlist by the base's rule.
+- Outline. ``OUTLINE`` was empty until the derivative's RTL freeze, so the
+  floorplan sized the L from the derivative's netlist by the base's rule.
+  ``DERIVATIVE_OUTLINE`` now holds the four numbers of that first sizing.
+- Pins. ``request_pin_counts`` and ``scan_pin_counts`` (empty for the base)
+  give each edge piece release 1.2's number of pins, so that no pin turns a
+  corner onto another edge in the wider outline. Sign-off's frozen check
+  counts a pin to the side of the die's bounding rectangle nearest its
+  centre, so the notch's south edge is cut where that side changes, half a
+  pin length west of ``die_width - notch_height``. Spread evenly, four scan
+  ports, ``req_data[292]`` and the side change moved, and the frozen check
+  failed eleven pins (run 22).
+- Frozen start. Release 1.2's routed DEF places its fakeram7_128x64 tags,
+  whose views the derivative does not read, so sign-off could not load it
+  as the derivative's start. ``derivative/frozen_start.py`` writes a copy
+  without those four instances and without nets and wires; the pins are
+  release 1.2's line for line.
 
 Mirrored SRAMs. Way 0 is mirrored in y (MX) over way 1, so that both ways'
 address and enable pins meet at the column's middle. A fakeram's M4 pins sit

@@ -473,3 +473,94 @@ Flat sign-off of the grade (run 20) gave setup +4.5 ps at SS on ``rst_n`` to
 at FF and a port skew of 9.0 ps. These are estimates, since they rest on the
 SRAMs' typical views.
 
+
+Release 1.4: the 32 KB derivative (first pass)
+----------------------------------------------
+
+Release 1.4 is release 1.2 with twice the cache (Kokanee-TXC specification,
+section Release 1.4: the 32 KB derivative). Its ports, port budgets, clock,
+modes and scan ports are release 1.2's, and its interface differs only in
+the length of the tag walk (Kokanee-TXC interface, Release 1.4: the 32 KB
+derivative): after ``rst_n`` rises, and after an invalidate, ``req_ready``
+stays low for the 256 cycles of the walk, where release 1.2 takes 128. A
+parent that waits for ``req_ready`` needs no change; one that counts cycles
+after reset must count 256.
+
+Its layout is a first pass, laid out and signed as run 22 describes; it is
+not released, and its hand-off views are not yet meant for a parent. What
+follows is what a parent's floorplan needs from it now.
+
+Outline. The die is an L of 311.040 x 207.360 um, frozen with the RTL, with
+the notch of 124.416 x 92.880 um from (186.624, 114.480) to the north-east
+corner: 64,497.3 um2 of bounding rectangle, 52,941.5 um2 of L. The notch
+again holds no rows, cells, pins, wires or straps and is meant for the
+address unit.
+
+Pins. Layers, shapes, edges and order are release 1.2's, with the same
+number of pins on each edge piece as release 1.2; sign-off's frozen check
+holds edge and order against release 1.2's routed layout. Centres in um, from
+run 22's routed DEF:
+
+=======================  =====  ================================================  ===================
+Edge                     Layer  Ports, in order                                   Centres (um)
+=======================  =====  ================================================  ===================
+notch west, x = 186.624  M4     ``req_data[511]`` down to ``req_data[293]``,      y = 205.164 to
+                                north to south                                    114.684
+notch south, y = 114.48  M5     ``req_data[292]`` down to ``req_data[256]``,      x = 186.828 to
+                                ``req_valid``, ``req_ready``, ``clk``,            308.844
+                                ``scan_en``, ``req_data[255]`` down to
+                                ``req_data[0]``, west to east
+south, y = 0             M5     ``tex_valid``, ``tex_ready``, ``tex_quad[0]``     x = 2.316 to
+                                to ``[7]``, ``tex_data[0]`` to ``[511]``,         308.748
+                                west to east
+west, lower              M4     ``rst_n``, ``miss_valid``, ``miss_addr[0]`` to    y = 118.380 to
+                                ``[31]``, ``fill_valid``, ``fill_data[0]`` to     2.364
+                                ``[127]``, north to south
+west, upper              M4     ``scan_in[0]``, ``scan_out[0]`` to                y = 124.956 to
+                                ``scan_in[4]``, ``scan_out[4]``, south to north   201.132
+north, y = 207.36        M5     ``scan_in[5]``, ``scan_out[5]`` to                x = 8.508 to
+                                ``scan_in[11]``, ``scan_out[11]``, west to east   178.092
+east, x = 311.04         M4     ``scan_in[12]``, ``scan_out[12]`` to              y = 105.564 to
+                                ``scan_in[15]``, ``scan_out[15]``, north to       8.892
+                                south
+=======================  =====  ================================================  ===================
+
+The pins of the notch's south edge are spread over two parts: the 78 from
+``req_data[292]`` to ``req_data[219]`` west of x = 217.910 um, at a pitch of
+about 0.40 um, and the 219 from ``req_data[218]`` to ``req_data[0]`` east of
+it, at about 0.41 um. Sign-off's frozen check gives each pin the side of the
+die's bounding rectangle that its centre lies nearest, and in release 1.2 the
+side changes between those two pins; spread evenly over the wider notch,
+the change fell one pin further west and the check failed (run 22). ``clk``
+stands 15.9 um east of the notch's inner corner, next to ``scan_en``.
+
+SRAMs. Fourteen, each with its pins on its west edge (lower-left corners of
+the placed macros, orientation as in the DEF):
+
+==========================  =================  ============================  ======
+Instance                    Macro              Origin (um)                   Orient
+==========================  =================  ============================  ======
+``u_data_bank_N.u_way0``    fakeram_256x128    x = 21.168, 57.888, 131.760,  FS
+                                               168.480 for N = 0 to 3;
+                                               y = 120.744
+``u_data_bank_N.u_way1``    fakeram_256x128    the same x; y = 36.720        N
+``u_tag_bank_N.u_ram``      fakeram_256x64     x = 94.608; y = 164.160 (3),  N
+                                               120.960 (0), 77.760 (1),
+                                               34.560 (2)
+``u_fifo.u_ram_0.u_ram``    fakeram7_64x256    (216.000, 43.200)             FN
+``u_fifo.u_ram_1.u_ram``    fakeram7_64x256    (276.480, 43.200)             N
+==========================  =================  ============================  ======
+
+Scan. Sixteen chains hold the 13,114 flops of the layout, in the
+derivative's own chain file: chains 2 to 4, 6 to 8, 10 and 13 to 15 hold 820
+flops and keep a bit's polarity, chains 0, 1, 5, 9, 11 and 12 hold 819 and
+invert it. The 80 flops of the spare groups (``spare_*``) are out of the
+chains, with their clocks tied low.
+
+Clock. The derivative's hand-off sessions (run 22c, ``make
+derivative_handoff``) measured a mean arrival at the registers of 277.2 ps
+at SS and 173.7 ps at FF, 54 ps and 34 ps more than release 1.2's 223.5 ps
+and 139.6 ps: the tree spans a die 19% wider and taller (22a's layout gave
+273.4 ps and 172.9 ps). A parent balanced to release 1.2 must
+take the derivative's ``clk`` pin with these insertion delays instead.
+These figures rest on the SRAMs' typical views and are estimates.

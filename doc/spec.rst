@@ -800,8 +800,11 @@ Pins stand on the same edges in the same order as release 1.2's: requests on
 the notch's two inner edges with the clock and scan enable at its inner
 corner, texels on the south edge in tap order, misses and fills on the west
 edge, and scan ports on the edges that no interface uses. Sign-off holds the
-order against release 1.2's routed layout; the positions follow the new
-outline.
+edge and order of every pin against release 1.2's routed layout; the
+positions follow the new outline. Each edge piece takes release 1.2's number
+of pins (the derivative's settings), since spread evenly over the longer
+edges the scan ports and the notch's pins would turn the corners at other
+ports.
 
 Floorplan
 ~~~~~~~~~

@@ -5,7 +5,7 @@ One row per run that decided something. Times are at the slow corner (SS,
 0.63 V, 100 C) in the ``func`` mode with 5% derates, 10% on the SRAMs and
 30 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
 timing views are estimates. Area is standard cells with taps and buffers,
-without the 10,174.7 um2 of SRAMs.
+without the 10,174.7 um2 of SRAMs (17,157.0 um2 in the 32 KB derivative's rows).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +227,51 @@ without the 10,174.7 um2 of SRAMs.
      - 2
      - 0
      - 8,977.1 / 8,989.0
+   * - 21 derivative 32k, trial placement
+     - 97d2120
+     - routed, ECO stage, GDS
+     - +2.4 placed, +4.1 routed
+     - 0
+     - +2.3 (FF, router's timer)
+     - 0
+     - not run
+     - 8,787.0 placed
+   * - 22a derivative 32k, first full pass
+     - 614243e
+     - sign-off: frozen and record fail
+     - +4.2
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 9,267.4
+   * - 22b derivative 32k, pins a piece of edge
+     - fd0e46c
+     - sign-off: electrical, record fail (mutants error, passed rerun)
+     - +8.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 9,353.7
+   * - 22c derivative 32k, input nets held
+     - 79eba68
+     - sign-off: record fails only
+     - +4.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 9,385.6
+   * - 22 releases 1.1 to 1.3 signed again
+     - 614243e
+     - SIGNOFF PASS, equal to run 20
+     - +4.3 / +4.3 / +4.5
+     - 0
+     - +8.3 / +7.5 / +8.5 (FF)
+     - 2 / 2 / 3
+     - 0
+     - 8,977.1 / 8,989.0 / 9,025.8
 
 RTL freeze
 ----------
@@ -276,3 +321,5 @@ Records
    18_release_1_2
    19_grade_first_pass
    20_release_1_3
+   21_derivative_trial
+   22_derivative_first_pass

@@ -30,10 +30,17 @@ of its own. Its sources are release 1.2's patched copy with the grade's
 period on top (`grade/1200/`), and it runs the released flow in `build/1200`
 with its own functional SDC. See the section on release 1.3 below.
 
+Release 1.4 is the 32 KB derivative of release 1.2 (configuration
+`kokanee_txc_32k`): four banks of 256 sets of two ways, fourteen SRAMs, and
+an L of its own, with release 1.2's function, interface, port budgets,
+clock, modes, scan and clock gating. It has reached its RTL freeze and a
+first full pass through sign-off, and is not released; see the section on
+release 1.4 below.
+
 ## Targets and results
 
 Figures of releases 1.1 and 1.2 are from run 18 (`runs/18_release_1_2.rst`),
-and run 20 rebuilt both layouts byte for byte and repeated every figure. Run
+and runs 20 and 22 rebuilt both layouts byte for byte and repeated every figure. Run
 18 was a clean clone beside
 the locked limits, built from RTL to GDS at eight threads by `make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`, `make eco_handoff` and
@@ -66,12 +73,31 @@ specification's macro powers, so they are estimates.
 ## Status
 
 No release is signed off. The sign-off command gives SIGNOFF PASS on all
-three configurations in run 20, with `--release` as well, but the RC correlation of worst sink delay
+three released configurations in run 20, with `--release` as well, and again
+in run 22 on a tree rebuilt byte for byte, but the RC correlation of worst sink delay
 misses on all three, and the power aim of 83.8 mW on releases 1.1 and 1.2,
 by 0.16 mW (release 1.1) and 0.19 mW (release 1.2). They stand in
 `signoff/pending`. Releases are named by their commit in the release table
 (`doc/releases.rst`): release 1.0 is commit 34bea6980f94, release 1.1
 commit 8f76a01, release 1.2 commit 43b22d8 and release 1.3 commit 70de84e.
+
+Release 1.4, the 32 KB derivative, at its RTL freeze (runs 21 and 22; figures
+of run 22c, commit 79eba68):
+- closed: the specification's section for the derivative, the interface
+  and integration notes (the 256-cycle walk, outline, pins, SRAM list,
+  clock), the plan review rows R25 to R29 with what covers each; the bench
+  and model patches, written before the RTL patch, with release 1.2's twelve
+  runs byte-equal at the default `+sets` (`make derivative_streams`); the
+  RTL patch with all 17 changed lines and branches reached and 38 of 38
+  mutants caught; the capacity case (0 misses on the second visit, 784 on
+  release 1.2); the trial, floorplan and spare cells (run 21); the first
+  full pass to GDS and whole sign-off; the outline frozen and pinned; the
+  three released configurations rebuilt byte for byte and signed again;
+- open: sign-off's record rows (written by its signing run), the power aim
+  (101.83 mW against 98.0 mW), RC correlation of worst sink delay
+  (21.4% mean error, 52.7% of nets within 20%), the stage margin of input paths from the clock tree to global
+  route (43.1 ps lost of 40), and the routed SLVT share (10.0%, within the 25%
+  limit but above the base's 6.5%). See the release 1.4 section.
 
 Closed in release 1.3 (runs 19 and 20):
 - the specification's section for the grade (clock, port budgets with
@@ -195,6 +221,61 @@ estimates.
 | Stage margins, by path group | loss per stage within its margin | met; worst use 44.6 ps of 50 (input to register, placement to clock tree) |
 | Timer agreement | flow's timer within 3 ps of sign-off's after the tree | met at every stage |
 
+## Release 1.4: the 32 KB derivative (first pass)
+
+![Routed layout of the derivative](runs/layout_32k.png)
+
+Release 1.4 is release 1.2 with twice the cache, configuration
+`kokanee_txc_32k`: four banks of 256 sets of two ways, the tag banks on
+fakeram_256x64 and each data bank on two fakeram_256x128, one a way,
+fourteen SRAMs in all. Its sources are release 1.2's patched copy with the
+patches of `derivative/32k/` on top, and it runs the released flow in
+`build/32k` with its own SRAM list, macro script, settings and spare cells
+(specification, section Release 1.4: the 32 KB derivative). The picture is
+run 22's routed layout: five SRAM columns in the west leg (each bank's way 0
+mirrored over its way 1, the tag column between banks 1 and 2), the FIFO
+SRAMs under the merge, the south band below.
+
+RTL freeze. The outline is frozen at its first synthesis's sizing (run 21):
+311.040 x 207.360 um with the notch 124.416 x 92.880 um, a die area of
+64,497.3 um2 by sign-off's measure (52,941.5 um2 of L), 46.92% utilization
+of the L's core at the first synthesis. `DERIVATIVE_OUTLINE` pins it.
+No report of the first pass called for an RTL change.
+
+Figures are from run 22 (`runs/22_derivative_first_pass.rst`), the layout
+of commit 79eba68 (22c), signed as described there. It is not signed off:
+sign-off's record check has no rows for it until its signing run, and the
+power aim, the RC correlation of worst sink delay and the stage margin of
+input paths at global route miss (rows under `kokanee_txc_32k.` in
+`signoff/pending`). Timing, power and IR figures rest on the SRAMs'
+typical-only views and the specification's SRAM powers, so they are
+estimates.
+
+| Target | Limit | Release 1.4, derivative (run 22c) |
+|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, record failed (no rows before its signing run) |
+| Setup, func mode, 0.937 ns | WNS >= 0 at every corner | SS +4.5 ps (reset feed-through; `rst_n` to the fill buffer +15.5), TT +22.0, FF +32.0 |
+| Hold, func mode | WNS >= 0 at every corner | SS +29.0 ps, TT +19.1, FF +9.0 |
+| Setup and hold, shift mode | WNS >= 0 at 10 ns | setup +3,791 ps at SS, hold +9.0 ps at FF |
+| Port budgets and skew | release 1.2's | met; port skew 14.7 ps (at most 46.9) |
+| Clock slew | <= 60 ps at TT | 40.5 ps; skew 25.3 ps |
+| Hit throughput | >= 990 quads per 1000 cycles | 1000 |
+| Hit latency | <= 13 cycles | 10 (11 with 8 decoders) |
+| Cells | about 49,900, at most 100,000 | 49,971 synthesized, 67,099 placed (680 of them spare cells) |
+| SLVT share | <= 25% of cells | 4.2% synthesized, 10.0% routed |
+| Starting utilization | 47% of the L at the first synthesis | 46.92% (run 21) |
+| Die area | the frozen outline | 64,497.3 um2 bounding, 52,941.5 um2 of L (311.040 x 207.360 um, notch 124.416 x 92.880 um) |
+| Pin edges and order | release 1.2's (frozen check) | met, 0 changes |
+| Static IR drop | <= 3% per rail | 0.46% VDD, 0.44% VSS |
+| Power at TT on the workload | <= 98.0 mW (91.8 pJ a cycle) | 101.83 mW, 95.4 pJ (**not met**, pending) |
+| Capacity case | 0 misses on the second visit of 1,536 blocks | 0 (release 1.2: 784) |
+| RC correlation, capacitance | 10% mean, 90% of nets within 20% | 8.5% mean error, 90.7% of nets within 20% (met) |
+| RC correlation, worst sink delay | 10% mean, 90% of nets within 20% | 21.4% mean error, 52.7% within 20% (**not met**, pending) |
+| Stage margins, by path group | loss per stage within its margin | input to register lost 43.1 ps of 40 from the clock tree to global route (**not met**, pending: hold padding on the fill buffer's input path); the other groups within their margins |
+| Timer agreement | flow's timer within 3 ps of sign-off's after the tree | met at every stage: worst slack, feed-through and port ends within 3.0 ps |
+| Changed code | 100% of the patch's lines and branches, every mutant caught | 17 lines, all reached; 38 of 38 mutants caught |
+| Spare cells | about 1% of placed cells on a grid of about 40 um | 40 groups, 680 cells (1.22% of logic cells) on 36 um; check 8 of 8 |
+
 ## Building
 
 The flow runs on the installed tools. The sign-off command `signoff` is the
@@ -211,7 +292,7 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 | `make synth` | netlist in `build/synth/` |
 | `make build/pnr/7_eco.gds` | floorplan to routed, ECO'd and streamed layout in `build/pnr/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan chains, port timing and a manifest in `build/handoff/` |
-| `make signoff` | everything from a clean checkout to GDS for release 1.1, the release 1.2 ECO and the release 1.3 grade, the sign-off command on each configuration, one after another, and the project's own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS for release 1.1, the release 1.2 ECO, the release 1.3 grade and the release 1.4 derivative, the sign-off command on each configuration, one after another, and the project's own checks on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, without the derivative's rows until its signing run) |
 | `make eco_sources`, `make eco_synth` | the patched copy of release 1.2 in `build/bc1_rgb/src`, and its synthesis |
 | `make eco_netlist` | the ECO netlist: the routed base's netlist with the changed cones, proved equal to the patched RTL |
 | `make eco_layout` | the ECO stage on the routed base and its GDS in `build/bc1_rgb/pnr/` |
@@ -223,6 +304,13 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 | `make grade_handoff` | the grade's hand-off views in `build/1200/handoff/` |
 | `make grade_own_checks`, `make grade_own_faults` | the project's own checks on the grade, at 0.833 ns, and their bad inputs |
 | `make grade_equivalence`, `make grade_equivalence_placed` | equivalence of the grade's synthesized and placed netlists with its RTL |
+| `make derivative_sources`, `make derivative_synth` | the derivative's copy in `build/32k/src` (release 1.2's patches and the derivative's), and its synthesis |
+| `make derivative_place`, `make derivative_layout` | the derivative's layout in `build/32k/pnr`, to placement or to GDS |
+| `make derivative_trial_placement` | worst paths by group of a saved stage of the derivative (any stage name), in `build/32k/trial` |
+| `make derivative_handoff`, `make signoff_32k` | the derivative's hand-off views in `build/32k/handoff/`; its sign-off and own checks alone (`make signoff` runs it after the grade's) |
+| `make derivative_own_checks`, `make derivative_own_faults` | the project's own checks on the derivative, with `+sets=256` in every simulation, the capacity and spare-cell checks among them, and their bad inputs |
+| `make derivative_equivalence`, `make derivative_equivalence_placed`, `make derivative_floorplan_check` | equivalence of the derivative's synthesized and placed netlists with its RTL, and its floorplan check |
+| `make derivative_capacity`, `make derivative_streams` | the capacity case on the derivative and on release 1.2 (its bad input); release 1.2's twelve bench runs with and without the derivative's bench patches, byte for byte (outside CI) |
 | `make own_checks` | scan shift, reset X, SLVT share, RC correlation, stage margins, timer agreement, power target, 8 decoders |
 | `make power_breakdown` | sign-off's power by kind, unit, threshold voltage and register activity, after `make signoff` |
 | `make timer_agreement` | the flow's timer against sign-off's at every stage after the tree, and the hold margin's figures |
@@ -230,19 +318,23 @@ merges the GDS, and Verilator runs the testbench for sign-off. The flow note
 | `make floorplan_check` | the placed design against the floorplan and scan targets |
 | `make route_trial TRIAL=NAME` | a correlation trial of runs 10 and 11 (`guide_layers`, `no_timing`, `layer_plan`) |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
-| `make runs/layout.png PICTURE_DEF=build/bc1_rgb/pnr/8_bc1_rgb.def`, `make runs/layout_1200.png` | the pictures of release 1.2 and of the grade (needs ImageMagick) |
+| `make runs/layout.png PICTURE_DEF=build/bc1_rgb/pnr/8_bc1_rgb.def`, `make runs/layout_1200.png`, `make runs/layout_32k.png` | the pictures of release 1.2, of the grade and of the derivative (needs ImageMagick) |
 
 `make ci` runs the technology set-up on its bad input, sign-off's lock,
 design, bench, mutants and coverage checks on release 1.1, on the patched
-copy of release 1.2 and on the grade's copy at 0.833 ns (the three side by
-side), the changed-code coverage and mutant checks of the RTL patch in both
-copies, with their bad inputs, the grade's flow through placement with the
-equivalence proof of its placed netlist, the base's flow through placement (it
+copy of release 1.2, on the grade's copy at 0.833 ns and on the derivative's
+copy at 256 sets (the four side by side), the changed-code coverage and
+mutant checks of each RTL patch, with their bad inputs, the derivative's
+capacity check with its bad input, the grade's and the derivative's flows
+through placement with the equivalence proofs of their placed netlists, the
+derivative's floorplan check with its bad inputs and `signoff run --early`
+on its placed DEF, the base's flow through placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist, `signoff run --early` on the placed DEF, the floorplan check, and
 the router cases of the notch's pins and of port delays against a reference
-pin. It took 908 s from a clean clone of 9a88304. Each check that the project writes also
+pin. It took 1,760 s (27 steps) from a clean clone of 79eba68 with an empty HOME, on a machine also
+running a sign-off and the derivative's own checks. Each check that the project writes also
 runs on a bad input from `tests/cases/` and must fail there. Every result goes
 under `build/`, which a clean checkout creates. Runs repeat exactly at a fixed
 thread count (`THREADS`, 8 unless given).

@@ -276,6 +276,22 @@ estimates.
 | Changed code | 100% of the patch's lines and branches, every mutant caught | 17 lines, all reached; 38 of 38 mutants caught |
 | Spare cells | about 1% of placed cells on a grid of about 40 um | 40 groups, 680 cells (1.22% of logic cells) on 36 um; check 8 of 8 |
 
+Found on the way and left as they are (run 22 gives each):
+- The first pass failed the frozen check twice: its start could not be read
+  beside the derivative's views, and the wider outline turned eleven pins
+  onto other edges. The start is now release 1.2's DEF without its tag SRAMs
+  (`derivative/frozen_start.py`) and each edge piece takes release 1.2's
+  number of pins. Its second pass failed the port-buffer rule on `rst_n`,
+  mended by holding the input nets during placement's repair.
+- The own-check rules take the layout databases as made (make's `-o`), so a
+  layout redone under an existing check folder leaves that folder's layout
+  netlists and stage files stale; delete the folder after a new layout.
+- The data-bank pin check that catches the four port-silent mutants is a
+  white-box check and runs only inside the changed-code mutants check, since
+  sign-off's bench may not reach inside the design.
+- `make derivative_streams` is not in CI. The derivative's hand-off views
+  were not read in a parent design, and there is no ATPG.
+
 ## Building
 
 The flow runs on the installed tools. The sign-off command `signoff` is the

@@ -81,3 +81,9 @@ min = 990
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# FROZEN OUTLINE
+# The bounding rectangle of the derivative's L, 311.040 x 207.360 um, frozen at its RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 64497.3

@@ -63,7 +63,7 @@ repair_timing -setup -setup_margin $setup_margin(detailed_route)
 # Ends that meet hold on extracted wires are left as they are, so the margin of the earlier stages
 # would only pad them again. Padding them here moved routed wires into a spacing fault (run 16).
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}$hold_missed_only
 set_dont_use $hold_cells
 set after [netlist_state]
 set changed [expr {$after ne $before || [llength $marker_names]}]

@@ -277,7 +277,7 @@ set before [cell_count]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(detailed_route)
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}$hold_missed_only
 set_dont_use $hold_cells
 
 # The base's ends were padded to the hold margin before routing and keep their wires. The ECO's new

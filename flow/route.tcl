@@ -30,7 +30,7 @@ read_modes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_in_hand ? {} : $hold_missed_only}]
 set_dont_use $hold_cells
 detailed_placement
 check_placement

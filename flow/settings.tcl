@@ -94,6 +94,9 @@ set spare_pitch 0                 ;# um between spare groups, none where 0
 set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
 set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's
+# Where set, the global route's hold repair may also pad ends that meet the margin, as far as their
+# setup slack allows; where 0 it pads only the ends that miss the margin.
+set hold_in_hand 1
 
 # SPEED GRADE OR DERIVATIVE
 # A speed grade or a derivative may name a file of its own settings in GRADE_SETTINGS. It is read

@@ -154,17 +154,15 @@ for {set bit 255} {$bit >= 0} {incr bit -1} {
 # side changes into a western part (the north side's) and an eastern part (the east side's). A pin's
 # centre stands half a pin length below the edge, so that point is die_width - notch_height less
 # half a pin length.
+set request_pieces [list [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1]]
 if {[llength $request_pin_counts] > 0} {
   set side_change [expr {$die_width - ($die_height - $notch_y) - $::pin_length / 2}]
-  place_along $requests [list \
-    [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
-    [list $notch_x $notch_y $side_change $notch_y $vertical -1] \
-    [list $side_change $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]] 0.0 $request_pin_counts
+  lappend request_pieces [list $notch_x $notch_y $side_change $notch_y $vertical -1] \
+    [list $side_change $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]
 } else {
-  place_along $requests [list \
-    [list $notch_x [expr {$die_height - $gap}] $notch_x $notch_y $horizontal -1] \
-    [list $notch_x $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]]
+  lappend request_pieces [list $notch_x $notch_y [expr {$die_width - $gap}] $notch_y $vertical -1]
 }
+place_along $requests $request_pieces 0.0 $request_pin_counts
 
 # Misses and fills face the L2 on the west edge, beside the fill buffer and miss queue. rst_n reaches
 # miss_valid through one AND gate with 93 ps between their port budgets, so it sits right beside it,

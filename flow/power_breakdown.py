@@ -19,12 +19,14 @@ TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0}
 FLOP_PINS = ("CLK", "D", "SE", "SI", "QN")
 
 # KINDS
-# First match wins, on the cell or on the instance name without its hierarchy.
+# First match wins, on the cell or on the instance name without its hierarchy. Spare cells stand
+# before the flops, as a spare flop's clock is tied low until an ECO takes it.
 KINDS = [
     ("tap, fill and decap", "cell", r"(TAPCELL|FILLER|DECAP).*"),
     ("SRAMs (Liberty)", "cell", r"fakeram.*"),
     ("clock tree buffers", "leaf", r"clkbuf_.*|.*_clock_buffer"),
     ("clock gates", "cell", r"ICG.*"),
+    ("spare cells", "leaf", r"spare_\d+_[a-z]+\d*"),
     ("flops", "cell", r"(DFF|SDF|DHL|DLL|ASYNC).*"),
     ("tie cells", "cell", r"TIE(HI|LO).*"),
     ("setup repair, rebuffering", "leaf", r"rebuffer\d+"),

@@ -51,9 +51,21 @@ SCAN_NETLIST = $(CHECK_DIR)/netlists/$(SCAN_STAGE).v
 FINAL_STAGE = $(basename $(notdir $(FINAL_DB)))
 FINAL_NETLIST = $(CHECK_DIR)/netlists/$(FINAL_STAGE).v
 
+# LAYOUT STAMPS
+# A file made here from a layout file follows that file's content, as the flow's stages do. Each
+# layout file has a stamp that holds its hash and is rewritten only when the hash changes. The
+# configurations' own checks take their layout files as made (make -o), so without the stamps a
+# layout redone under an existing check folder would leave its netlists and stage files as they were.
+layout_stamp = $(CHECK_DIR)/stamps/$(1).sha
+
+$(CHECK_DIR)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The ECO's database lies in a folder of its own, so each netlist names its database.
 define layout_netlist
-$(CHECK_DIR)/netlists/$(basename $(notdir $(1))).v: $(1)
+$(CHECK_DIR)/netlists/$(basename $(notdir $(1))).v: $(1) $(call layout_stamp,$(1))
 	@mkdir -p $$(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ > $$(@D)/$$(basename $$(@F)).tcl
 	$$(PNR) $$(@D)/$$(basename $$(@F)).tcl > $$(@D)/$$(basename $$(@F)).log 2>&1 || { tail -20 $$(@D)/$$(basename $$(@F)).log; exit 1; }
@@ -67,7 +79,7 @@ SCAN_ARGUMENTS = $(CHECK_DIR)/scan_shift/chains.f
 SCAN_BROKEN = $(FAULT_DIR)/scan_shift/$(SCAN_STAGE).v
 SCAN_FAULT = ^chain 5: .* [1-9][0-9]* wrong
 
-$(SCAN_ARGUMENTS): $(SCAN_CHAINS)
+$(SCAN_ARGUMENTS): $(SCAN_CHAINS) $(call layout_stamp,$(SCAN_CHAINS))
 	@mkdir -p $(@D)
 	awk '$$1 == "chain" { print "+length" $$2 "=" $$5 }' $< > $@
 	test $$(wc -l < $@) -eq 16
@@ -78,7 +90,8 @@ scan_shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_ARGUMENTS)
 	  $(CELL_MODELS) $(MODELS) $(SCAN_NETLIST) checks/scan_shift_tb.sv -f $(SCAN_ARGUMENTS)))
 	@bash checks/verdict.sh $(CHECK_DIR) scan_shift $(SCAN_STAGE)
 
-$(SCAN_BROKEN): $(SCAN_DB) $(SCAN_CHAINS) tests/cases/scan_chain_break.tcl
+$(SCAN_BROKEN): $(SCAN_DB) $(SCAN_CHAINS) $(call layout_stamp,$(SCAN_DB)) $(call layout_stamp,$(SCAN_CHAINS)) \
+                tests/cases/scan_chain_break.tcl
 	@mkdir -p $(@D)
 	CHECK_DB=$(SCAN_DB) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_NETLIST=$@ $(PNR) tests/cases/scan_chain_break.tcl \
 	  > $(@D)/break.log 2>&1 || { tail -20 $(@D)/break.log; exit 1; }
@@ -171,7 +184,7 @@ SIGNOFF_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 STAGE_DIR = $(CHECK_DIR)/stage_margins
 
-STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage))) $(TECH_DIR)/rc.tcl \
+STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage)) $(call layout_stamp,$(STAGE_DB_$(stage)))) $(TECH_DIR)/rc.tcl \
                checks/stage_parasitics.tcl checks/load_db.tcl
 SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl
 

@@ -25,7 +25,8 @@ SPARE_FAULT_moved = ^FAIL spare_grid: 1 faults .*spare_0 off the grid
 SPARE_FAULT_driven = ^FAIL spare_outputs: 1 of .*spare_0_nand0/Y on spare_fault
 SPARE_FAULT_chained = ^FAIL spare_flops: 2 faults .*spare_0_flop0 clock not tied.*spare_0_flop0 in a scan chain
 
-$(SPARE_FAULT_DIR)/%.def: $(SPARE_DEF) $(SPARE_CHAINS) tests/cases/spare_cells_%.tcl
+$(SPARE_FAULT_DIR)/%.def: $(SPARE_DEF) $(SPARE_CHAINS) $(call layout_stamp,$(SPARE_DEF)) $(call layout_stamp,$(SPARE_CHAINS)) \
+                          tests/cases/spare_cells_%.tcl
 	@mkdir -p $(@D)
 	CHECK_DEF=$(SPARE_DEF) CHECK_CHAINS=$(SPARE_CHAINS) FAULT_OUT=$(@D)/$* $(PNR) tests/cases/spare_cells_$*.tcl \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }

@@ -717,6 +717,17 @@ an idle way draws no read power. The one-cycle path from tag
 read to data enable keeps its length in logic; its wire is longer (section
 Floorplan).
 
+Way clocks. Each way's SRAM takes its clock through a clock gate of its own,
+the project's clock-gate wrapper, whose enable is that SRAM's chip enable
+and whose test enable is ``scan_en``. An SRAM is therefore clocked only at
+the edges at which it is enabled, and at every edge while ``scan_en`` is
+high. Every edge at which an SRAM is enabled reaches its clock pin. An idle
+way's SRAM keeps its read data from its last read, which the read select
+never takes. The SRAMs' views count clock energy at every edge, enabled or
+not, and the gates take that energy off the idle way (section SRAM power and
+power aim). The data enable now also meets the gate's setup ahead of the
+gate's clock, which the tag-to-enable path covers.
+
 Tag walk. After reset and on an invalidate the tag stage clears every set of
 every tag bank, one set a cycle, so the walk takes 256 cycles where it took
 128. ``req_ready`` stays low for the walk after reset, and an invalidate

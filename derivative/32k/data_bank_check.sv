@@ -1,20 +1,24 @@
-// Data-bank rule of the 32 KB derivative (Kokanee-TXC specification, section Release 1.4: the
-// 32 KB derivative, paragraph Data bank), checked at the pins of each bank's two SRAMs in every
-// bench run of the derivative:
+// Data-bank and way-clock rules of the 32 KB derivative (Kokanee-TXC specification, section
+// Release 1.4: the 32 KB derivative, paragraphs Data bank and Way clocks), checked at the pins of
+// each bank's two SRAMs in every bench run of the derivative:
 // - an SRAM is enabled only in a cycle in which its bank's wrapper is enabled with that way, and
 //   the wrapper enabled with a way enables that way's SRAM;
 // - an enabled SRAM's address is the set and its write is the wrapper's, so that the block of the
 //   line in set S and way W stands in word S of way W's SRAM;
-// - in the cycle after a read, the wrapper's read data is the read way's SRAM output.
+// - in the cycle after a read, the wrapper's read data is the read way's SRAM output;
+// - an SRAM's clock rises only at a rising edge of clk, once, and only when the SRAM is enabled or
+//   scan_en is high;
+// - every edge at which an SRAM is enabled, or scan_en is high, reaches the SRAM's clock pin.
 // The bind at the end puts one copy into each txc_data_bank. Sign-off's bench may not reach inside
 // the design, so this check is not in the bench's file list: the changed-code mutants check of the
-// derivative compiles it beside the bench, where a reversed or always-on SRAM enable or a reversed
-// SRAM address shows no difference at the ports. Release 1.2's wrapper has one SRAM, so only the
-// derivative uses it.
+// derivative compiles it beside the bench, where a reversed or always-on SRAM enable, a reversed
+// SRAM address or a way clock gate that is always open or never opens shows no difference at the
+// ports. Release 1.2's wrapper has one SRAM, so only the derivative uses it.
 module txc_data_bank_check #(
   parameter int SET_BITS = 8
 ) (
   input logic                clk,
+  input logic                scan_en,
   input logic                enable,
   input logic                write,
   input logic [SET_BITS:0]   address,
@@ -26,7 +30,9 @@ module txc_data_bank_check #(
   input logic [SET_BITS-1:0] addr0,
   input logic [SET_BITS-1:0] addr1,
   input logic [127:0]        rd0,
-  input logic [127:0]        rd1
+  input logic [127:0]        rd1,
+  input logic                clk0,
+  input logic                clk1
 );
 
   logic read_last;
@@ -65,12 +71,75 @@ module txc_data_bank_check #(
     way_last <= address[0];
   end
 
+  // WAY CLOCKS
+  // The enables and scan_en are taken at the rising edge of clk, before the registers behind them
+  // change, and each way clock's rises are counted with their time. The cycle is judged at the
+  // falling edge, because the way clocks rise in the same time step as clk, in either order.
+  logic       edge_seen;
+  logic [1:0] edge_enable;
+  logic       edge_scan;
+  realtime    edge_time;
+  int         rises [2];
+  realtime    rise_time [2];
+  int         way;
+
+  initial begin
+    edge_seen = 1'b0;
+    edge_enable = 2'b00;
+    edge_scan = 1'b0;
+    edge_time = 0.0;
+    rises = '{0, 0};
+    rise_time = '{0.0, 0.0};
+  end
+
+  always @(posedge clk) begin
+    edge_seen = 1'b1;
+    edge_enable = {ce1 === 1'b1, ce0 === 1'b1};
+    edge_scan = (scan_en === 1'b1);
+    edge_time = $realtime;
+  end
+
+  // A rise to X, from an unknown enable before reset, is not counted.
+  always @(posedge clk0) begin
+    if (clk0 === 1'b1) begin
+      rises[0] = rises[0] + 1;
+      rise_time[0] = $realtime;
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (clk1 === 1'b1) begin
+      rises[1] = rises[1] + 1;
+      rise_time[1] = $realtime;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (edge_seen) begin
+      for (way = 0; way < 2; way++) begin
+        if (rises[way] > 0 && !edge_enable[way] && !edge_scan)
+          $error("data bank %m: way %0d's SRAM clocked at an edge at which it is not enabled and scan_en is low", way);
+        if (rises[way] > 1 || (rises[way] == 1 && rise_time[way] != edge_time))
+          $error("data bank %m: way %0d's SRAM clock rose away from clk's edge at %0t (%0d rises in the cycle, last at %0t)",
+                 way, edge_time, rises[way], rise_time[way]);
+        if (rises[way] == 0 && edge_enable[way])
+          $error("data bank %m: way %0d's SRAM enabled at an edge that does not reach its clock pin", way);
+        if (rises[way] == 0 && edge_scan)
+          $error("data bank %m: scan_en high at an edge that does not reach way %0d's SRAM", way);
+      end
+    end
+    rises = '{0, 0};
+  end
+
 endmodule
 
+// scan_en is the block's pin, not the bank's input, so that a bank whose scan_en is tied high shows
+// as clocked at its idle edges.
 bind txc_data_bank txc_data_bank_check #(
   .SET_BITS (txc_pkg::SET_BITS)
 ) u_data_bank_check (
   .clk       (clk),
+  .scan_en   (kokanee_txc.scan_en),
   .enable    (enable),
   .write     (write),
   .address   (address),
@@ -82,5 +151,7 @@ bind txc_data_bank txc_data_bank_check #(
   .addr0     (u_way0.addr_in),
   .addr1     (u_way1.addr_in),
   .rd0       (u_way0.rd_out),
-  .rd1       (u_way1.rd_out)
+  .rd1       (u_way1.rd_out),
+  .clk0      (u_way0.clk),
+  .clk1      (u_way1.clk)
 );

@@ -481,7 +481,31 @@ signoff_32k_run: derivative_sources derivative_layout $(DERIVATIVE_FROZEN_START)
 
 signoff_32k: signoff_32k_run
 	-$(MAKE) --no-print-directory derivative_own_checks
-	$(call config_summary,$(DERIVATIVE_CONFIG_NAME),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks,$(DERIVATIVE_OWN_CHECKS))
+	-$(MAKE) --no-print-directory -k derivative_placed_checks
+	$(call config_summary,$(DERIVATIVE_CONFIG_NAME),$(DERIVATIVE),$(DERIVATIVE_BUILD)/checks,\
+	  $(DERIVATIVE_OWN_CHECKS) $(DERIVATIVE_PLACED_CHECKS))
+
+# The derivative's floorplan check with its bad inputs, its early sign-off run and the equivalence
+# of its placed netlist run here rather than in CI, and so does the check that its bench and model
+# patches keep release 1.2's streams, with its bad input. Each gives a verdict line as an own check
+# does, from its make target's exit code. The make is named through a variable, so that a dry run
+# (make -n) does not run it and write a verdict.
+PLACED_MAKE = $(MAKE) --no-print-directory
+DERIVATIVE_PLACED_CHECKS = floorplan_check floorplan_faults early_signoff placed_equivalence same_streams
+placed_check_floorplan_check = derivative_floorplan_check
+placed_check_floorplan_faults = derivative_floorplan_check_faults
+placed_check_early_signoff = derivative_early
+placed_check_placed_equivalence = derivative_equivalence_placed
+placed_check_same_streams = derivative_streams derivative_streams_fault
+
+derivative_placed_checks: $(addprefix placed_check_,$(DERIVATIVE_PLACED_CHECKS))
+
+placed_check_%:
+	-@$(call own_check,$*,1800,$(DERIVATIVE_BUILD)/checks/$*.log,\
+	  $(PLACED_MAKE) THREADS=$(THREADS) $(placed_check_$*) && echo PASS $*: make $(placed_check_$*) passed)
+
+derivative_early: derivative_place
+	signoff run $(DERIVATIVE_CONFIG) --early $(DERIVATIVE_PNR)/4_place.def --out $(BUILD)/signoff/early_$(DERIVATIVE)
 
 derivative_own_checks: derivative_sources derivative_layout
 	$(MAKE) -k $(DERIVATIVE_OWN_CHECKS) $(call derivative_checks,$(DERIVATIVE_BUILD)/checks,$(DERIVATIVE_SIGNOFF_OUT)) \
@@ -528,7 +552,8 @@ derivative_changed_code: derivative_sources
 
 .PHONY: own_checks own_faults signoff signoff_base signoff_bc1_rgb eco_own_checks signoff_base_run signoff_bc1_rgb_run eco_own_faults eco_function eco_changed_code \
         signoff_1200 signoff_1200_run grade_own_checks grade_own_faults grade_function grade_changed_code \
-        signoff_32k signoff_32k_run derivative_own_checks derivative_own_faults derivative_function \
+        signoff_32k signoff_32k_run derivative_own_checks derivative_own_faults derivative_placed_checks \
+        derivative_early derivative_function \
         derivative_changed_code derivative_capacity derivative_capacity_fault \
         $(OWN_CHECKS) $(addsuffix _fault,$(OWN_CHECKS))
 

@@ -2,9 +2,10 @@
 # Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
 # patched copy of release 1.2, on the 1.2 GHz grade's copy and on the 32 KB derivative's copy, each
 # copy with its changed-code checks, the derivative's capacity check, the flow through placement of
-# the base, the grade and the derivative, the guards on their bad inputs, equivalence of each placed
-# netlist, the early sign-off runs, the floorplan checks and the router cases of the notch's pins
-# and of port delays against a reference pin.
+# the base and the grade, the guards on their bad inputs, equivalence of each placed netlist, the
+# base's early sign-off run, its floorplan checks and the router cases of the notch's pins and of
+# port delays against a reference pin. The derivative's flow through placement, its floorplan
+# check, early run and placed equivalence run in make signoff with its own checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,12 +33,17 @@ step() {
 # TOOLS
 step tools make tools_present
 
-# TECHNOLOGY SET-UP
+# TECHNOLOGY SET-UP AND COPIES
+# The base's set-up and the patched copies are made once here, before the lanes that share them: the
+# base's flow and the grade's read the set-up, and every copy starts from release 1.2's.
 step tech_faults make tech_fault
+step tech make tech
+step sources make eco_sources grade_sources derivative_sources
 
-# FUNCTION
-# The four configurations' function groups share no folder, so they run side by side, a lane each,
-# and each lane keeps its own order. A lane's lines are counted once all four have ended.
+# LANES
+# The four configurations' function groups and the base's flow share no folder, so they run side by
+# side, a lane each, and each lane keeps its own order. A lane's lines are counted once all have
+# ended.
 base_function() {
   step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
     --out "$BUILD/signoff/ci"
@@ -61,21 +67,30 @@ grade_function() {
   step grade_equivalence make THREADS="$THREADS" grade_equivalence_placed
 }
 
-# The 32 KB derivative's configuration on its own copy, whose bench runs take +sets=256, its
-# capacity check with its bad input, and its flow through placement with the floorplan check, the
-# early sign-off run and the equivalence proof of the placed netlist.
+# The 32 KB derivative's configuration on its own copy, whose bench runs take +sets=256, and its
+# capacity check with its bad input.
 derivative_function() {
   step derivative_function make derivative_function
   step derivative_changed_code make THREADS="$THREADS" derivative_changed_code
   step derivative_capacity make THREADS="$THREADS" derivative_capacity derivative_capacity_fault
-  step derivative_flow make THREADS="$THREADS" derivative_place
-  step derivative_floorplan make THREADS="$THREADS" derivative_floorplan_check derivative_floorplan_check_faults
-  step derivative_early signoff run signoff/kokanee_txc_32k.toml --early "$BUILD/32k/pnr/4_place.def" \
-    --out "$BUILD/signoff/early_32k"
-  step derivative_equivalence make THREADS="$THREADS" derivative_equivalence_placed
 }
 
-lanes="base_function eco_function grade_function derivative_function"
+# The base's flow through placement, its guards, the placed netlist's equivalence, the early
+# sign-off run, the floorplan check with its bad inputs and the router cases.
+base_flow() {
+  step flow make THREADS="$THREADS" place
+  step guards make THREADS="$THREADS" guards_faults
+  step equivalence make THREADS="$THREADS" equivalence_placed
+  step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def" \
+    --out "$BUILD/signoff/early"
+  step floorplan make THREADS="$THREADS" floorplan_check
+  step floorplan_faults make THREADS="$THREADS" floorplan_check_faults
+  step notch_pins make -f tests/cases/notch_pins/Makefile BUILD="$BUILD" THREADS="$THREADS" notch_pins
+  step port_reference make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference
+  step port_reference_fault make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference_fault
+}
+
+lanes="base_function eco_function grade_function derivative_function base_flow"
 for lane in $lanes; do
   $lane > "$BUILD/ci/$lane.lane" 2>&1 &
 done
@@ -85,20 +100,8 @@ for lane in $lanes; do
   passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
   failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
 done
-test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 16 \
-  || { echo "FAIL function lanes: not every step of the four lanes reported"; failed=$((failed + 1)); }
-
-# FLOW THROUGH PLACEMENT
-step flow make THREADS="$THREADS" place
-step guards make THREADS="$THREADS" guards_faults
-step equivalence make THREADS="$THREADS" equivalence_placed
-step early signoff run signoff/kokanee_txc.toml --early "$BUILD/pnr/4_place.def" \
-  --out "$BUILD/signoff/early"
-step floorplan make THREADS="$THREADS" floorplan_check
-step floorplan_faults make THREADS="$THREADS" floorplan_check_faults
-step notch_pins make -f tests/cases/notch_pins/Makefile BUILD="$BUILD" THREADS="$THREADS" notch_pins
-step port_reference make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference
-step port_reference_fault make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference_fault
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 21 \
+  || { echo "FAIL lanes: not every step of the five lanes reported"; failed=$((failed + 1)); }
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -100,19 +100,13 @@ module txc_data_bank_check #(
   end
 
   // A rise to X, from an unknown enable before reset, is not counted.
-  always @(posedge clk0) begin
-    if (clk0 === 1'b1) begin
-      rises[0] = rises[0] + 1;
-      rise_time[0] = $realtime;
-    end
-  end
+  task automatic count_rise(int way_rising);
+    rises[way_rising] = rises[way_rising] + 1;
+    rise_time[way_rising] = $realtime;
+  endtask
 
-  always @(posedge clk1) begin
-    if (clk1 === 1'b1) begin
-      rises[1] = rises[1] + 1;
-      rise_time[1] = $realtime;
-    end
-  end
+  always @(posedge clk0) if (clk0 === 1'b1) count_rise(0);
+  always @(posedge clk1) if (clk1 === 1'b1) count_rise(1);
 
   always @(negedge clk) begin
     if (edge_seen) begin

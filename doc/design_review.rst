@@ -431,8 +431,10 @@ targets and the changed plan, with these results.
        what sign-off counts for what the derivative adds: 98.0 mW at TT on
        the workload, 91.8 pJ a cycle, with a miss listed under the
        derivative's key.
-     - The derivative's first-pass sign-off and the power check on it (run
-       22); its bad input is a report of 102.4 mW.
+     - The power check on the derivative's sign-off: 101.83 mW in run 22c,
+       85.38 mW in run 23c with the way clock gates, whose saving the run
+       record splits into the idle SRAMs' Liberty clock energy and the rest;
+       its bad input is a report of 102.4 mW.
    * - R29
      - medium
      - The first plan's last remedy for the tag-to-enable path was a larger
@@ -446,7 +448,9 @@ targets and the changed plan, with these results.
      - The derivative's trial placement report by path group (run 21: the
        tag-to-enable group +116.9 ps placed, +157.5 ps routed), so no
        register was added; ``test=workload`` and ``test=latency`` at 256
-       sets give 1,000 quads a kcycle and 10 cycles.
+       sets give 1,000 quads a kcycle and 10 cycles. With the way clock
+       gates the enable also meets the gates' setup: +164.2 ps placed and
+       +106.9 ps at sign-off (run 23).
 
 Equivalent mutants
 ------------------

@@ -329,6 +329,19 @@ spacing fault that sign-off's DRC found (run 16). On the release layout the
 hold (+8.3 ps at FF, run 17), so the margin stayed. A new block measures its
 own gaps with ``make timer_agreement`` after its first routed layout.
 
+The router's hold repair also pads ends that already meet the margin, as far
+as their setup slack allows, unless it is told to pad only the ends that miss
+it. The released configurations keep that padding (``hold_in_hand`` 1 in
+``flow/settings.tcl``). On the derivative it put two delay cells of about
+110 ps at SS on ``fill_valid``'s path to ``u_fill_buffer.port_valid``, whose
+hold slack at FF was 22.2 ps before the repair, and the input group lost
+43.1 ps of setup slack from the tree to the global route, over its 40 ps
+margin (run 22c). With ``hold_in_hand`` 0 the global route pads only the
+ends under the margin: 741 hold buffers there instead of 3,179, and the
+input group gained slack at that stage (run 23). Sign-off's hold at FF fell
+from +9.0 to +4.3 ps, still met, since the margin was set to cover the
+global route's reading and nothing more.
+
 Power steps
 -----------
 
@@ -495,6 +508,15 @@ for byte (md5 7c74c900, 26e986db and 7a6dc088 at commit 63b6e72).
   as the derivative's start. ``derivative/frozen_start.py`` writes a copy
   without those four instances and without nets and wires; the pins are
   release 1.2's line for line.
+
+Gated SRAM clocks. Each of the derivative's data ways takes its clock
+through a clock gate of its own (run 23). The tree script hangs only the
+SRAMs whose clock pins sit on the clock net on the register tree; a gated
+SRAM's clock pin sits on its gate's output, and the tree builder gives that
+net a buffer of its own below the gate. The gates sit on the register tree's
+leaves, and the SRAMs' clocks arrive about as before (``u_data_bank_0.u_way0``
+at 322.6 ps at SS, against 338.6 ps in run 22c). The worst read path from a
+data SRAM has +80.1 ps at sign-off (+56.4 ps in run 22c).
 
 Mirrored SRAMs. Way 0 is mirrored in y (MX) over way 1, so that both ways'
 address and enable pins meet at the column's middle. A fakeram's M4 pins sit

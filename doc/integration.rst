@@ -486,9 +486,10 @@ stays low for the 256 cycles of the walk, where release 1.2 takes 128. A
 parent that waits for ``req_ready`` needs no change; one that counts cycles
 after reset must count 256.
 
-Its layout is a first pass, laid out and signed as run 22 describes; it is
-not released, and its hand-off views are not yet meant for a parent. What
-follows is what a parent's floorplan needs from it now.
+Its layout is the closure layout of run 23, which put each data way's SRAM
+behind a clock gate of its own; it is not released, and its hand-off views
+are not yet meant for a parent. What follows is what a parent's floorplan
+needs from it now. The outline, pins and SRAM placement are run 22's.
 
 Outline. The die is an L of 311.040 x 207.360 um, frozen with the RTL, with
 the notch of 124.416 x 92.880 um from (186.624, 114.480) to the north-east
@@ -563,4 +564,8 @@ at SS and 173.7 ps at FF, 54 ps and 34 ps more than release 1.2's 223.5 ps
 and 139.6 ps: the tree spans a die 19% wider and taller (22a's layout gave
 273.4 ps and 172.9 ps). A parent balanced to release 1.2 must
 take the derivative's ``clk`` pin with these insertion delays instead.
-These figures rest on the SRAMs' typical views and are estimates.
+These figures rest on the SRAMs' typical views and are estimates. Run 23's
+layout has not had its hand-off sessions yet; its sign-off gives a mean
+register arrival of 294.9 ps at SS and 182.5 ps at FF against 22c's 293.5
+and 181.5 ps, so the views of its signing run are expected within a few
+picoseconds of the figures above.

@@ -75,6 +75,174 @@ tag is a convenience and the commit is the name.
        +8.5 ps. Router markers at the notch's request pins.
      - 2026-12-21
 
+Release notes
+-------------
+
+Release 1.4, the 32 KB derivative (runs 21 to 23, not yet released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.2 with twice the cache, configuration
+``kokanee_txc_32k``: four banks of 256 sets of two ways, the tag banks on
+fakeram_256x64 and each data bank on two fakeram_256x128, one a way,
+fourteen SRAMs in all, in an L of its own (311.040 x 207.360 um, notch
+124.416 x 92.880 um, 64,497.3 um2 by sign-off's bounding measure).
+
+Closed at the RTL freeze (runs 21 and 22):
+
+- the specification's section for the derivative, the interface note (the
+  256-cycle walk), the integration notes (outline, pins, SRAM list, clock)
+  and the plan review rows R25 to R29;
+- the bench and model patches, written before the RTL patch, with release
+  1.2's twelve runs byte-equal at the default ``+sets``
+  (``make derivative_streams``), and the capacity case (0 misses on the
+  second visit, 784 on release 1.2);
+- the trial, floorplan and spare cells (run 21), the first full pass to GDS
+  and whole sign-off, the outline frozen and pinned, and the three released
+  configurations rebuilt byte for byte and signed again (run 22).
+
+Closed in closure (run 23):
+
+- the input group's stage margin: the global route's hold repair pads only
+  the ends that miss the hold margin (``hold_in_hand`` 0), and no longer
+  takes setup slack from ends that meet it. The input group gains slack from
+  the tree to the global route (49.5 to 70.6 ps), and the check passes;
+- the power aim: a clock gate in front of each data way's SRAM, enabled by
+  the way's chip enable (an RTL change with the power report as its reason),
+  took sign-off's power from 101.63 to 85.38 mW against the aim of 98.0 mW.
+  15.61 mW of that is the Liberty clock energy of idle SRAMs, which sign-off
+  counts on top of the specification's estimates;
+- the reset run raises ``scan_en`` for two cycles of its power-on reset and
+  the data-bank check holds the way clocks, so all 62 mutants of the
+  changed lines are caught;
+- the own checks' layout files follow the content of the layout (hash
+  stamps), the derivative's placed checks and streams check run in ``make
+  signoff``, CI runs in five lanes, and the request pins' edge pieces are
+  built once in the floorplan script. The three released DEFs stay
+  byte-identical to run 20's.
+
+Found on the way and left (run 22 and 23 give each):
+
+- The first pass failed the frozen check twice (its start could not be read
+  beside the derivative's views, and the wider outline turned eleven pins
+  onto other edges) and then the port-buffer rule on ``rst_n``. They were
+  mended by a frozen start without release 1.2's tag SRAMs, release 1.2's
+  pin count on each edge piece, and the input nets held during placement's
+  repair.
+- The data-bank check is a white-box check and runs only inside the
+  changed-code mutants check, since sign-off's bench may not reach inside
+  the design.
+- Sign-off's hold at FF fell from +9.0 to +5.7 ps with the hold change, and
+  the routed SLVT share rose to 12.0% (limit 25%).
+
+Open: the RC correlation of worst sink delay (21.2% mean error, 53.5% of
+nets within 20%, ``kokanee_txc_32k.rc_correlation``), and the signing run
+with its record rows, hand-off and ``--release`` verdict.
+
+Release 1.3, the 1.2 GHz grade (runs 19 and 20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2 closed at 0.833 ns, with a layout of its own
+and release 1.2's outline, pins and pin order, which sign-off's frozen check
+holds against release 1.2's routed layout. No report of the grade called
+for an RTL change: release 1.2's RTL, repaired at 0.833 ns by the released
+flow, met every path group at placement (run 19).
+
+Closed:
+
+- the specification's section for the grade (clock, port budgets with
+  ``rst_n`` at 281 ps, scaled SRAM estimates, energy aim, latency counted
+  again, known misses), the interface and integration notes (budgets, the
+  parent's reset arrival, clock latency and port timing of the grade's
+  views), the plan review rows R20 to R24 with the run or test that covers
+  each, and the flow note's section on closing a faster grade;
+- the grade's sources (release 1.2's copy, the period in its design
+  description) and its flow, in ``build/1200`` with the released scripts;
+  the new flow parameters left release 1.1's and release 1.2's DEFs
+  byte-identical to run 18's;
+- the trial at placement, the first full pass and the signing run, with
+  every sign-off check passing at 0.833 ns and the energy aim met
+  (78.9 pJ a cycle against 82.4 pJ);
+- every own check on the grade with its simulations at 0.833 ns, and each
+  design-dependent bad input seen to fail in the grade's context (``make
+  grade_own_faults``);
+- CI runs the grade's function groups, its changed-code checks, and its flow
+  through placement with the equivalence proof of the placed netlist.
+
+Open: the RC correlation of worst sink delay (21.6% mean error, 52.3% of
+nets within 20%), listed under ``kokanee_txc_1200.rc_correlation``. The
+reset feed-through is the grade's worst path (+4.5 ps) and FF hold is
++8.5 ps.
+
+Release 1.2, the BC1 alpha mode as an ECO (runs 15 to 18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the BC1 alpha mode of a slot (bit 3 of a set-format
+packet) as a functional ECO on release 1.1's routed layout.
+
+Closed:
+
+- the specification and interface change (bit 3 of operation 0), the plan
+  review rows R15 to R19 with the run or test that covers each, the
+  integration notes on the interface change and the ECO'd block's views,
+  and the flow note's section on a functional ECO on a released layout;
+- the bench and model patches, written from the specification change before
+  the RTL patch: the eleven existing runs keep release 1.1's logs, and the
+  twelfth, ``test=bc1_mode``, fails on release 1.1's RTL only on mode-1
+  code-3 texels and passes on the patched RTL at 16 and 8 decoders;
+- the RTL patch: 19 flops and one decoder term, no port, SRAM, stage or
+  latency change, 100% of its lines and branches covered, all 30 mutants of
+  its lines caught, and sign-off's draw caught in full;
+- the ECO netlist, proved equal to the patched RTL before the layout took
+  it, and the ECO stage: every start cell in place, new flops stitched into
+  the scan chains, frozen check, equivalence and RTL check passing;
+- every own check on the patched copy and the ECO's database, each with its
+  bad input (``make eco_own_faults``).
+
+Found and left: the ECO stage leaves each new flop where the router's update
+placed it, beside its data. One of them, far from its clock leaf, has the
+block's worst clock slew (46.7 ps) and slows its leaf's other flops by
+3.5 ps, so the worst hold at FF is +7.5 ps against release 1.1's +8.3 ps
+(run 18).
+
+Release 1.1 (runs 04 to 17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the full RTL at 16 decoders, the locked reference model and
+testbench, synthesis, scan, clock tree, routing, ECO stage, GDS and hand-off
+views, the timer agreement, the measured hold margin, and the power
+breakdown.
+
+Open, and carried by every later release:
+
+- RC correlation of worst sink delay. The router keeps the global route's
+  footprint but picks the layer of each run itself and adds vias, so the
+  path resistance to the worst sink differs by about 19% a net (run 06).
+  Neither holding the router to its guides' layers (run 10) nor a layer plan
+  by length class (run 11) brought it within reach.
+- Power: 83.96 mW (release 1.1) and 83.99 mW (release 1.2) against the aim
+  of 83.8 mW. Three clock gates took 4.1 mW and the router's power steps
+  and the tree's slew aim about 0.9 mW (runs 15 and 16). The rest is work
+  that the workload does every cycle, and the SRAMs' Liberty clock energy
+  (28.7 mW), which sign-off counts on top of the specification's estimates.
+- The router leaves 1,032 markers at the request pins on the notch's edges,
+  as it fills the notch with an obstruction that the pins touch (run 09,
+  ``tests/cases/notch_pins``). Sign-off's routing, DRC and LVS checks report
+  nothing there.
+- The reset feed-through from ``rst_n`` to ``miss_valid`` closes with 4.3 ps.
+  Its cells sit at its pins and its four stages are set by the port budgets
+  and sign-off's port-buffer rule (run 12).
+- Draining the FIFO path costs throughput when misses come one at a time
+  (plan review R11, ``test=drain``).
+- ``make model`` runs outside CI and needs Debian's ``rumur``.
+- Weaknesses of the checks: in the grade's context, the changed-code
+  coverage check's bad input reuses release 1.1's sources at 0.937 ns; and
+  an own-check target of the ECO or the grade run at another thread count
+  than its layout's rebuilds that layout first, since the stage stamps hold
+  the thread count.
+- Not checked: the hand-off views of any release in a parent design, and
+  scan patterns for the clock gates' capture behaviour (no ATPG in the
+  flow).
+
 Building a release
 ------------------
 

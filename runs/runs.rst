@@ -272,6 +272,42 @@ without the 10,174.7 um2 of SRAMs (17,157.0 um2 in the 32 KB derivative's rows).
      - 2 / 2 / 3
      - 0
      - 8,977.1 / 8,989.0 / 9,025.8
+   * - 23a derivative 32k, hold padding only where missed
+     - 5ffbf64
+     - sign-off: record fails only; stage margins met
+     - +4.5
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 9,222.7
+   * - 23b derivative 32k, way clock gates
+     - 3cd16bb
+     - sign-off: record fails only; 85.38 mW
+     - +4.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 9,273.6
+   * - 23c derivative 32k, closure layout (23b's DEF)
+     - e1f0970
+     - sign-off: record fails only; own checks pass but RC delay (pending)
+     - +4.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 9,273.6
+   * - 23 releases 1.1 to 1.3 laid out again
+     - e1f0970
+     - routed DEFs equal to run 20's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze
 ----------

@@ -565,7 +565,7 @@ and 139.6 ps: the tree spans a die 19% wider and taller (22a's layout gave
 273.4 ps and 172.9 ps). A parent balanced to release 1.2 must
 take the derivative's ``clk`` pin with these insertion delays instead.
 These figures rest on the SRAMs' typical views and are estimates. Run 23's
-layout has not had its hand-off sessions yet; its sign-off gives a mean
-register arrival of 294.9 ps at SS and 182.5 ps at FF against 22c's 293.5
-and 181.5 ps, so the views of its signing run are expected within a few
-picoseconds of the figures above.
+closure layout, with the way clock gates, gave 280.2 ps at SS and 174.8 ps
+at FF in its hand-off sessions (commit 733fcea), with the earliest and
+latest register at 266.9 and 317.1 ps at SS; its signing run renews these
+figures and the port timing.

@@ -244,7 +244,8 @@ Own checks and CI
   placed equivalence, and the streams check, moved into ``make signoff``
   with its own checks (above). A clean clone of e1f0970 with an empty HOME
   passed ``.ci/run`` in 1,078 s (25 steps), on a machine also running 23c's
-  own checks; the last landings took 1,501 and 1,760 s.
+  own checks, and a clean clone of 733fcea, with this record, in 1,103 s;
+  the last landings took 1,501 and 1,760 s.
 - The request pins' edge pieces in ``flow/floorplan.tcl`` are built as one
   list and placed by one call. With that and the hold setting in place, the
   three released configurations were laid out again with their DEFs equal

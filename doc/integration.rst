@@ -474,8 +474,8 @@ at FF and a port skew of 9.0 ps. These are estimates, since they rest on the
 SRAMs' typical views.
 
 
-Release 1.4: the 32 KB derivative (first pass)
-----------------------------------------------
+Release 1.4: the 32 KB derivative (closure layout)
+--------------------------------------------------
 
 Release 1.4 is release 1.2 with twice the cache (Kokanee-TXC specification,
 section Release 1.4: the 32 KB derivative). Its ports, port budgets, clock,

@@ -359,10 +359,10 @@ ECO_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
 
 # $(call config_run,CONFIGURATION,SIGN-OFF FOLDER,NAME,CHECK FOLDER) signs a configuration other than the
 # base, with its log and exit code as build/signoff/NAME.log and NAME.exit, and SIGNOFF_FLAGS_NAME as
-# its flags. The derivative is not released yet, so --record leaves its rows out until its signing run.
+# its flags. From the derivative's signing run on, --record writes its rows as well.
 SIGNOFF_FLAGS_bc1_rgb = $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_1200 = $(SIGNOFF_FLAGS)
-SIGNOFF_FLAGS_32k = $(filter-out --record,$(SIGNOFF_FLAGS))
+SIGNOFF_FLAGS_32k = $(SIGNOFF_FLAGS)
 define config_run
 	@mkdir -p $(BUILD)/signoff
 	rm -f $(4)/*.txt

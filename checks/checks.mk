@@ -60,8 +60,7 @@ layout_stamp = $(CHECK_DIR)/stamps/$(1).sha
 
 $(CHECK_DIR)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_stamp,sha256sum $*)
 
 # The ECO's database lies in a folder of its own, so each netlist names its database.
 define layout_netlist

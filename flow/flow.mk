@@ -37,8 +37,7 @@ TECH_INPUTS = $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl flow/margins.tcl flow/sett
 # rewritten only when its hash does.
 $(PNR_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new && echo "$(SETTINGS_$*)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_stamp,sha256sum $(INPUTS_$*) && echo "$(SETTINGS_$*)")
 
 FORCE:
 

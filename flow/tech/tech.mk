@@ -9,12 +9,16 @@ TECH_SOURCES = flow/tech/make_tech.tcl flow/tech/cells.tcl flow/tech/rc_fit.tcl
 # A derivative with other SRAMs names a file of changes to the lists; the base names none.
 TECH_CHANGES ?=
 
-# The kit is read-only, so its place stands for its content in the stamp. Makes that run side by
-# side may stamp at once, so each writes a file of its own first.
+# CONTENT STAMPS
+# $(call write_stamp,COMMANDS) writes what COMMANDS print into the stamp $@ and rewrites it only when
+# that changes, so that what depends on it is made again on content, not dates. Makes that run side
+# by side may stamp at once, so each writes a file of its own first.
+write_stamp = new=$@.$$$$; { $(1); } > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# The kit is read-only, so its place stands for its content in the stamp.
 $(STAMP_DIR)/tech.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { sha256sum $(TECH_SOURCES) $(TECH_CHANGES); echo "kit $(FLOW_HOME)/platforms/asap7"; } > $$new; \
-	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	@$(call write_stamp,sha256sum $(TECH_SOURCES) $(TECH_CHANGES); echo "kit $(FLOW_HOME)/platforms/asap7")
 
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl &: $(STAMP_DIR)/tech.sha
 	tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(TECH_CHANGES)

@@ -19,8 +19,7 @@ PNR_ROUTE_MESSAGES = DRT-9910
 # $(call tool_stamp,FILES,WORDS) rewrites the stamp $@ only when the hash of FILES or WORDS changes.
 define tool_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_stamp,sha256sum $(1); echo "$(2)")
 endef
 
 # SYNTHESIS

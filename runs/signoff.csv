@@ -33,6 +33,23 @@ kokanee_txc_1200,setup_slack_ns,0.004548
 kokanee_txc_1200,synth_cells,49871
 kokanee_txc_1200,timed_endpoints,55908
 kokanee_txc_1200,wire_length_um,506055
+kokanee_txc_32k,bench_cycles,2284
+kokanee_txc_32k,bench_hit_latency_cycles,10
+kokanee_txc_32k,bench_hit_quads_per_kcycle,1000
+kokanee_txc_32k,bench_stream_end_ns,2093
+kokanee_txc_32k,bench_stream_start_ns,960
+kokanee_txc_32k,cell_area_um2,9273.57
+kokanee_txc_32k,core_area_um2,63382.2
+kokanee_txc_32k,die_area_um2,64497.3
+kokanee_txc_32k,excepted_endpoints,0
+kokanee_txc_32k,exceptions,2
+kokanee_txc_32k,hold_slack_ns,0.005694
+kokanee_txc_32k,period_ns,0.937
+kokanee_txc_32k,power_mw,85.3791
+kokanee_txc_32k,setup_slack_ns,0.00401
+kokanee_txc_32k,synth_cells,49913
+kokanee_txc_32k,timed_endpoints,57168
+kokanee_txc_32k,wire_length_um,662415
 kokanee_txc_bc1_rgb,bench_cycles,2156
 kokanee_txc_bc1_rgb,bench_hit_latency_cycles,10
 kokanee_txc_bc1_rgb,bench_hit_quads_per_kcycle,1000

@@ -394,7 +394,10 @@ targets and the changed plan, with these results.
        22), and ``make derivative_streams``: release 1.2's twelve runs give
        byte-equal logs with and without the patches at the default, and its
        bad input (the patched bench at 256 sets on release 1.2) fails all
-       twelve.
+       twelve. In the signing run (run 24) sign-off's bench (15 of 15),
+       gate simulation (24 of 24), coverage and mutants passed at 256 sets,
+       and the streams check with its bad input passed in ``make
+       signoff``.
    * - R26
      - medium
      - The first plan built the derivative as the speed grade is. The
@@ -407,9 +410,10 @@ targets and the changed plan, with these results.
        defaults are the base's, with the FIFO SRAMs under the merge in the
        east part. Releases 1.1, 1.2 and 1.3 are rebuilt and compared byte
        for byte.
-     - The derivative's floorplan check (23 of 23, run 21), and the rebuilt
-       routed DEFs of the three released configurations against run 20's
-       (run 22).
+     - The derivative's floorplan check (23 of 23, run 21; with its bad
+       inputs in ``make signoff`` of the signing run, run 24), and the
+       rebuilt routed DEFs of the three released configurations, byte-equal
+       to run 20's (runs 22, 23 and 24).
    * - R27
      - medium
      - About 32 spare groups of two scan flops leave about 64 scan flops out
@@ -419,7 +423,9 @@ targets and the changed plan, with these results.
        with its reason, and a check of the derivative counts the spare
        groups and their spacing.
      - The derivative's scan shift check and the spare-cell check with its
-       bad inputs (run 22).
+       bad inputs (run 22); in the signing run (run 24) scan shift compared
+       13,120 bits through the 16 chains of 13,114 flops, and the
+       spare-cell check passed all 8 rules on 40 groups of 680 cells.
    * - R28
      - medium
      - The first plan gave the derivative's power no aim. Sign-off counts
@@ -433,8 +439,9 @@ targets and the changed plan, with these results.
        derivative's key.
      - The power check on the derivative's sign-off: 101.83 mW in run 22c,
        85.38 mW in run 23c with the way clock gates, whose saving the run
-       record splits into the idle SRAMs' Liberty clock energy and the rest;
-       its bad input is a report of 102.4 mW.
+       record splits into the idle SRAMs' Liberty clock energy and the rest,
+       and 85.38 mW (80.0 pJ a cycle) in the signing run (run 24); its bad
+       input is a report of 102.4 mW.
    * - R29
      - medium
      - The first plan's last remedy for the tag-to-enable path was a larger
@@ -450,7 +457,10 @@ targets and the changed plan, with these results.
        register was added; ``test=workload`` and ``test=latency`` at 256
        sets give 1,000 quads a kcycle and 10 cycles. With the way clock
        gates the enable also meets the gates' setup: +164.2 ps placed and
-       +106.9 ps at sign-off (run 23).
+       +106.9 ps at sign-off (run 23). The signing run (run 24) signed the
+       same layout: setup met at every corner (+4.0 ps at SS, on the reset
+       feed-through), and its goals give 1,000 quads a kcycle and a hit
+       latency of 10 cycles.
 
 Equivalent mutants
 ------------------

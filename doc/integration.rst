@@ -474,33 +474,46 @@ at FF and a port skew of 9.0 ps. These are estimates, since they rest on the
 SRAMs' typical views.
 
 
-Release 1.4: the 32 KB derivative (closure layout)
---------------------------------------------------
+Release 1.4: the 32 KB derivative
+---------------------------------
 
 Release 1.4 is release 1.2 with twice the cache (Kokanee-TXC specification,
 section Release 1.4: the 32 KB derivative). Its ports, port budgets, clock,
 modes and scan ports are release 1.2's, and its interface differs only in
 the length of the tag walk (Kokanee-TXC interface, Release 1.4: the 32 KB
-derivative): after ``rst_n`` rises, and after an invalidate, ``req_ready``
-stays low for the 256 cycles of the walk, where release 1.2 takes 128. A
-parent that waits for ``req_ready`` needs no change; one that counts cycles
-after reset must count 256.
+derivative). Its views are those of the signing run, run 24 at commit
+6782b7c, whose layout is run 23c's byte for byte (routed DEF md5
+a21f4f1c): a clock gate stands in front of each data way's SRAM.
 
-Its layout is the closure layout of run 23, which put each data way's SRAM
-behind a clock gate of its own; it is not released, and its hand-off views
-are not yet meant for a parent. What follows is what a parent's floorplan
-needs from it now. The outline, pins and SRAM placement are run 22's.
+- ``make derivative_handoff`` writes the derivative's views, with the same
+  file names as in Hand-off views, into ``32k/handoff/`` of the build
+  folder, with its own chain file, manifest and port timing.
+- The derivative has its own outline, placement, clock tree and scan chains.
+  The clock, port timing, IR drop, power and chain figures given above for
+  releases 1.1 and 1.2 do not carry over; the derivative's follow.
+- Every timing, power and IR figure below rests on the SRAMs' typical views
+  and the specification's SRAM powers, so it is an estimate.
+
+The walk. After ``rst_n`` rises, and after an invalidate, the tags are
+cleared set by set for 256 cycles with ``req_ready`` low, where release 1.2
+takes 128. A request offered in the first cycle after reset is taken at most
+260 cycles after the first cycle with ``rst_n`` high. A parent that waits for
+``req_ready`` needs no change; one that counts cycles after reset must count
+260. A fill already on its way when reset rises must arrive within the 256
+cycles of the walk, where it is dropped; the rest of section Reset holds as
+it stands.
 
 Outline. The die is an L of 311.040 x 207.360 um, frozen with the RTL, with
 the notch of 124.416 x 92.880 um from (186.624, 114.480) to the north-east
 corner: 64,497.3 um2 of bounding rectangle, 52,941.5 um2 of L. The notch
 again holds no rows, cells, pins, wires or straps and is meant for the
-address unit.
+address unit. The abstract blocks every layer over the L only, as in
+section Blockages and routing over the block.
 
 Pins. Layers, shapes, edges and order are release 1.2's, with the same
 number of pins on each edge piece as release 1.2; sign-off's frozen check
 holds edge and order against release 1.2's routed layout. Centres in um, from
-run 22's routed DEF:
+the signing run's routed DEF (the same as run 22's):
 
 =======================  =====  ================================================  ===================
 Edge                     Layer  Ports, in order                                   Centres (um)
@@ -552,20 +565,117 @@ Instance                    Macro              Origin (um)                   Ori
 ``u_fifo.u_ram_1.u_ram``    fakeram7_64x256    (276.480, 43.200)             N
 ==========================  =================  ============================  ======
 
-Scan. Sixteen chains hold the 13,114 flops of the layout, in the
-derivative's own chain file: chains 2 to 4, 6 to 8, 10 and 13 to 15 hold 820
-flops and keep a bit's polarity, chains 0, 1, 5, 9, 11 and 12 hold 819 and
-invert it. The 80 flops of the spare groups (``spare_*``) are out of the
-chains, with their clocks tied low.
+Clock. The hand-off sessions of the signing run measured the derivative's
+tree on its extracted layout, one corner a session:
 
-Clock. The derivative's hand-off sessions (run 22c, ``make
-derivative_handoff``) measured a mean arrival at the registers of 277.2 ps
-at SS and 173.7 ps at FF, 54 ps and 34 ps more than release 1.2's 223.5 ps
-and 139.6 ps: the tree spans a die 19% wider and taller (22a's layout gave
-273.4 ps and 172.9 ps). A parent balanced to release 1.2 must
-take the derivative's ``clk`` pin with these insertion delays instead.
-These figures rest on the SRAMs' typical views and are estimates. Run 23's
-closure layout, with the way clock gates, gave 280.2 ps at SS and 174.8 ps
-at FF in its hand-off sessions (commit 733fcea), with the earliest and
-latest register at 266.9 and 317.1 ps at SS; its signing run renews these
-figures and the port timing.
+======  ==========================  ======================================
+Corner  Mean arrival at registers   Earliest to latest arrival, rising
+======  ==========================  ======================================
+SS      280.2 ps                    266.9 to 317.1 ps
+FF      174.8 ps                    163.8 to 206.1 ps
+======  ==========================  ======================================
+
+The parent's tree must take the derivative's ``clk`` pin as a sink with an
+insertion delay of 280.2 ps at SS and 174.8 ps at FF, 56.7 ps and
+35.2 ps more than release 1.2's 223.5 ps and 139.6 ps, since the tree spans
+a die 19% wider and taller (run 22c, before the way gates, gave 277.2 ps and
+173.7 ps). Seen from the ``clk`` pin at SS, a request input with its 328 ps
+budget must arrive by 280.2 + 328 = 608.2 ps after the clock edge at
+the pin, and ``rst_n`` likewise by 608.2 ps.
+
+Port timing. The budgets are release 1.2's: requests, ``req_ready``, reset
+and the scan ports 328 ps, ``tex_ready`` and texels 375 ps, fills 469 ps and
+misses 516 ps, read by the rules of section Port timing. The table below was
+written by ``make derivative_handoff`` from the derivative's timing views in
+the signing run.
+
+.. Generated by flow/port_timing.py from the hand-off timing views of commit 00c6c62
+   (work tree with changes), at 20 ps of transition on clk and the inputs and 5 fF
+   on the outputs. Times in ps, budgets from the hand-off func SDC.
+
+==============================  =====  =====
+Clock latency                   SS     FF
+==============================  =====  =====
+clk to the registers, earliest  266.9  163.8
+clk to the registers, latest    317.1  206.1
+==============================  =====  =====
+
+===========  ======  ========  ========  ========  ========
+Inputs       Budget  Setup SS  Setup FF  Hold SS   Hold FF
+===========  ======  ========  ========  ========  ========
+request      328     131.4     17.9      244.1     154.8
+texel ready  375     85.9      33.8      156.3     102.8
+fill         469     -81.5     -61.7     222.4     148.6
+reset        328     190.3     96.2      185.3     125.8
+scan enable  328     constant  constant  constant  constant
+scan in      328     42.6      11.8      226.1     148.7
+===========  ======  ========  ========  ========  ========
+
+===================  =========  ======  ======  ======  ======
+Outputs              Budget     Max SS  Max FF  Min SS  Min FF
+===================  =========  ======  ======  ======  ======
+request ready        328        468.4   270.9   437.7   257.1
+texel                375        610.8   334.2   406.8   229.7
+miss                 516        579.1   332.9   409.0   236.5
+scan out             328        661.7   386.0   444.6   254.6
+rst_n to miss_valid  63 (gap)   40.7    24.7    33.0    20.6
+rst_n to req_ready   251 (gap)  209.4   122.8   190.4   110.5
+rst_n to tex_valid   204 (gap)  162.7   95.2    146.8   85.6
+===================  =========  ======  ======  ======  ======
+
+Flat sign-off of the signing run timed the same SDC on the whole block, with
+the driving cells: setup +4.0 ps at SS on ``rst_n`` to ``miss_valid``,
+which the view gives 40.7 ps of its 63 ps gap, hold +5.7 ps at FF,
+and a port skew of 12.0 ps.
+
+Supplies and IR drop. VDD and VSS are M9 straps 1.6 um wide running north to
+south, on release 1.2's pitch and offsets from the block's origin: VSS at
+x = 6.28 + 13.5 k um (23 straps) and VDD at x = 13.03 + 13.5 k um (22).
+West of the notch (x < 186.6 um) they run from y = 1.071 to 206.289 um, and
+east of it they stop at y = 113.48 um, below the notch. The M8 mesh and the
+straps below are built as in release 1.2. The signing run measured a static
+drop of 0.45% on VDD and 0.44% on VSS at the workload's activity, with
+the supply on the M9 straps' pin shapes: 15% of the 3% limit, which
+leaves 2.55% to the levels above.
+
+Power. Sign-off reports 85.38 mW at TT on the workload (80.0 pJ a
+cycle), counting each SRAM twice as for release 1.1 (section Power). A chip
+budget should take the derivative as 58.93 mW with the SRAMs counted once,
+by the specification's estimates:
+
+===============================  =======  ==========================================
+Part                             mW       Note
+===============================  =======  ==========================================
+SRAMs, specification estimates   24.00    8 x 1.5 data ways, 4 x 2.0 tag,
+                                          2 x 2.0 FIFO
+Flops                            13.76    7.50 of it at the clock pins
+Clock tree and clock gates       5.49     1,096 buffers, 121 gates
+Combinational logic              8.50     with remapped gates and slew repair
+Setup repair buffers             4.92
+Port buffers                     0.91
+Hold buffers                     0.51
+Nets that the SRAMs drive        0.84
+Block, SRAMs counted once        58.93
+SRAMs' Liberty power             26.45    24.58 of it clock energy, counted by
+                                          sign-off on top of the estimates
+Sign-off's figure                85.38
+===============================  =======  ==========================================
+
+By unit, the sixteen texel decoders take 8.7 mW, the crossbar 3.7 mW, the
+merge 2.6 mW, the output 1.5 mW and the input buffer 1.4 mW; the rest of the
+logic is under 1.3 mW a unit. Internal power is 42.7 mW, switching 16.8 mW
+and leakage 1.9 mW, nearly all of the leakage the SRAMs'. 10,680 of the
+13,114 flops sit behind clock gates.
+
+The eight data ways' SRAMs are clocked only in cycles where their way is
+enabled, so their Liberty clock energy, which sign-off counts on top of the
+estimates, is 15.6 mW lower than it would be without the way gates; the
+chip budget above does not depend on it. The whole breakdown, by kind, unit, threshold voltage and register
+activity, is ``runs/23_power_breakdown.txt``; the signing run's breakdown
+equals it line for line.
+
+Scan. Sixteen chains hold the 13,114 flops of the layout, in the
+derivative's own chain file: chains 2 to 4, 6 to 8, 10 and 13 to 15 hold 820 flops and keep a bit's polarity from ``scan_in`` to ``scan_out``, and chains 0, 1, 5, 9, 11 and 12 hold 819 and invert it. The 80 flops of the spare groups
+(``spare_*``) are out of the chains, with their clocks tied low. Each data
+way's clock gate takes ``scan_en`` as its test enable, as every other clock
+gate does, so the way SRAMs are clocked while ``scan_en`` is high.

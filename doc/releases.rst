@@ -74,12 +74,30 @@ tag is a convenience and the commit is the name.
        20%) in ``signoff/pending``. Feed-through setup +4.5 ps and FF hold
        +8.5 ps. Router markers at the notch's request pins.
      - 2026-12-21
+   * - 1.4
+     - 6782b7c
+     - Run 24, a clean clone of 00c6c62 beside the locked limits
+       (``runs/24_release_1_4.rst``). The release commit adds to 00c6c62
+       only the record rows that the run wrote, so its tree is the one that
+       ``signoff run --release`` judged. Release 1.4 is the 32 KB
+       derivative of release 1.2, signed under
+       ``signoff/kokanee_txc_32k.toml``; releases 1.1 to 1.3 are rebuilt
+       byte for byte and signed beside it.
+     - SIGNOFF PASS, 29 checks (derivative, grade, ECO) and 28 (base).
+       ``signoff run --release`` PASS on all four, 30 checks each
+       (derivative, grade, ECO) and 29 (base). Not signed off: the
+       project's RC correlation check misses on every configuration, and
+       its power target check on releases 1.1 and 1.2.
+     - RC correlation of worst sink delay (derivative 21.2% mean error,
+       53.5% within 20%) in ``signoff/pending``. Feed-through setup +4.0 ps
+       and FF hold +5.7 ps. Router markers at the notch's request pins.
+     - 2026-12-21
 
 Release notes
 -------------
 
-Release 1.4, the 32 KB derivative (runs 21 to 23, not yet released)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4, the 32 KB derivative (runs 21 to 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 is release 1.2 with twice the cache, configuration
 ``kokanee_txc_32k``: four banks of 256 sets of two ways, the tag banks on
@@ -134,9 +152,22 @@ Found on the way and left (run 22 and 23 give each):
 - Sign-off's hold at FF fell from +9.0 to +5.7 ps with the hold change, and
   the routed SLVT share rose to 12.0% (limit 25%).
 
+Closed in the signing run (run 24):
+
+- the derivative's first record rows, SIGNOFF PASS with its own checks,
+  and ``signoff run --release`` SIGNOFF PASS (30 checks, record 19 of
+  19); releases 1.1 to 1.3 rebuilt byte for byte and signed beside it;
+- the derivative's hand-off views and the integration notes' section on it
+  (outline, pins, SRAMs, the walk, clock insertion and port timing from its
+  views, IR drop, power, scan chains).
+
+Found in the signing run: run 23's record set the derivative's mean clock
+arrival by sign-off's measure beside release 1.2's by the hand-off views',
+and so read the tree as 70 ps deeper; by one measure on both it is 42.7 ps
+(sign-off) or 56.7 ps (hand-off views) at SS (run 24).
+
 Open: the RC correlation of worst sink delay (21.2% mean error, 53.5% of
-nets within 20%, ``kokanee_txc_32k.rc_correlation``), and the signing run
-with its record rows, hand-off and ``--release`` verdict.
+nets within 20%, ``kokanee_txc_32k.rc_correlation``).
 
 Release 1.3, the 1.2 GHz grade (runs 19 and 20)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

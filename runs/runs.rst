@@ -308,6 +308,24 @@ without the 10,174.7 um2 of SRAMs (17,157.0 um2 in the 32 KB derivative's rows).
      - n/a
      - n/a
      - n/a
+   * - 24 release 1.4 signing run, derivative 32k
+     - 6782b7c (clone of 00c6c62)
+     - SIGNOFF PASS with its first record rows; --release PASS; DEF equal to 23c's
+     - +4.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 9,273.6
+   * - 24 releases 1.1 to 1.3 signed again
+     - 6782b7c (clone of 00c6c62)
+     - SIGNOFF PASS, equal to run 20; --release PASS
+     - +4.3 / +4.3 / +4.5
+     - 0
+     - +8.3 / +7.5 / +8.5 (FF)
+     - 2 / 2 / 3
+     - 0
+     - 8,977.1 / 8,989.0 / 9,025.8
 
 RTL freeze
 ----------
@@ -359,3 +377,5 @@ Records
    20_release_1_3
    21_derivative_trial
    22_derivative_first_pass
+   23_derivative_closure
+   24_release_1_4

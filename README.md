@@ -9,10 +9,10 @@ with its SRAMs inside an L-shaped outline.
 
 ![Routed layout of the 32 KB derivative](runs/layout_32k.png)
 
-The picture is the 32 KB derivative's routed layout (run 23c): five SRAM
-columns in the west leg, each data bank's way 0 mirrored over its way 1 and
-the tag column between banks 1 and 2, the FIFO SRAMs under the merge in the
-east part, and the decoders in the south band.
+The picture is the 32 KB derivative's signed layout (runs 23c and 24): five
+SRAM columns in the west leg, each data bank's way 0 mirrored over its way 1
+and the tag column between banks 1 and 2, the FIFO SRAMs under the merge in
+the east part, and the decoders in the south band.
 
 The repository holds four configurations of the design:
 
@@ -35,12 +35,12 @@ settings whose defaults are the base's. The specification is
 
 Timing, power and IR figures rest on the SRAMs' typical-only views and the
 specification's SRAM powers, so they are estimates. Each column names its
-run; runs 20 and 22 rebuilt releases 1.1 and 1.2 byte for byte and repeated
-their figures, and run 23 rebuilt all three released layouts byte for byte.
+run. Run 24, the signing run of release 1.4, rebuilt all four layouts from
+RTL byte for byte and repeated every figure below.
 
-| Target | Limit | 1.1 base (run 18) | 1.2 ECO (run 18) | 1.3 grade (run 20) | 1.4 derivative (run 23c) |
+| Target | Limit | 1.1 base (run 18) | 1.2 ECO (run 18) | 1.3 grade (run 20) | 1.4 derivative (run 24) |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks; `--release` PASS | PASS, 29; `--release` PASS | PASS, 29; `--release` PASS | FAIL: 29 passed, record has no rows before its signing run |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks; `--release` PASS | PASS, 29; `--release` PASS | PASS, 29; `--release` PASS | PASS, 29; `--release` PASS |
 | Period | 0.937 ns (grade 0.833 ns) | 0.937 | 0.937 | 0.833 | 0.937 |
 | Setup WNS at SS / TT / FF | >= 0 | +4.3 / +21.9 / +32.0 ps | +4.3 / +21.9 / +32.0 | +4.5 / +22.1 / +32.1 | +4.0 / +21.7 / +31.7 |
 | Hold WNS at SS / TT / FF | >= 0 | +29.0 / +17.7 / +8.3 ps | +29.0 / +17.7 / +7.5 | +28.0 / +18.3 / +8.5 | +15.2 / +10.8 / +5.7 |
@@ -65,19 +65,23 @@ the rest is the SRAMs' output nets (0.46 mW) and the logic (0.18 mW).
 
 ## Status
 
-No configuration is signed off yet.
+No configuration is signed off by the specification's definition yet: the
+worst-sink-delay half of RC correlation misses on all four, and the power
+aim on releases 1.1 and 1.2. The sign-off command passes on all four.
 
 - Release 1.1 (commit 8f76a01) and release 1.2 (commit 43b22d8): SIGNOFF
-  PASS with `--release` (runs 18, 20, 22), rebuilt byte for byte in run 23.
+  PASS with `--release` (runs 18, 20, 22, 24), rebuilt byte for byte in
+  runs 23 and 24.
   Open: the power aim (83.96 and 83.99 mW against 83.8 mW) and the RC
   correlation of worst sink delay.
-- Release 1.3 (commit 70de84e): SIGNOFF PASS with `--release` (run 20),
-  rebuilt byte for byte in run 23. Open: the RC correlation of worst sink
-  delay.
-- Release 1.4, the derivative, at commit e1f0970 (run 23c): every sign-off
-  check passes but the record, whose rows its signing run writes. Its
-  stage-margin and power misses of run 22 are closed. Open: the RC
-  correlation of worst sink delay, and the signing run with its hand-off.
+- Release 1.3 (commit 70de84e): SIGNOFF PASS with `--release` (runs 20
+  and 24), rebuilt byte for byte in runs 23 and 24. Open: the RC
+  correlation of worst sink delay.
+- Release 1.4, the derivative (commit 6782b7c, signing run 24 on a clean
+  clone): SIGNOFF PASS with its first record rows, `signoff run --release`
+  PASS, and its hand-off views with the integration notes' section.
+  Its layout is run 23c's, which closed run 22's stage-margin and power
+  misses. Open: the RC correlation of worst sink delay.
 
 Carried by every configuration and listed in `doc/releases.rst`: the
 router's 1,032 markers at the notch's request pins, which sign-off's checks

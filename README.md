@@ -128,9 +128,10 @@ through placement and its placed netlist's equivalence. The derivative's flow
 through placement, its floorplan check, early run and placed equivalence,
 and the check that its bench patches keep release 1.2's streams, run in
 `make signoff` with its own checks. Each check that the project writes also
-runs on a bad input from `tests/cases/` and must fail there. CI took 932 s
-(25 steps) from a clean clone of 991988b with an empty HOME (1,103 s at
-733fcea and 1,078 s at e1f0970, with other runs on the machine).
+runs on a bad input from `tests/cases/` and must fail there. CI took 896 s
+(25 steps) from a clean clone of 138ea85 with an empty HOME (932 s at
+991988b; 1,103 s at 733fcea and 1,078 s at e1f0970, with other runs on the
+machine).
 
 The flow note (`doc/flow.rst`) gives the stages, settings and stamps, and
 how to run the flow for another block. The folders are `rtl/`, `models/`,

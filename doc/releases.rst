@@ -163,8 +163,9 @@ Closed in the signing run (run 24):
 
 Found in the signing run: run 23's record set the derivative's mean clock
 arrival by sign-off's measure beside release 1.2's by the hand-off views',
-and so read the tree as 70 ps deeper; by one measure on both it is 42.7 ps
-(sign-off) or 56.7 ps (hand-off views) at SS (run 24).
+and so read the tree as 70 ps deeper; measured the same way on both it is
+42.7 ps deeper by sign-off's measure or 56.7 ps by the hand-off views' at SS
+(run 24).
 
 Open: the RC correlation of worst sink delay (21.2% mean error, 53.5% of
 nets within 20%, ``kokanee_txc_32k.rc_correlation``).

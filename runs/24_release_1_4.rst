@@ -273,7 +273,8 @@ Capacity case, second-visit misses      784             0               0
 ======================================  ==============  ==============  ==============
 
 Power by kind, mW at TT on the workload (the breakdowns of runs 18, 22c and
-this run; this run's equals ``runs/23_power_breakdown.txt`` line for line):
+this run; this run's equals ``runs/23_power_breakdown.txt`` line for line
+but for the sign-off verdict in its header):
 
 =============================  ============  =========  ============
 Kind                           Release 1.2   22c        Release 1.4

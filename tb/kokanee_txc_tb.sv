@@ -339,7 +339,7 @@ module kokanee_txc_tb;
       fill_data = l2_queue[0].data;
       fill_is_real = 1'b1;
     end
-    else if (l2_queue.size() == 0 && model.misses.size() == 0 &&
+    else if (l2_queue.size() == 0 && miss_valid !== 1'b1 &&
              ((stray_after_reset && since_release == 0) || (stray_fills && stimulus.chance(stray_percent)))) begin
       fill_valid = 1'b1;
       stray_sent++;

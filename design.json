@@ -47,6 +47,7 @@
    "+test=latency",
    "+test=misses +seed=1",
    "+test=misses +seed=2",
+   "+test=misses +seed=15",
    "+test=conflicts",
    "+test=config",
    "+test=backpressure",

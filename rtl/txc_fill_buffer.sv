@@ -19,14 +19,21 @@ module txc_fill_buffer
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
   // PORT REGISTER
+  // A miss counts as outstanding from the edge at which miss_valid shows it, one edge after the
+  // miss register is loaded and the count rises, so a fill at that edge answers it. The port
+  // register takes a fill only while the count, less a fill written at the same edge, has a miss
+  // that has shown; any other fill is dropped here. Every fill that it holds is written, so the
+  // count and fill_pending below stay exact.
   logic         port_valid;
   logic [127:0] port_data;
+  logic [COUNT_BITS-1:0] outstanding;  // misses issued, fill not yet arrived
+  logic                  write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= fill_valid;
+      port_valid <= fill_valid & (outstanding > COUNT_BITS'(write));
     end
   end
 
@@ -47,13 +54,11 @@ module txc_fill_buffer
 
   // COUNTERS
   logic [COUNT_BITS-1:0]   credits;      // entries not reserved by a miss
-  logic [COUNT_BITS-1:0]   outstanding;  // misses issued, fill not yet arrived
   logic [COUNT_BITS-1:0]   arrived;      // fills waiting for their bank write
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic                    write;
 
-  // A fill with no miss outstanding is dropped.
+  // A fill in the port register always has a miss outstanding, since the register drops any other.
   assign write = port_valid & (outstanding != '0) & rst_n;
 
   always_ff @(posedge clk) begin

@@ -43,6 +43,9 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# Synthesis's slack by path group, from its layout estimate, for the stage-margin check
+SYNTH_STAGE_SLACK = tools/synth_stage_slack.tcl
+
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link (build/ may be one) and inputs in its working
 # folder, so each job runs in the real folder with its inputs in in/.

@@ -13,6 +13,9 @@ BENCH_PERIOD_NS ?= 0.937
 # Plusargs that a configuration's design description gives every bench run, for own runs of the bench
 BENCH_PLUSARGS ?=
 OWN_CHECKS = scan_shift reset_x slvt_share rc_correlation stage_margins timer_agreement power_target decoders8
+# $(call own_verdicts,CHECKS) names the verdicts that the check targets write: the RC correlation
+# writes one for each half.
+own_verdicts = $(patsubst rc_correlation,rc_capacitance rc_sink_delay,$(1))
 
 # Each check writes its verdict, PASS or FAIL with its figure, to $(CHECK_DIR)/NAME.txt, joined from
 # the verdicts of its parts in $(CHECK_DIR)/NAME/PART.txt.
@@ -142,53 +145,67 @@ slvt_share_fault:
 # RC CORRELATION
 # The fitted wire values estimate each routed signal net from its global route, against the
 # extraction of its routed metal with the kit's rules, or against sign-off's SPEF when
-# RC_REFERENCE names it. Net capacitance counts the load pins, as the driver sees them.
+# RC_REFERENCE names it. Net capacitance counts the load pins, as the driver sees them. The two
+# halves are checks of their own, rc_capacitance and rc_sink_delay, judged on one extraction, so
+# that a pending row of one excuses nothing of the other.
 RC_DB ?= $(FINAL_DB)
 RC_TABLE ?= $(TECH_DIR)/rc.tcl
 RC_REFERENCE ?=
 RC_STAGE = $(basename $(notdir $(RC_DB)))
-RC_FAULT = ^FAIL rc_correlation: capacitance .*bias \+([4-9][0-9]|[1-9][0-9]{2,})\.
+RC_OUT = $(CHECK_DIR)/rc_correlation/$(RC_STAGE)
+RC_FAULT = ^FAIL rc_capacitance: capacitance .*bias \+([4-9][0-9]|[1-9][0-9]{2,})\.
 
-# $(call rc_run,OUT,TABLE) estimates and extracts RC_DB into OUT and compares the two.
-rc_run = mkdir -p $(1) && CHECK_DB=$(RC_DB) CHECK_OUT=$(1) RC_TABLE=$(2) $(PNR) checks/rc_correlation.tcl > $(1)/parasitics.log 2>&1 \
-  && python3 checks/rc_correlation.py $(1)/nets.txt $(1)/pins.txt $(1)/global_route.spef $(1)/placement.spef \
-  $(or $(RC_REFERENCE),$(1)/extracted.spef)
+# $(call rc_extract,OUT,TABLE) estimates and extracts RC_DB into OUT; $(call rc_compare,HALF,OUT)
+# judges one half; $(call rc_run,OUT,TABLE,HALF) does both.
+rc_extract = mkdir -p $(1) && CHECK_DB=$(RC_DB) CHECK_OUT=$(1) RC_TABLE=$(2) timeout 1200 $(PNR) checks/rc_correlation.tcl \
+  > $(1)/parasitics.log 2>&1
+rc_compare = python3 checks/rc_correlation.py --judge $(1) $(2)/nets.txt $(2)/pins.txt $(2)/global_route.spef \
+  $(2)/placement.spef $(or $(RC_REFERENCE),$(2)/extracted.spef)
+rc_run = $(call rc_extract,$(1),$(2)) && $(call rc_compare,$(3),$(1))
 
+# A failed extraction leaves both halves without their inputs, and each then fails.
 rc_correlation: $(RC_DB) $(RC_TABLE)
-	@rm -f $(CHECK_DIR)/rc_correlation.txt $(CHECK_DIR)/rc_correlation/*.txt
-	-@$(call own_check,rc_correlation,1200,$(CHECK_DIR)/rc_correlation/$(RC_STAGE).log,\
-	  $(call rc_run,$(CHECK_DIR)/rc_correlation/$(RC_STAGE),$(RC_TABLE)))
-	@bash checks/verdict.sh $(CHECK_DIR) rc_correlation $(RC_STAGE)
+	@rm -rf $(RC_OUT) $(CHECK_DIR)/rc_capacitance.txt $(CHECK_DIR)/rc_sink_delay.txt \
+	  $(CHECK_DIR)/rc_capacitance/*.txt $(CHECK_DIR)/rc_sink_delay/*.txt
+	-@$(call rc_extract,$(RC_OUT),$(RC_TABLE)) || tail -n 5 $(RC_OUT)/parasitics.log
+	-@$(call own_check,rc_capacitance,300,$(CHECK_DIR)/rc_capacitance/$(RC_STAGE).log,$(call rc_compare,capacitance,$(RC_OUT)))
+	-@$(call own_check,rc_sink_delay,300,$(CHECK_DIR)/rc_sink_delay/$(RC_STAGE).log,$(call rc_compare,delay,$(RC_OUT)))
+	@bash checks/verdict.sh $(CHECK_DIR) rc_capacitance $(RC_STAGE); status=$$?; \
+	  bash checks/verdict.sh $(CHECK_DIR) rc_sink_delay $(RC_STAGE) && exit $$status
 
 rc_correlation_fault: $(RC_DB) $(RC_TABLE)
-	$(call fault_check,rc_correlation,1200,$(call rc_run,$(FAULT_DIR)/rc_correlation,tests/cases/rc_capacitance_doubled.tcl),$(RC_FAULT))
+	$(call fault_check,rc_capacitance,1200,$(call rc_run,$(FAULT_DIR)/rc_correlation,tests/cases/rc_capacitance_doubled.tcl,capacitance),$(RC_FAULT))
 
 # STAGE MARGINS
 # Each saved stage is timed alike by sign-off's timer at the slow corner in the functional mode, on
-# the parasitics that the stage itself went by, which the router writes beside the stage's DEF. The
+# the parasitics that the stage itself went by, which the router writes beside the stage's DEF.
+# Synthesis comes first, with the slack of its own layout estimate (wires by fan-out, a modelled
+# clock tree and the buffers left to layout), which is what it closed against. The
 # router's own timer derates the clock latency of a port delay's reference pin early at one end of
 # a path and late at the other, and no setting of it removes that. The routed database keeps the
 # repaired global routes as guides, so it stands for the global route too. Sign-off is timed the
 # same way on the DEF and slow-corner SPEF that it wrote, and its report must agree to 1 ps. Every
 # stage gives the worst slack of each path group (reg2reg, in2reg, reg2out and in2out) and of the
 # whole block, and each is judged against the margin that the stage carried.
+SYNTH_ESTIMATE ?= $(dir $(NETLIST))estimate.txt
 STAGE_DB_placement ?= $(PNR_DIR)/4_place.odb
 STAGE_DB_clock_tree ?= $(PNR_DIR)/5_cts.odb
 STAGE_DB_global_route ?= $(PNR_DIR)/6_final.odb
 STAGE_DB_detailed_route ?= $(FINAL_DB)
-STAGES ?= placement clock_tree global_route detailed_route
+STAGES ?= synthesis placement clock_tree global_route detailed_route
+LAYOUT_STAGES = $(filter-out synthesis,$(STAGES))
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 SIGNOFF_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 STAGE_DIR = $(CHECK_DIR)/stage_margins
 
-STAGE_INPUTS = $(foreach stage,$(STAGES),$(STAGE_DB_$(stage)) $(call layout_stamp,$(STAGE_DB_$(stage)))) $(TECH_DIR)/rc.tcl \
+STAGE_INPUTS = $(foreach stage,$(LAYOUT_STAGES),$(STAGE_DB_$(stage)) $(call layout_stamp,$(STAGE_DB_$(stage)))) $(TECH_DIR)/rc.tcl \
                checks/stage_parasitics.tcl checks/load_db.tcl
 SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl
 
 # Each stage's rule is stated by name, so that it stands before any pattern of another folder.
-$(foreach stage,$(STAGES),$(STAGE_DIR)/$(stage).spef): $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
+$(foreach stage,$(LAYOUT_STAGES),$(STAGE_DIR)/$(stage).spef): $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
 	@mkdir -p $(@D)
 	STAGE=$* CHECK_DB=$(STAGE_DB_$*) CHECK_OUT=$(@D) $(PNR) checks/stage_parasitics.tcl > $(@D)/$*_parasitics.log 2>&1 \
 	  || { tail -20 $(@D)/$*_parasitics.log; exit 1; }
@@ -206,6 +223,12 @@ endef
 $(STAGE_DIR)/%.slack: $(STAGE_DIR)/%.spef $(SLACK_INPUTS)
 	$(call stage_slack,$*,$(@D)/$*.def,$<)
 
+$(STAGE_DIR)/synthesis.slack: $(NETLIST) $(SYNTH_STAGE_SLACK) flow/margins.tcl
+	@mkdir -p $(@D)
+	tclsh $(SYNTH_STAGE_SLACK) $(SYNTH_ESTIMATE) $(TOP) > $(@D)/synthesis.log 2>&1 || { cat $(@D)/synthesis.log; exit 1; }
+	awk '$$1 == "stage_slack:" { print $$2, $$3, $$4 }' $(@D)/synthesis.log > $@
+	test -s $@
+
 $(STAGE_DIR)/signoff.slack: $(SIGNOFF_DEF) $(SIGNOFF_SPEF) $(SLACK_INPUTS)
 	$(call stage_slack,signoff,$(SIGNOFF_DEF),$(SIGNOFF_SPEF))
 
@@ -217,13 +240,14 @@ stage_margins: $(foreach stage,$(STAGES) signoff,$(STAGE_DIR)/$(stage).slack)
 	@bash checks/verdict.sh $(CHECK_DIR) stage_margins losses
 
 # Bad tables: register paths over their margin while the block's worst slack is not, an unreadable
-# row, and paths that no group took. With the ECO as a stage, its table loses too much after the
-# detailed route.
+# row, paths that no group took, and register paths that lose more than synthesis's margin at
+# placement. With the ECO as a stage, its table loses too much after the detailed route.
 STAGE_FAULT_loss = ^FAIL stage_margins: reg2reg global_route to detailed_route .* over$$
 STAGE_FAULT_unreadable = ^FAIL stage_margins: unreadable line
 STAGE_FAULT_ungrouped = ^FAIL stage_margins: paths in no group: clock_tree clk
 STAGE_FAULT_eco_loss = ^FAIL stage_margins: reg2reg detailed_route to eco lost 14.0 ps of 10, 4.0 ps over$$
-STAGE_FAULTS ?= loss unreadable ungrouped
+STAGE_FAULT_synthesis_loss = ^FAIL stage_margins: reg2reg synthesis to placement lost 96.0 ps of 80, 16.0 ps over$$
+STAGE_FAULTS ?= loss unreadable ungrouped synthesis_loss
 stage_fault = $(call fault_check,stage_margins,60,\
   tclsh checks/stage_margins.tcl tests/cases/stage_margins_$(1).txt '' '$(STAGES)',$(STAGE_FAULT_$(1)))
 
@@ -304,9 +328,28 @@ capacity_fault: $(FAULT_DIR)/capacity/obj/V$(TOP)_tb
 
 .PHONY: capacity capacity_fault
 
+# SUMMARY OF THE OWN CHECKS
+# The summary's bad input is a capacitance miss, which no pending row may excuse, and a power
+# figure that no power_target row states. Read with the project's pending list, it must fail with
+# neither line excused, for the base and for each configuration's rows.
+OWN_SUMMARY_CASE = tests/cases/own_summary
+own_summary_fault:
+	@mkdir -p $(FAULT_DIR)
+	@for config in base kokanee_txc_bc1_rgb kokanee_txc_1200 kokanee_txc_32k; do \
+	  log=$(FAULT_DIR)/own_summary_$$config.log; \
+	  option=$$(test $$config = base || echo "--config $$config"); \
+	  if bash checks/own_summary.sh $$option $(OWN_SUMMARY_CASE) signoff/pending rc_capacitance power_target > $$log; then \
+	    echo "own_summary passed its bad input with the rows of $$config"; cat $$log; exit 1; fi; \
+	  test "$$(grep -c '^FAIL' $$log)" = 2 && ! grep -q '(pending)$$' $$log \
+	    || { echo "own_summary excused a miss with the rows of $$config"; cat $$log; exit 1; }; \
+	  echo "own_summary fails on its bad input with the rows of $$config, as it must"; \
+	done
+
 # ALL OWN CHECKS
-own_checks: $(OWN_CHECKS)
-own_faults: $(addsuffix _fault,$(OWN_CHECKS))
+# The base adds the changed-code checks of the fill buffer's mend since release 1.4.
+BASE_OWN_CHECKS = $(OWN_CHECKS) changed_coverage changed_mutants
+own_checks: $(BASE_OWN_CHECKS)
+own_faults: $(addsuffix _fault,$(OWN_CHECKS)) own_summary_fault
 
 # SIGN-OFF
 # Rebuilds every stage to the GDS, signs the base, then the release 1.2 ECO, then the 1.2 GHz grade
@@ -332,8 +375,8 @@ signoff_base_run: $(SIGNOFF_LAYOUT)
 	  echo $$? > $(BUILD)/signoff/full.exit; tail -n 1 $(BUILD)/signoff/full.log
 
 signoff_base: signoff_base_run
-	-$(MAKE) -k $(OWN_CHECKS) SCAN_DB=$(FINAL_DB) RC_REFERENCE=$$(ls $(SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
-	bash checks/own_summary.sh $(CHECK_DIR) signoff/pending $(OWN_CHECKS) > $(BUILD)/signoff/own_checks.txt; \
+	-$(MAKE) -k $(BASE_OWN_CHECKS) SCAN_DB=$(FINAL_DB) RC_REFERENCE=$$(ls $(SIGNOFF_OUT)/parasitics/*.spef 2>/dev/null | head -n 1)
+	bash checks/own_summary.sh $(CHECK_DIR) signoff/pending $(call own_verdicts,$(BASE_OWN_CHECKS)) > $(BUILD)/signoff/own_checks.txt; \
 	  status=$$?; cat $(BUILD)/signoff/own_checks.txt; \
 	  test "$$(cat $(BUILD)/signoff/full.exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/full.log"; status=1; }; \
 	  exit $$status
@@ -372,7 +415,7 @@ endef
 # $(call config_summary,CONFIGURATION NAME,NAME,CHECK FOLDER,CHECKS) lists its own checks in
 # build/signoff/NAME_own_checks.txt, and fails if sign-off failed or a failed check has no pending row.
 define config_summary
-	bash checks/own_summary.sh --config $(1) $(3) signoff/pending $(4) \
+	bash checks/own_summary.sh --config $(1) $(3) signoff/pending $(call own_verdicts,$(4)) \
 	  > $(BUILD)/signoff/$(2)_own_checks.txt; \
 	  status=$$?; cat $(BUILD)/signoff/$(2)_own_checks.txt; \
 	  test "$$(cat $(BUILD)/signoff/$(2).exit)" = 0 || { echo "sign-off failed: $(BUILD)/signoff/$(2).log"; status=1; }; \
@@ -559,9 +602,12 @@ derivative_changed_code: derivative_sources
 # CHANGED CODE
 # Every line and branch that the RTL patch adds must be reached by the bench runs of sign-off's
 # coverage check, and every mutant of those lines caught by them. Both read the patched copy, whose
-# files carry the patch's line numbers.
-CHANGED_PATCH ?= $(ECO_RTL_PATCH)
-CHANGED_SOURCE ?= $(ECO_SRC)
+# files carry the patch's line numbers. In the base's context the patch is the fill buffer's mend
+# since release 1.4, read on rtl/ itself. The mend is the same in every configuration, whose own
+# changed-code checks judge their own patches.
+MEND_PATCH = tests/cases/changed_code/fill_answer.patch
+CHANGED_PATCH ?= $(MEND_PATCH)
+CHANGED_SOURCE ?= .
 CHANGED_COVERAGE ?= $(SIGNOFF_OUT)/coverage
 CHANGED_DIR = $(CHECK_DIR)/changed_mutants
 # Checks of a configuration's own that the mutants' bench compiles beside the bench, where a mutant
@@ -589,6 +635,10 @@ changed_mutants: $(MODELS) $(CHANGED_CHECKERS)
 	  --design $(CHANGED_SOURCE)/design.json --out $(CHANGED_DIR)/bench --threads $(THREADS) \
 	  --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS) $(CHANGED_CHECKERS))
 	@bash checks/verdict.sh $(CHECK_DIR) changed_mutants mutants
+
+# The mend's changed-code checks in CI, on the base's function group of build/signoff/ci.
+mend_changed_code:
+	$(MAKE) -k changed_coverage changed_mutants CHECK_DIR=$(BUILD)/ci_checks SIGNOFF_OUT=$(BUILD)/signoff/ci
 
 # The bad input is a test patch on the base sources, whose flag is set on a line that is never
 # reached and read by nothing, with its own copy and coverage run. The coverage check must also fail
@@ -642,7 +692,7 @@ changed_mutants_fault: $(CHANGED_FAULT_COPY) $(CHANGED_UNREAD_DIR)/src/design.js
 	  --source $(CHANGED_FAULT_DIR)/src --design $(CHANGED_FAULT_COPY) --out $(CHANGED_FAULT_DIR)/bench \
 	  --threads $(THREADS) --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS),$(CHANGED_FAULT_MUTANTS))
 
-.PHONY: changed_coverage changed_mutants changed_coverage_fault changed_mutants_fault
+.PHONY: own_summary_fault mend_changed_code changed_coverage changed_mutants changed_coverage_fault changed_mutants_fault
 
 # POWER TARGET
 # Sign-off's power at TT on the workload against the aim of release 1.1 (Kokanee-TXC specification,

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: the set-up's fault case, sign-off's function groups on release 1.1, on the
 # patched copy of release 1.2, on the 1.2 GHz grade's copy and on the 32 KB derivative's copy, each
-# copy with its changed-code checks, the derivative's capacity check, the flow through placement of
+# with its changed-code checks (the base's of the fill buffer's mend), the stage-margin and summary
+# checks on their bad inputs, the derivative's capacity check, the flow through placement of
 # the base and the grade, the guards on their bad inputs, equivalence of each placed netlist, the
 # base's early sign-off run, its floorplan checks and the router cases of the notch's pins and of
 # port delays against a reference pin. The derivative's flow through placement, its floorplan
@@ -47,8 +48,10 @@ step sources make eco_sources grade_sources derivative_sources
 base_function() {
   step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
     --out "$BUILD/signoff/ci"
+  step mend_changed_code make THREADS="$THREADS" mend_changed_code
   step changed_coverage_fault make changed_coverage_fault
   step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
+  step summary_faults make stage_margins_fault synth_stage_slack_fault own_summary_fault
 }
 
 # The release 1.2 ECO's configuration on the patched copy, and the changed code's own coverage and
@@ -100,7 +103,7 @@ for lane in $lanes; do
   passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
   failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
 done
-test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 21 \
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 23 \
   || { echo "FAIL lanes: not every step of the five lanes reported"; failed=$((failed + 1)); }
 
 echo "$passed passed, $failed failed"

@@ -112,10 +112,18 @@ def read_loads(path):
     return loads
 
 
+# Each half of the correlation is a check of its own, so that a pending row of one excuses nothing of
+# the other: net capacitance (rc_capacitance) and the worst sink delay (rc_sink_delay).
+HALVES = {"capacitance": ("rc_capacitance", "capacitance"), "delay": ("rc_sink_delay", "worst sink delay")}
+
+
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: rc_correlation.py NETS PINS GLOBAL_ROUTE.spef PLACEMENT.spef EXTRACTED.spef")
-    nets_file, pins_file, routed_file, placed_file, extracted_file = sys.argv[1:]
+    if len(sys.argv) != 8 or sys.argv[1] != "--judge" or sys.argv[2] not in HALVES:
+        sys.exit("usage: rc_correlation.py --judge capacitance|delay NETS PINS GLOBAL_ROUTE.spef "
+                 "PLACEMENT.spef EXTRACTED.spef")
+    judged = sys.argv[2]
+    check, label = HALVES[judged]
+    nets_file, pins_file, routed_file, placed_file, extracted_file = sys.argv[3:]
     with open(nets_file) as listing:
         selected = [line.split()[0].replace("\\", "") for line in listing if line.strip()]
     loads = read_loads(pins_file)
@@ -152,7 +160,7 @@ def main():
 
     # JUDGE
     if not errors["capacitance"]:
-        print("FAIL rc_correlation: no net could be compared")
+        print(f"FAIL {check}: no net could be compared")
         return 1
     figures = {kind: summary(values) for kind, values in errors.items()}
     print(f"rc_correlation: {len(selected)} signal nets over 10 um, {len(errors['capacitance'])} compared, "
@@ -162,17 +170,19 @@ def main():
 
     def figure(kind, label):
         mean, within, bias = figures[kind]
-        return (f"{label} {100 * mean:.1f} % mean error (bias {100 * bias:+.1f} %), "
-                f"{100 * within:.1f} % of nets within 20 %")
+        return (f"{label} {100 * mean:.1f} % mean error, {100 * within:.1f} % of nets within 20 % "
+                f"(bias {100 * bias:+.1f} %)")
 
     print(f"rc_correlation: without pin loads, {figure('wire', 'wire capacitance')}; "
           f"{figure('wire delay', 'wire delay')}")
-    passed = not unmatched and all(figures[kind][0] <= 0.10 and figures[kind][1] >= 0.90
-                                   for kind in ("capacitance", "delay"))
-    verdict = f"{figure('capacitance', 'capacitance')}; {figure('delay', 'worst sink delay')}"
+    for kind, (_, other) in HALVES.items():
+        if kind != judged:
+            print(f"rc_correlation: not judged here, {figure(kind, other)}")
+    passed = not unmatched and figures[judged][0] <= 0.10 and figures[judged][1] >= 0.90
+    verdict = figure(judged, label)
     if unmatched:
         verdict += f"; {len(unmatched)} nets not comparable"
-    print(f"{'PASS' if passed else 'FAIL'} rc_correlation: {verdict}")
+    print(f"{'PASS' if passed else 'FAIL'} {check}: {verdict}")
     return 0 if passed else 1
 
 

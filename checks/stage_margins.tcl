@@ -1,10 +1,10 @@
 package require json
 source flow/margins.tcl
-lassign $argv table report layout_stages
-if {$layout_stages eq ""} {
-  set layout_stages {placement clock_tree global_route detailed_route}
+lassign $argv table report flow_stages
+if {$flow_stages eq ""} {
+  set flow_stages {synthesis placement clock_tree global_route detailed_route}
 }
-set stages [concat $layout_stages signoff]
+set stages [concat $flow_stages signoff]
 
 # The functional ECO is routed and repaired to the detailed route's margin, and flow/margins.tcl
 # gives it no margin of its own.

@@ -4,6 +4,10 @@ proc is_buffer {inst} {
   get_property [get_lib_cells [[$inst getMaster] getName]] is_buffer
 }
 
+proc is_inverter {inst} {
+  get_property [get_lib_cells [[$inst getMaster] getName]] is_inverter
+}
+
 proc input_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -75,16 +79,28 @@ foreach bterm [$block getBTerms] {
     if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
       continue
     }
+    # The way back to the port passes buffers and pairs of inverters, which timing repair may have
+    # put behind the port's input buffer.
     set net [$pin getNet]
+    set input_buffer ""
     for {set depth 0} {$depth < 3 && ![input_port_net $net]} {incr depth} {
       set driver [driver_of $net]
-      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      if {$driver eq "NULL"} {
         break
       }
-      set input_buffer [$driver getInst]
-      set net [[input_of $input_buffer] getNet]
+      set inst [$driver getInst]
+      if {[is_buffer $inst]} {
+        set input_buffer $inst
+        set net [[input_of $inst] getNet]
+        continue
+      }
+      set first [expr {[is_inverter $inst] ? [driver_of [[input_of $inst] getNet]] : "NULL"}]
+      if {$first eq "NULL" || ![is_inverter [$first getInst]]} {
+        break
+      }
+      set net [[input_of [$first getInst]] getNet]
     }
-    if {![input_port_net $net] || $net eq [$pin getNet]} {
+    if {![input_port_net $net] || $net eq [$pin getNet] || $input_buffer eq ""} {
       continue
     }
     set buffered [$pin getNet]

@@ -54,9 +54,9 @@ proc best_size {inst port} {
 # afford a buffer at each port with the gate's own two stages between them. The gate gets a buffer of
 # its own on the port net, turns into its inverting twin (AND2 to NAND2), and the output buffer into an
 # inverter, which restores the polarity: four stages in place of six. The port's other loads keep their
-# input buffer. Sizes are chosen for the port's worst path, and the cells, the input buffer and the nets
-# are kept under dont_touch, so that no later repair pads the path or loads the port net. A change that
-# leaves that path no better is taken back.
+# input buffer. Sizes are chosen for the output's worst path, and the cells, the input buffer and the
+# nets are kept under dont_touch, so that no later repair pads the path or loads the port net. A change
+# that leaves that path no better is taken back.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -105,7 +105,8 @@ foreach bterm [$block getBTerms] {
     }
     set buffered [$pin getNet]
     set port_name [[lindex [$net getBTerms] 0] getName]
-    set port [get_ports $port_name]
+    # Sizes are judged on the output's worst path. The input may have worse paths to other outputs.
+    set port [get_ports [$bterm getName]]
     set before [get_property $port slack_max]
     set output_master [[$output_buffer getMaster] getName]
 
@@ -116,6 +117,14 @@ foreach bterm [$block getBTerms] {
       -load_pins [get_pins [$gate getName]/[[$pin getMTerm] getName]] \
       -buffer_name ${port_name}_feed -net_name ${port_name}_feed]
     set feed [$block findInst [get_name $feed]]
+
+    # The gate, its buffer and the output's driver move next to the input's buffer, where legalizing
+    # spreads them. Global placement puts the gate where its other input pulls it, which was 78 um from
+    # the ports on the derivative.
+    set locations [lmap inst [list $gate $output_buffer] { $inst getLocation }]
+    foreach inst [list $gate $feed $output_buffer] {
+      $inst setLocation {*}[$input_buffer getLocation]
+    }
     swap $gate [lindex [fast_sizes [regsub {^(AND|OR)} $gate_master {N\1}]] 0]
     swap $output_buffer [lindex [fast_sizes [regsub {^BUF} $output_master INV]] 0]
     estimate_parasitics -placement
@@ -143,6 +152,9 @@ foreach bterm [$block getBTerms] {
       $pin connect $buffered
       odb::dbInst_destroy $feed
       odb::dbNet_destroy $feed_net
+      foreach inst [list $gate $output_buffer] location $locations {
+        $inst setLocation {*}$location
+      }
       swap $gate $gate_master
       swap $output_buffer $output_master
       estimate_parasitics -placement

@@ -109,6 +109,13 @@ foreach bterm [$block getBTerms] {
     set port [get_ports [$bterm getName]]
     set before [get_property $port slack_max]
     set output_master [[$output_buffer getMaster] getName]
+    set input_master [[$input_buffer getMaster] getName]
+
+    # An output that meets timing keeps its gate, since each rebuilt gate adds a load on the input's
+    # port net, ahead of the input's buffer tree (rst_n's reached the fill buffer 31 ps later).
+    if {$before >= 0} {
+      continue
+    }
 
     # Own buffer on the port net, inverting gate and inverting output driver
     $pin disconnect
@@ -157,7 +164,10 @@ foreach bterm [$block getBTerms] {
       }
       swap $gate $gate_master
       swap $output_buffer $output_master
+      swap $input_buffer $input_master
       estimate_parasitics -placement
+      puts [format "feedthrough: %s from %s to %s left as it was, port slack %.1f ps at best" \
+        [$gate getName] $port_name [$bterm getName] $slack]
       continue
     }
     lappend kept_cells [$gate getName] [$output_buffer getName] [$feed getName] [$input_buffer getName]

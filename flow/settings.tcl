@@ -95,8 +95,10 @@ set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the m
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
 set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's
 # Where set, the global route's hold repair may also pad ends that meet the margin, as far as their
-# setup slack allows; where 0 it pads only the ends that miss the margin.
-set hold_in_hand 1
+# setup slack allows; where 0 it pads only the ends that miss the margin. Slack in hand put three delay
+# cells of about 80 ps on fill_data inputs to u_fill_buffer.port_data in the base and cost the input
+# group 58 ps of setup slack from the tree to the global route, over that stage's 40 ps (run 25).
+set hold_in_hand 0
 
 # SPEED GRADE OR DERIVATIVE
 # A speed grade or a derivative may name a file of its own settings in GRADE_SETTINGS. It is read

@@ -20,10 +20,3 @@ set scan_pin_counts {10 14 8}
 # Placement's repair took rst_n's input buffer away in the derivative's wider die, so that rst_n met
 # its AND gate unbuffered and sign-off's port-buffer rule failed (run 22b).
 set hold_input_nets 1
-
-# HOLD REPAIR AT GLOBAL ROUTE
-# The global route's hold repair pads only the ends that miss the hold margin. Keeping slack in hand
-# beyond it had put two delay cells of about 110 ps at SS on fill_valid's path to
-# u_fill_buffer.port_valid, an end with 22.2 ps of hold slack at FF against the margin of 10.1 ps,
-# and so took 43.1 ps of the input group's setup slack at that stage (run 23).
-set hold_in_hand 0

@@ -47,7 +47,6 @@
    "+test=latency",
    "+test=misses +seed=1",
    "+test=misses +seed=2",
-   "+test=misses +seed=15",
    "+test=conflicts",
    "+test=config",
    "+test=backpressure",

@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set dbu [$block getDbUnitsPerMicron]
 
 # START CELLS
-# Every cell of the base keeps its place. Each detailed placement runs with them locked, so only
-# new and swapped cells move, and repairs may not size or remove them. Fillers are laid again once
-# the changes are routed.
+# Every cell of the base keeps its place. They stay locked from the new netlist to the end, so that
+# only new and swapped cells move, also where a repair legalizes the buffers that it inserts (a hold
+# buffer shifted a base cell by a site in run 25), and repairs may not size or remove them. Fillers
+# are laid again once the changes are routed.
 remove_fillers
 set start {}
 foreach inst [$block getInsts] {
@@ -209,7 +210,6 @@ close $file
 # PLACEMENT OF THE NEW CELLS
 detailed_placement
 check_placement
-place_start_cells $start PLACED
 
 # REPAIR
 # Start cells keep their kind and place, so repairs size only new cells and buffer nets. Hold is
@@ -232,10 +232,8 @@ report_corners "$eco_name taken"
 repair_design
 repair_timing -setup -setup_margin $setup_margin(global_route)
 report_corners "$eco_name repaired"
-place_start_cells $start LOCKED
 detailed_placement
 check_placement
-place_start_cells $start PLACED
 
 # ROUTE
 # A marker against the notch's obstruction stays, as in the base (one at each pin on the notch's
@@ -318,14 +316,13 @@ foreach term [new_path_ends $start] {
   }
 }
 if {[cell_count] != $before} {
-  place_start_cells $start LOCKED
   detailed_placement
   check_placement
-  place_start_cells $start PLACED
   route_changes $eco_dir $eco_name 2
 } else {
   global_route -end_incremental
 }
+place_start_cells $start PLACED
 touch_start_cells $start 0
 
 filler_placement $fill_cells

@@ -517,6 +517,8 @@ def main():
     parser.add_argument("--period", type=float, default=0.937, help="clock period of the bench runs in ns")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models for the bench")
     parser.add_argument("--list", action="store_true", help="write the mutated copy and list its mutants only")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a bench run beside the design's own, such as '+test=misses +seed=15'")
     arguments = parser.parse_args()
     source, out = Path(arguments.source), Path(arguments.out)
 
@@ -626,7 +628,7 @@ def main():
 
     # RUNS
     # The bench must pass with no mutant on, and the time-out of a run follows its unmutated time.
-    runs = [entry.split() for entry in design["bench"]["plusargs"]]
+    runs = [entry.split() for entry in design["bench"]["plusargs"] + arguments.run]
     names = [",".join(item.lstrip("+") for item in plusargs) for plusargs in runs]
     logs = out / "runs"
     logs.mkdir()

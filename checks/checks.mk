@@ -608,6 +608,11 @@ derivative_changed_code: derivative_sources
 MEND_PATCH = tests/cases/changed_code/fill_answer.patch
 CHANGED_PATCH ?= $(MEND_PATCH)
 CHANGED_SOURCE ?= .
+# Bench runs that the mutant check adds to the design's own. Seeds 1 and 2 of test=misses never send
+# a stray fill in the cycle after the last fill while a new miss loads, which the mend's mutant
+# "write stuck at 0" needs to show; seed 15 does. Sign-off's bench takes at most 12 runs, which the
+# derived configurations fill, so the seed stays with the mend's own check.
+CHANGED_RUNS ?= $(if $(filter $(MEND_PATCH),$(CHANGED_PATCH)),--run '+test=misses +seed=15')
 CHANGED_COVERAGE ?= $(SIGNOFF_OUT)/coverage
 CHANGED_DIR = $(CHECK_DIR)/changed_mutants
 # Checks of a configuration's own that the mutants' bench compiles beside the bench, where a mutant
@@ -633,7 +638,7 @@ changed_mutants: $(MODELS) $(CHANGED_CHECKERS)
 	-@$(call own_check,changed_mutants,900,$(CHANGED_DIR)/mutants.log,$(call changed_stop,changed_mutants)\
 	  python3 checks/changed_mutants.py --patch $(CHANGED_PATCH) --source $(CHANGED_SOURCE) \
 	  --design $(CHANGED_SOURCE)/design.json --out $(CHANGED_DIR)/bench --threads $(THREADS) \
-	  --period $(BENCH_PERIOD_NS) --models checks/clock_gate_cell.sv $(MODELS) $(CHANGED_CHECKERS))
+	  --period $(BENCH_PERIOD_NS) $(CHANGED_RUNS) --models checks/clock_gate_cell.sv $(MODELS) $(CHANGED_CHECKERS))
 	@bash checks/verdict.sh $(CHECK_DIR) changed_mutants mutants
 
 # The mend's changed-code checks in CI, on the base's function group of build/signoff/ci.

@@ -58,8 +58,9 @@ module txc_fill_buffer
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  // A fill in the port register always has a miss outstanding, since the register drops any other.
-  assign write = port_valid & (outstanding != '0) & rst_n;
+  // A fill in the port register always answers a miss, since the register drops any other. Reset
+  // needs no term here: it clears the counters and opens every entry's gate itself.
+  assign write = port_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

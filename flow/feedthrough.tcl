@@ -72,18 +72,21 @@ foreach bterm [$block getBTerms] {
   }
   set gate [$gate_driver getInst]
   set gate_master [[$gate getMaster] getName]
-  if {![regexp {^(AND|OR)[0-9]} $gate_master] || [llength [[$gate_driver getNet] getITerms]] != 2} {
+  if {![regexp {^N?(AND|OR)2} $gate_master] || [llength [[$gate_driver getNet] getITerms]] != 2} {
     continue
   }
   foreach pin [$gate getITerms] {
     if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
       continue
     }
-    # The way back to the port passes buffers and pairs of inverters, which timing repair may have
-    # put behind the port's input buffer.
+    # The way back to the port passes buffers and inverters, which synthesis and timing repair put
+    # behind the port's input buffer. An AND or OR gate needs an even number of inverters there. A NOR
+    # or NAND gate needs an odd one, since it reads the port inverted (miss_valid as a NOR of the
+    # register's QN and an inverted rst_n, on the derivative), and its other input is inverted too.
     set net [$pin getNet]
     set input_buffer ""
-    for {set depth 0} {$depth < 3 && ![input_port_net $net]} {incr depth} {
+    set inverted 0
+    for {set depth 0} {$depth < 5 && ![input_port_net $net]} {incr depth} {
       set driver [driver_of $net]
       if {$driver eq "NULL"} {
         break
@@ -91,17 +94,22 @@ foreach bterm [$block getBTerms] {
       set inst [$driver getInst]
       if {[is_buffer $inst]} {
         set input_buffer $inst
-        set net [[input_of $inst] getNet]
-        continue
-      }
-      set first [expr {[is_inverter $inst] ? [driver_of [[input_of $inst] getNet]] : "NULL"}]
-      if {$first eq "NULL" || ![is_inverter [$first getInst]]} {
+      } elseif {[is_inverter $inst]} {
+        set inverted [expr {!$inverted}]
+      } else {
         break
       }
-      set net [[input_of [$first getInst]] getNet]
+      set net [[input_of $inst] getNet]
     }
-    if {![input_port_net $net] || $net eq [$pin getNet] || $input_buffer eq ""} {
+    if {![input_port_net $net] || $net eq [$pin getNet] || $input_buffer eq ""
+        || $inverted != [string match N* $gate_master]} {
       continue
+    }
+    set other ""
+    foreach term [$gate getITerms] {
+      if {[$term isInputSignal] && $term ne $pin} {
+        set other $term
+      }
     }
     set buffered [$pin getNet]
     set port_name [[lindex [$net getBTerms] 0] getName]
@@ -117,13 +125,27 @@ foreach bterm [$block getBTerms] {
       continue
     }
 
-    # Own buffer on the port net, inverting gate and inverting output driver
+    # Own buffer on the port net, inverting gate and inverting output driver. NOR(a, !p) turns into
+    # NAND(!a, p) and NAND(a, !p) into NOR(!a, p), with an inverter on the other input.
     $pin disconnect
     $pin connect $net
     set feed [insert_buffer -buffer_cell [[$input_buffer getMaster] getName] \
       -load_pins [get_pins [$gate getName]/[[$pin getMTerm] getName]] \
       -buffer_name ${port_name}_feed -net_name ${port_name}_feed]
     set feed [$block findInst [get_name $feed]]
+    set other_net [$other getNet]
+    set other_inverter ""
+    if {$inverted} {
+      set other_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_SL] \
+        ${port_name}_invert_[$gate getName]]
+      set inverted_net [odb::dbNet_create $block ${port_name}_invert_[$gate getName]]
+      $other_inverter setLocation {*}[$gate getLocation]
+      $other_inverter setPlacementStatus PLACED
+      $other disconnect
+      [$other_inverter findITerm A] connect $other_net
+      [$other_inverter findITerm Y] connect $inverted_net
+      $other connect $inverted_net
+    }
 
     # The gate, its buffer and the output's driver move next to the input's buffer, where legalizing
     # spreads them. Global placement puts the gate where its other input pulls it, which was 78 um from
@@ -132,7 +154,9 @@ foreach bterm [$block getBTerms] {
     foreach inst [list $gate $feed $output_buffer] {
       $inst setLocation {*}[$input_buffer getLocation]
     }
-    swap $gate [lindex [fast_sizes [regsub {^(AND|OR)} $gate_master {N\1}]] 0]
+    set twin [expr {$inverted ? [string map {NAND NOR NOR NAND} $gate_master] \
+      : [regsub {^(AND|OR)} $gate_master {N\1}]}]
+    swap $gate [lindex [fast_sizes $twin] 0]
     swap $output_buffer [lindex [fast_sizes [regsub {^BUF} $output_master INV]] 0]
     estimate_parasitics -placement
 
@@ -159,6 +183,13 @@ foreach bterm [$block getBTerms] {
       $pin connect $buffered
       odb::dbInst_destroy $feed
       odb::dbNet_destroy $feed_net
+      if {$other_inverter ne ""} {
+        set inverted_net [$other getNet]
+        $other disconnect
+        $other connect $other_net
+        odb::dbInst_destroy $other_inverter
+        odb::dbNet_destroy $inverted_net
+      }
       foreach inst [list $gate $output_buffer] location $locations {
         $inst setLocation {*}$location
       }
@@ -169,6 +200,18 @@ foreach bterm [$block getBTerms] {
       puts [format "feedthrough: %s from %s to %s left as it was, port slack %.1f ps at best" \
         [$gate getName] $port_name [$bterm getName] $slack]
       continue
+    }
+    # Cells of the old way that now drive nothing go.
+    set old_net $buffered
+    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+      set driver [driver_of $old_net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set next_net [[input_of [$driver getInst]] getNet]
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old_net
+      set old_net $next_net
     }
     lappend kept_cells [$gate getName] [$output_buffer getName] [$feed getName] [$input_buffer getName]
     lappend kept_nets [[$pin getNet] getName] [[$gate_driver getNet] getName] [[$bterm getNet] getName]

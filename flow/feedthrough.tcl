@@ -138,7 +138,7 @@ foreach bterm [$block getBTerms] {
     if {$inverted} {
       set other_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_SL] \
         ${port_name}_invert_[$gate getName]]
-      set inverted_net [odb::dbNet_create $block ${port_name}_invert_[$gate getName]]
+      set inverted_net [odb::dbNet_create $block ${port_name}_invert_[$gate getName]_net]
       $other_inverter setLocation {*}[$gate getLocation]
       $other_inverter setPlacementStatus PLACED
       $other disconnect

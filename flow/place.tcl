@@ -30,6 +30,12 @@ if {$hold_input_nets} {
   unset_dont_touch $input_nets
 }
 source flow/feedthrough.tcl
+
+# The input nets are held again for the later stages, whose repairs took tex_ready's buffer away
+# on the derivative after the tree (run 25).
+if {$hold_input_nets} {
+  set_dont_touch $input_nets
+}
 detailed_placement
 check_placement
 

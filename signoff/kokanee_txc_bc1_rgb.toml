@@ -11,7 +11,7 @@ gds = "build/bc1_rgb/pnr/8_bc1_rgb.gds"
 [frozen]
 start = "build/pnr/7_eco.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["u_fifo.u_ram_0.u_ram_8681", "u_fifo.u_ram_1.u_ram_8774"]
+except = ["u_fifo.u_ram_0.u_ram_7811", "u_fifo.u_ram_1.u_ram_7904"]
 reason = """a late functional change keeps every placed cell of the released layout, its pins and its outline. \
 The two cells removed are the tie cells that held the spare data bit of each latency-FIFO SRAM low, \
 which now carries the BC1 alpha mode"""

@@ -31,10 +31,17 @@ if {$hold_input_nets} {
 }
 source flow/feedthrough.tcl
 
-# The input nets are held again for the later stages, whose repairs took tex_ready's buffer away
-# on the derivative after the tree (run 25).
+# The data input nets are held again for the later stages, whose repairs took tex_ready's buffer
+# away on the derivative after the tree (run 25). The tree builder must still rewire clk.
 if {$hold_input_nets} {
-  set_dont_touch $input_nets
+  set data_nets [lmap port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net getName
+  }]
+  set_dont_touch $data_nets
 }
 detailed_placement
 check_placement

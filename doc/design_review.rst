@@ -186,8 +186,8 @@ targets and the changed plan, with these results.
        isolated miss must cost about its round trip. The specification
        states the cost.
      - Isolated-miss phases of ``test=drain`` at an L2 latency of 100
-       cycles: 653 quads per thousand cycles with one quad in 200 missing,
-       902 with one in 1,000.
+       cycles: the figures of the specification's drain paragraph
+       (Kokanee-TXC specification, Tag stage rules).
    * - R12
      - medium
      - A one-pass hit taken right behind a quad of sixteen all-hit passes

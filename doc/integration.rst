@@ -308,8 +308,9 @@ Requests and misses
   not cross a boundary of 2^27 blocks, because the upper bits belong to the
   slot.
 - After a miss, once its last fill has arrived, ``req_ready`` stays low while
-  the quads that queued behind it drain, for about one cycle per queued pass
-  (at most 128 passes). Quads taken after that come back in 10 cycles. The
+  the quads that queued behind it drain, for one cycle per queued pass, at
+  most 138 cycles after the last fill. Quads taken after that come back in
+  10 cycles, the first of them in 11. The
   shader core's return queue sees the 13-cycle latency only for such quads.
   Quads taken behind a miss wait for its fill.
 - Release 1.2 changes the interface. Bit 3 of a set-format packet (operation
@@ -333,8 +334,7 @@ least one edge. While it is low, ``req_ready``, ``tex_valid`` and
   answer to the next miss, and the block cannot tell it from a new one.
 - A fill already on its way when reset rises must arrive within the 128
   cycles of the tag clear, where it is dropped.
-- ``req_ready`` first rises at most 132 cycles after the first cycle with
-  ``rst_n`` high.
+- ``req_ready`` first rises as the interface's section Reset states.
 
 ``rst_n`` gates the three control outputs after their registers, so it
 reaches them combinationally. To ``miss_valid`` it passes its own buffer, one
@@ -496,10 +496,10 @@ a21f4f1c): a clock gate stands in front of each data way's SRAM.
 
 The walk. After ``rst_n`` rises, and after an invalidate, the tags are
 cleared set by set for 256 cycles with ``req_ready`` low, where release 1.2
-takes 128. A request offered in the first cycle after reset is taken at most
-260 cycles after the first cycle with ``rst_n`` high. A parent that waits for
-``req_ready`` needs no change; one that counts cycles after reset must count
-260. A fill already on its way when reset rises must arrive within the 256
+takes 128, so a request offered in the first cycle after reset is taken
+later (Kokanee-TXC interface, Reset). A parent that waits for ``req_ready``
+needs no change; one that counts cycles after reset must count the
+derivative's figure. A fill already on its way when reset rises must arrive within the 256
 cycles of the walk, where it is dropped; the rest of section Reset holds as
 it stands.
 

@@ -112,6 +112,8 @@ slot apply to every quad behind the packet and to none ahead of it, and need
 no invalidate.
 
 Each fill carries the block of the oldest miss that has not been filled yet.
+A miss counts as outstanding from the edge at which ``miss_valid`` shows it,
+so a fill at that edge answers it.
 A BC1 block stands in ``fill_data[63:0]`` (the upper half is ignored), a BC3
 block in ``fill_data[127:0]``, both little-endian:
 
@@ -174,8 +176,8 @@ taken), whether the block was idle or under steady traffic. A quad waits for
 a fill from the edge that takes it through the edge after the one that takes
 the fill of its last miss. That extra edge is there because ``req_ready``
 comes from a register and can fall only one edge after the fill is seen.
-After ``tex_ready`` falls, the figure returns once the quads held up by the
-stall have left.
+After ``tex_ready`` falls, the rule holds again for a quad taken once every
+quad that was in flight at an edge with ``tex_ready`` low has left.
 
 Quads taken behind a missing quad wait for its fill in order. Once no fill is
 outstanding, ``req_ready`` stays low until the quads queued behind the miss
@@ -238,7 +240,9 @@ Invalidate against quads in flight
   Quads ahead of the packet return their blocks, including blocks whose fills
   are still pending. The tags are then cleared, which takes 128 cycles during
   which no new quad is looked up. Every block named by a quad behind the packet
-  misses again on its first use.
+  misses again on its first use. On an otherwise idle block, a quad taken in
+  the cycle after the packet sends its first miss no later than 135 cycles
+  after the packet was taken (263 in release 1.4).
 
 A fill with no miss outstanding
   It is dropped.
@@ -259,7 +263,8 @@ and are never read without a tag.
 After ``rst_n`` rises, the tags are cleared set by set for 128 cycles with
 ``req_ready`` low. A request offered in the first cycle after reset is
 therefore held by the address unit and taken when ``req_ready`` first rises,
-at most 132 cycles after the first cycle with ``rst_n`` high. It then misses
+no later than the 132nd rising edge at which ``rst_n`` is high (the 260th in
+release 1.4). It then misses
 like any request to an empty cache.
 
 Scan
@@ -321,6 +326,6 @@ in the cache, where release 1.2 holds 1,024. Replacement and miss order
 follow the same rules per set.
 
 After ``rst_n`` rises, the tags are cleared set by set for 256 cycles with
-``req_ready`` low. A request offered in the first cycle after reset is taken
-at most 260 cycles after the first cycle with ``rst_n`` high. An invalidate
+``req_ready`` low, so a request offered in the first cycle after reset is
+taken later (section Reset). An invalidate
 likewise holds the front end for the 256 cycles of its walk.

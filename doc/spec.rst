@@ -224,7 +224,9 @@ for that miss's whole L2 round trip and then drains the quads that queued
 behind it while the front end waits. Each isolated miss therefore costs about
 its round trip in throughput. The bench's drain run measures 653 quads per
 thousand cycles with one quad in 200 missing and 902 with one in 1,000, at an
-L2 latency of 100 cycles. This follows from the latency limit and from
+L2 latency of 100 cycles (the missing quad's sixteen taps in one new block,
+the others one-pass hits, a request offered every cycle with ``tex_ready``
+high). This follows from the latency limit and from
 returning quads in order: a hit can come back within 13 cycles only if at
 most a few passes are queued ahead of it. Two smaller costs add to it. A
 missing quad that is still in the input buffer or the merge when the drain
@@ -241,9 +243,10 @@ entry into its bank. Misses are issued in pass order and credits return in
 pass order, so the oldest pass always gets its credit and the credit loop
 cannot deadlock. A fill that arrives with no miss outstanding is dropped.
 
-32 entries let the L2 run 32 misses deep. At one miss every two cycles,
-which is the rate of a stream of quads that each miss one new block, this
-covers an L2 round trip of 64 cycles without a stall on credits.
+32 entries let the L2 run 32 misses deep. A stream of quads that each miss
+one new block issues one miss every three cycles, since a miss costs two
+cycles at the front, and 32 entries then cover an L2 round trip of about 90
+cycles without a stall on credits.
 
 FIFO depth
 ~~~~~~~~~~
@@ -654,7 +657,7 @@ Known misses carried
 
 The worst-sink-delay half of RC correlation misses on releases 1.1 and 1.2,
 and no lever in this flow reaches it. It stays listed for the grade under
-``kokanee_txc_1200.rc_correlation``, with its figures renewed on the grade's
+``kokanee_txc_1200.rc_sink_delay``, with its figures renewed on the grade's
 run, unless that run meets it. While it is listed, the grade does not count
 as signed off, like the two earlier releases, even where the sign-off command
 passes.
@@ -915,5 +918,5 @@ Known misses carried
 
 The worst-sink-delay half of RC correlation misses on releases 1.1, 1.2 and
 1.3, and no lever in this flow reaches it. It is listed for the derivative
-under ``kokanee_txc_32k.rc_correlation`` unless the derivative's run meets
+under ``kokanee_txc_32k.rc_sink_delay`` unless the derivative's run meets
 it, and while it is listed the derivative does not count as signed off.

@@ -241,7 +241,9 @@ signal net over 10 um from its global route with the table, and compares it
 with the extraction of its routed metal, or with sign-off's SPEF within
 ``make signoff``. Net capacitance counts the load pins, as the driver sees
 them, and delay is the Elmore delay to the slowest sink. Both must have a mean
-error within 10% and 90% of nets within 20%.
+error within 10% and 90% of nets within 20%. Each half gives a verdict of its
+own, ``rc_capacitance`` and ``rc_sink_delay``, so that a pending row of one
+excuses nothing of the other.
 
 ===========================  =================  ===============  ====
 Figure                       Mean error         Within 20%       Run
@@ -250,7 +252,10 @@ Capacitance                  8.0%               91.8%            12
 Worst sink delay             21.5% (not met)    52.3% (not met)  12
 ===========================  =================  ===============  ====
 
-The delay half is open and stands in ``signoff/pending``. Run 06 traced it to
+The delay half is open and stands in ``signoff/pending``. A pending row of an
+own check states the verdict's figure that it excuses, in double quotes after
+its key, and the summary of ``make signoff`` excuses a miss only where the
+verdict's figure begins with it. Run 06 traced it to
 the router. It keeps the global route's footprint but picks each run's layer
 itself, so that only 62% of the wire lies on the guide's layer, and it adds
 pin-access and jog vias. The path resistance to the worst sink then differs
@@ -279,8 +284,11 @@ passes its own to the setup repair. The detailed-route margin is used by the
 ECO stage, on extracted wires. The derivation of each margin is in the
 Kokanee-TXC specification, section Stage margins.
 
-The stage-margin check (``make stage_margins``) times each saved stage alike,
-at the slow corner in the ``func`` mode with sign-off's timer, on the
+The stage-margin check (``make stage_margins``) starts from synthesis, whose
+figure is the worst slack of each path group in its own layout estimate
+(wires by fan-out, a modelled clock tree and the buffers left to layout), less
+the margin that synthesis puts on the path. It times each saved layout stage
+alike, at the slow corner in the ``func`` mode with sign-off's timer, on the
 parasitics that the stage itself went by. Those are placement estimates up to
 the clock tree, global-route estimates from the routed database's guides, and
 extraction once routed. The sign-off stage is timed the same way on
@@ -289,7 +297,7 @@ Every path falls into one of four groups: register to register (SRAMs and
 clock-gate enables count as registers), input to register, register to
 output and input to output. The WNS that a group loses to the next stage
 must stay within the margin that the stage carried. A negative loss is a
-gain. The release run's table is in its record (run 17).
+gain. The signing run's table is in its record (run 25).
 
 Timer agreement
 ---------------
@@ -331,16 +339,14 @@ own gaps with ``make timer_agreement`` after its first routed layout.
 
 The router's hold repair also pads ends that already meet the margin, as far
 as their setup slack allows, unless it is told to pad only the ends that miss
-it. The released configurations keep that padding (``hold_in_hand`` 1 in
-``flow/settings.tcl``). On the derivative it put two delay cells of about
-110 ps at SS on ``fill_valid``'s path to ``u_fill_buffer.port_valid``, whose
-hold slack at FF was 22.2 ps before the repair, and the input group lost
-43.1 ps of setup slack from the tree to the global route, over its 40 ps
-margin (run 22c). With ``hold_in_hand`` 0 the global route pads only the
-ends under the margin: 741 hold buffers there instead of 3,179, and the
-input group gained slack at that stage (run 23). Sign-off's hold at FF fell
-from +9.0 to +4.3 ps, still met, since the margin was set to cover the
-global route's reading and nothing more.
+it. The global route pads only the ends under the margin (``hold_in_hand`` 0
+in ``flow/settings.tcl``). With the padding, the input group lost more setup
+slack from the tree to the global route than the tree's 40 ps margin: 43.1 ps
+on the derivative, through two delay cells of about 110 ps on ``fill_valid``'s
+path to ``u_fill_buffer.port_valid`` (run 22c), and 58.2 ps on the base,
+through three of about 80 ps on ``fill_data`` inputs to
+``u_fill_buffer.port_data`` (run 25). Without it the derivative's global route
+took 741 hold buffers instead of 3,179 (run 23).
 
 Power steps
 -----------
@@ -597,6 +603,12 @@ This block:
   straight from the port met timing but failed sign-off's port-buffer rule
   (run 03). The path now has its own buffer on the port net, a NAND and an
   inverter at the port, and closes with 3.9 ps to 4.7 ps (runs 03 to 12).
+  Placement may leave the gate far from the two ports (78 um on the
+  derivative in run 25), so the step moves the gate, its buffer and the
+  output's driver next to the input's buffer before it sizes them for the
+  output's path. It leaves alone an output that meets timing at placement,
+  since each rebuilt gate loads the port net ahead of the input's buffer
+  tree.
 - The request packet's four reserved bits failed sign-off's structure check
   as unread inputs (run 03). They are allowed in the sign-off configuration
   with the interface note's reason.

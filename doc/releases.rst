@@ -92,9 +92,86 @@ tag is a convenience and the commit is the name.
        53.5% within 20%) in ``signoff/pending``. Feed-through setup +4.0 ps
        and FF hold +5.7 ps. Router markers at the notch's request pins.
      - 2026-12-21
+   * - 1.5
+     - 1e9e35c
+     - Run 25, a clean clone of b1a60d9 beside the locked limits
+       (``runs/25_release_1_5.rst``). The release commit adds only the
+       record rows that the run wrote to 64bcc01, which added the
+       derivative's two pending rows that the run's figures called for.
+       Release 1.5 is releases 1.1 to 1.4
+       with the fill buffer mended, all four laid out again from RTL and
+       signed under their own configurations.
+     - SIGNOFF PASS, 29 checks (derivative, grade, ECO) and 28 (base).
+       ``signoff run --release`` PASS on all four, 30 checks each
+       (derivative, grade, ECO) and 29 (base). Not signed off: the project's RC correlation
+       check of worst sink delay misses on every configuration, its stage
+       margin check on every configuration, and its power target check on
+       the base and the ECO.
+     - RC correlation of worst sink delay (base 21.2% mean error, 53.6%
+       within 20%), the stage margins (base and ECO: register to output,
+       synthesis to placement, 88.3 ps lost of 80; grade: input to
+       register, global to detailed route, 25.9 ps of 25; derivative: input
+       to register, placement to tree, 60.8 ps of 50, and register to
+       output 87.8 ps of 80),
+       and power 84.18 and 84.23 mW against 83.8 mW, all in
+       ``signoff/pending``. Grade's hold at FF +2.2 ps. Router markers at
+       the notch's request pins.
+     - 2026-12-22
 
 Release notes
 -------------
+
+Release 1.5, the fill buffer mended (run 25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends the fill buffer in all four configurations. A fill that
+arrived at the edge that loads a miss register, one edge before the miss
+showed on ``miss_valid``, was taken as that miss's answer, every later fill
+then answered the miss before its own until a reset, and the block let a
+33rd miss out under load. The port register now drops a fill unless a miss
+that has shown is outstanding, and the interface says from which edge a
+miss counts as outstanding.
+
+Closed:
+
+- the fill buffer's mend, with the locked bench's new runs passing on all
+  four configurations, the mend's changed lines reached and its ten mutants
+  caught;
+- the RC correlation check gives capacitance and worst sink delay a verdict
+  each, and a pending row excuses only the figure that it states, so the
+  capacitance half and the power figure are judged again on every
+  configuration (capacitance meets its bars on all four);
+- the stage-margin check starts from synthesis's own estimate, by path
+  group, and the run record gives its table;
+- the documents' credit depth (about 90 cycles of round trip), the drain's
+  bound and first quad, the reset and invalidate bounds counted in edges,
+  which quads a stall holds, and the drain figures' workload;
+- five faults of the flow that the new netlists showed (run 25), and all
+  four configurations rebuilt from RTL and signed in one run.
+
+Found and left (run 25 gives each):
+
+- The stage margins miss. On the base and the ECO the register-to-output
+  group loses 88.3 ps of synthesis's 80 ps margin on the way to placement:
+  synthesis's estimate does not see how far the output registers stand from
+  the ports, and placement gives slack beyond its own margin back for power.
+  The grade's input group loses 25.9 ps of 25 from the global route to the
+  detailed route, and the derivative's 60.8 ps of 50 from placement to the
+  tree, at a clock gate's enable that the tree clocks 129 ps ahead of the
+  port budgets' reference (and 87.8 ps of 80 in its register-to-output
+  group from synthesis).
+- Power of the base and the ECO rose to 84.18 and 84.23 mW (aim 83.8 mW) in
+  the new placement's decoders and crossbar.
+- The grade's hold at FF is +2.2 ps, and the ECO's clock slew 54.9 ps at
+  TT against the limit of 60 ps.
+- ``rst_n``'s fan-out of some 13,000 loads is built by placement's repair
+  as chains of rebuffered inverters up to ten deep, which costs the input
+  group slack at synthesis's estimate and at the global route. A planned
+  buffer tree for ``rst_n`` is not built.
+
+Open: the RC correlation of worst sink delay, the stage margins and the
+power aim of the base and the ECO, each in ``signoff/pending`` with its
+figure.
 
 Release 1.4, the 32 KB derivative (runs 21 to 24)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +374,10 @@ and ``make handoff`` writes the views and their manifest into
 ECO from its patches and signs it into ``build/signoff/bc1_rgb``, and ``make
 eco_handoff`` writes the ECO'd block's views into ``build/bc1_rgb/handoff``. From release 1.3 on, it
 also builds the 1.2 GHz grade and signs it into ``build/signoff/1200``, and ``make grade_handoff``
-writes the grade's views into ``build/1200/handoff``. The figures repeat exactly at eight threads. Sign-off's
+writes the grade's views into ``build/1200/handoff``. From release 1.4 on,
+it also builds the 32 KB derivative and signs it into ``build/signoff/32k``,
+and ``make derivative_handoff`` writes its views into ``build/32k/handoff``.
+The figures repeat exactly at eight threads. Sign-off's
 lock check compares the project's limits, testbench and reference model with
 the owner's locked copies where those are in place (runs 13 and 17), and is
 left out elsewhere (run 12).

@@ -326,6 +326,24 @@ without the 10,174.7 um2 of SRAMs (17,157.0 um2 in the 32 KB derivative's rows).
      - 2 / 2 / 3
      - 0
      - 8,977.1 / 8,989.0 / 9,025.8
+   * - 25 release 1.5 signing run, fill buffer mended, base / ECO / grade
+     - 1e9e35c (clone of b1a60d9, then 64bcc01)
+     - SIGNOFF PASS; --release PASS; stage margins and RC delay missed (pending)
+     - +3.9 / +3.9 / +4.2
+     - 0
+     - +6.4 / +6.4 / +2.2 (FF)
+     - 2 / 2 / 3
+     - 0
+     - 8,852.0 / 8,867.5 / 8,897.0
+   * - 25 release 1.5 signing run, derivative 32k
+     - 1e9e35c (clone of b1a60d9, then 64bcc01)
+     - SIGNOFF PASS; --release PASS; stage margins and RC delay missed (pending)
+     - +4.4
+     - 0
+     - +3.6 (FF)
+     - 2
+     - 0
+     - 9,218.3
 
 RTL freeze
 ----------
@@ -379,3 +397,4 @@ Records
    22_derivative_first_pass
    23_derivative_closure
    24_release_1_4
+   25_release_1_5

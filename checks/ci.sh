@@ -41,39 +41,44 @@ step tech_faults make tech_fault
 step tech make tech
 step sources make eco_sources grade_sources derivative_sources
 
+# SIGN-OFF'S FUNCTION GROUPS
+# Release 1.1's, the release 1.2 ECO's on the patched copy, the 1.2 GHz grade's on its copy (benches
+# at 0.833 ns) and the 32 KB derivative's on its copy (+sets=256), one at a time on an otherwise idle
+# machine. Run side by side with the other lanes, the mutants group of one of them failed once to
+# start a bench ("Text file busy", a race inside the sign-off command when the machine is loaded);
+# on its own each has started every bench.
+step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
+  --out "$BUILD/signoff/ci"
+step eco_function make eco_function
+step grade_function make grade_function
+step derivative_function make derivative_function
+
 # LANES
-# The four configurations' function groups and the base's flow share no folder, so they run side by
+# The configurations' changed-code checks and the base's flow share no folder, so they run side by
 # side, a lane each, and each lane keeps its own order. A lane's lines are counted once all have
 # ended.
 base_function() {
-  step function signoff run signoff/kokanee_txc.toml --only lock,design,bench,mutants,coverage \
-    --out "$BUILD/signoff/ci"
   step mend_changed_code make THREADS="$THREADS" mend_changed_code
   step changed_coverage_fault make changed_coverage_fault
   step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
   step summary_faults make stage_margins_fault synth_stage_slack_fault own_summary_fault
 }
 
-# The release 1.2 ECO's configuration on the patched copy, and the changed code's own coverage and
-# mutant checks.
+# The release 1.2 ECO's changed code: its own coverage and mutant checks.
 eco_function() {
-  step eco_function make eco_function
   step eco_changed_code make THREADS="$THREADS" eco_changed_code
 }
 
-# The 1.2 GHz grade's configuration on its own copy, whose benches run at 0.833 ns, and its flow
-# through placement with the equivalence proof of the placed netlist.
+# The 1.2 GHz grade's changed code, and its flow through placement with the equivalence proof of the
+# placed netlist.
 grade_function() {
-  step grade_function make grade_function
   step grade_changed_code make THREADS="$THREADS" grade_changed_code
   step grade_flow make THREADS="$THREADS" grade_place
   step grade_equivalence make THREADS="$THREADS" grade_equivalence_placed
 }
 
-# The 32 KB derivative's configuration on its own copy, whose bench runs take +sets=256, and its
-# capacity check with its bad input.
+# The 32 KB derivative's changed code, and its capacity check with its bad input.
 derivative_function() {
-  step derivative_function make derivative_function
   step derivative_changed_code make THREADS="$THREADS" derivative_changed_code
   step derivative_capacity make THREADS="$THREADS" derivative_capacity derivative_capacity_fault
 }
@@ -103,7 +108,7 @@ for lane in $lanes; do
   passed=$((passed + $(grep -c -E '^PASS [a-z0-9_]+ \([0-9]+ s\)$' "$BUILD/ci/$lane.lane")))
   failed=$((failed + $(grep -c -E '^FAIL [a-z0-9_]+ \([0-9]+ s\), last lines' "$BUILD/ci/$lane.lane")))
 done
-test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 23 \
+test "$(cat "$BUILD"/ci/*.lane | grep -c -E '^(PASS|FAIL) [a-z0-9_]+ \([0-9]+ s\)')" -eq 19 \
   || { echo "FAIL lanes: not every step of the five lanes reported"; failed=$((failed + 1)); }
 
 echo "$passed passed, $failed failed"

@@ -126,21 +126,23 @@ goes under `build/`, and runs repeat exactly at a fixed thread count
 | `make own_checks`, `make eco_own_checks`, `make grade_own_checks`, `make derivative_own_checks` | a configuration's own checks (`*_own_faults` runs their bad inputs) |
 | `make power_breakdown` | sign-off's power by kind, unit, threshold voltage and register activity |
 
-`make ci` runs, in five lanes side by side: sign-off's lock, design, bench,
-mutants and coverage checks on each configuration's copy, with the
-changed-code coverage and mutant checks of each patch and the derivative's
-capacity check; and the base's flow through placement with its guards, the
-equivalence proof of the placed netlist, `signoff run --early`, the
-floorplan check and the router cases. The grade's lane also takes its flow
-through placement and its placed netlist's equivalence. The derivative's flow
-through placement, its floorplan check, early run and placed equivalence,
-and the check that its bench patches keep release 1.2's streams, run in
-`make signoff` with its own checks. Each check that the project writes also
-runs on a bad input from `tests/cases/` and must fail there. CI took 1,079 s
-(27 steps) from a clean clone of b1a60d9 with an empty HOME, beside the
-signing run's sign-off runs. One earlier CI run failed because the
-sign-off command's mutant group could not start a bench of its own ("Text
-file busy"); the same group passed on the next runs.
+`make ci` runs sign-off's lock, design, bench, mutants and coverage checks
+on each configuration's copy, one configuration at a time, and then, in
+five lanes side by side: the changed-code coverage and mutant checks of each
+patch and the derivative's capacity check; and the base's flow through
+placement with its guards, the equivalence proof of the placed netlist,
+`signoff run --early`, the floorplan check and the router cases. The grade's
+lane also takes its flow through placement and its placed netlist's
+equivalence. The derivative's flow through placement, its floorplan check,
+early run and placed equivalence, and the check that its bench patches keep
+release 1.2's streams, run in `make signoff` with its own checks. Each check
+that the project writes also runs on a bad input from `tests/cases/` and
+must fail there. The function groups run one at a time because a CI run that
+had them side by side with the other lanes failed when the sign-off
+command's mutant group could not start a bench script that the command had
+written itself ("Text file busy", a race inside that command under load);
+the same group passed on every other run. CI took 1,079 s (27 steps) from a clean clone of b1a60d9
+with an empty HOME, before this order.
 
 The flow note (`doc/flow.rst`) gives the stages, settings and stamps, and
 how to run the flow for another block. The folders are `rtl/`, `models/`,

@@ -38,8 +38,9 @@ interface `doc/interface.rst`, and the hand-off notes `doc/integration.rst`.
 
 Timing, power and IR figures rest on the SRAMs' typical-only views and the
 specification's SRAM powers, so they are estimates. Every figure below is
-from run 25, the signing run of release 1.5 (commit 1e9e35c, a clean clone
-of 64bcc01 with the run's record rows added).
+from run 25, the signing run of release 1.5 (a clean clone of b1a60d9; the
+release commit 1e9e35c adds to it only pending rows and the run's record
+rows).
 
 | Target | Limit | Base | ECO | 1.2 GHz grade | 32 KB derivative |
 |---|---|---|---|---|---|

@@ -57,7 +57,7 @@ step derivative_function make derivative_function
 # The configurations' changed-code checks and the base's flow share no folder, so they run side by
 # side, a lane each, and each lane keeps its own order. A lane's lines are counted once all have
 # ended.
-base_function() {
+base_lane() {
   step mend_changed_code make THREADS="$THREADS" mend_changed_code
   step changed_coverage_fault make changed_coverage_fault
   step changed_mutants_fault make THREADS="$THREADS" changed_mutants_fault
@@ -65,20 +65,20 @@ base_function() {
 }
 
 # The release 1.2 ECO's changed code: its own coverage and mutant checks.
-eco_function() {
+eco_lane() {
   step eco_changed_code make THREADS="$THREADS" eco_changed_code
 }
 
 # The 1.2 GHz grade's changed code, and its flow through placement with the equivalence proof of the
 # placed netlist.
-grade_function() {
+grade_lane() {
   step grade_changed_code make THREADS="$THREADS" grade_changed_code
   step grade_flow make THREADS="$THREADS" grade_place
   step grade_equivalence make THREADS="$THREADS" grade_equivalence_placed
 }
 
 # The 32 KB derivative's changed code, and its capacity check with its bad input.
-derivative_function() {
+derivative_lane() {
   step derivative_changed_code make THREADS="$THREADS" derivative_changed_code
   step derivative_capacity make THREADS="$THREADS" derivative_capacity derivative_capacity_fault
 }
@@ -98,7 +98,7 @@ base_flow() {
   step port_reference_fault make -f tests/cases/port_reference/Makefile BUILD="$BUILD" THREADS=2 port_reference_fault
 }
 
-lanes="base_function eco_function grade_function derivative_function base_flow"
+lanes="base_lane eco_lane grade_lane derivative_lane base_flow"
 for lane in $lanes; do
   $lane > "$BUILD/ci/$lane.lane" 2>&1 &
 done

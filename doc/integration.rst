@@ -309,7 +309,7 @@ Requests and misses
 - After a miss, once its last fill has arrived, ``req_ready`` stays low while
   the quads that queued behind it drain, for one cycle per queued pass, at
   most 138 cycles after the last fill. Quads taken after that come back in
-  10 cycles, the first of them in 11. The
+  10 cycles, the first of them in 10 or 11. The
   shader core's return queue sees the 13-cycle latency only for such quads.
   Quads taken behind a miss wait for its fill.
 - Release 1.2 changes the interface. Bit 3 of a set-format packet (operation

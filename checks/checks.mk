@@ -202,7 +202,7 @@ STAGE_DIR = $(CHECK_DIR)/stage_margins
 
 STAGE_INPUTS = $(foreach stage,$(LAYOUT_STAGES),$(STAGE_DB_$(stage)) $(call layout_stamp,$(STAGE_DB_$(stage)))) $(TECH_DIR)/rc.tcl \
                checks/stage_parasitics.tcl checks/load_db.tcl
-SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl
+SLACK_INPUTS = $(SDC_FUNC) $(TECH_DIR)/tech.tcl checks/stage_slack.tcl checks/read_stage.tcl flow/clock_gate_model.tcl flow/settings.tcl
 
 # Each stage's rule is stated by name, so that it stands before any pattern of another folder.
 $(foreach stage,$(LAYOUT_STAGES),$(STAGE_DIR)/$(stage).spef): $(STAGE_DIR)/%.spef: $(STAGE_INPUTS)
@@ -329,21 +329,14 @@ capacity_fault: $(FAULT_DIR)/capacity/obj/V$(TOP)_tb
 .PHONY: capacity capacity_fault
 
 # SUMMARY OF THE OWN CHECKS
-# The summary's bad input is a capacitance miss, which no pending row may excuse, and a power
-# figure that no power_target row states. Read with the project's pending list, it must fail with
-# neither line excused, for the base and for each configuration's rows.
-OWN_SUMMARY_CASE = tests/cases/own_summary
+# Its bad inputs (checks/own_summary_faults.sh): a capacitance miss, which no pending row may excuse,
+# and a power figure that no power_target row states; stage-margin verdicts that name a loss beside
+# the one that the row states; and, from each configuration's own stage_margins row, its stated
+# losses with one more. Read with the project's pending list, each must fail, while the stated
+# losses alone must pass.
 own_summary_fault:
 	@mkdir -p $(FAULT_DIR)
-	@for config in base kokanee_txc_bc1_rgb kokanee_txc_1200 kokanee_txc_32k; do \
-	  log=$(FAULT_DIR)/own_summary_$$config.log; \
-	  option=$$(test $$config = base || echo "--config $$config"); \
-	  if bash checks/own_summary.sh $$option $(OWN_SUMMARY_CASE) signoff/pending rc_capacitance power_target > $$log; then \
-	    echo "own_summary passed its bad input with the rows of $$config"; cat $$log; exit 1; fi; \
-	  test "$$(grep -c '^FAIL' $$log)" = 2 && ! grep -q '(pending)$$' $$log \
-	    || { echo "own_summary excused a miss with the rows of $$config"; cat $$log; exit 1; }; \
-	  echo "own_summary fails on its bad input with the rows of $$config, as it must"; \
-	done
+	bash checks/own_summary_faults.sh signoff/pending $(FAULT_DIR)/own_summary
 
 # ALL OWN CHECKS
 # The base adds the changed-code checks of the fill buffer's mend since release 1.4.

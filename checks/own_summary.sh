@@ -4,11 +4,12 @@ set -u
 # kokanee_txc_bc1_rgb.rc_sink_delay; the base reads the rows of the check's bare name. Sign-off
 # takes a key NAME:CHECK for one of its own checks, so the two parts are joined by a dot.
 #
-# A row excuses only the miss that it states. After its key it gives, in double quotes, the figure
-# of the verdict that it excuses, as the check prints it after its name and part, and the reason
+# A row excuses only the misses that it states. After its key it gives, each in double quotes, every
+# miss of the verdict that it excuses, as the check prints it after its name and part, and the reason
 # follows:
-#   power_target  "83.96 mW"  Sign-off's power ...
-# A FAIL whose figure does not begin with that text, or a row that states none, is not excused.
+#   stage_margins  "reg2out synthesis to placement lost 88.3 ps of 80, 8.3 ps over"  Synthesis ...
+# A verdict that names several misses joins them by "; ", and each must equal one that the row
+# states. A FAIL with a miss that no row states in full, or with no row, is not excused.
 config=""
 if [ "${1:-}" = "--config" ]; then
   config=$2
@@ -31,23 +32,47 @@ for name in "$@"; do
   # when the row states it.
   if [[ $line == FAIL* ]]; then
     key="${config:+$config.}$name"
-    stated=""
+    # The misses that the row states, each in double quotes, one after another after its key.
+    stated=()
+    row=""
     if [ -f "$pending" ]; then
-      stated=$(awk -v key="$key" '$1 == key && match($0, /"[^"]+"/) { print substr($0, RSTART + 1, RLENGTH - 2); exit }' "$pending")
+      row=$(awk -v key="$key" '$1 == key { print; exit }' "$pending")
     fi
-    # The figure follows "FAIL NAME: " and, where the check has parts, "PART: ". It must begin with
-    # the stated text, and a number there must end with it.
-    figure=${line#"FAIL $name: "}
-    states=1
-    for text in "$figure" "${figure#*: }"; do
-      if [ -n "$stated" ] && [[ $text == "$stated"* ]] && [[ ! ${text#"$stated"} =~ ^[0-9.] ]]; then
-        states=0
-      fi
+    rest=${row#"$key"}
+    while [[ $rest =~ ^[[:space:]]*\"([^\"]+)\"(.*)$ ]]; do
+      stated+=("${BASH_REMATCH[1]}")
+      rest=${BASH_REMATCH[2]}
     done
-    if [ $states -eq 0 ]; then
+    # The figure follows "FAIL NAME: " and, where the check has parts, "PART: " (one word). Its
+    # misses are joined by "; ".
+    figure=${line#"FAIL $name: "}
+    if [[ $figure =~ ^[A-Za-z0-9_.]+:\  ]]; then
+      figure=${figure#*: }
+    fi
+    unstated=()
+    rest=$figure
+    while :; do
+      miss=${rest%%; *}
+      found=0
+      for text in "${stated[@]}"; do
+        if [ "$miss" = "$text" ]; then
+          found=1
+        fi
+      done
+      if [ $found -eq 0 ]; then
+        unstated+=("\"$miss\"")
+      fi
+      [[ $rest == *"; "* ]] || break
+      rest=${rest#*; }
+    done
+    if [ ${#unstated[@]} -eq 0 ]; then
       line="$line (pending)"
-    elif [ -n "$stated" ]; then
-      line="$line (its pending row states another miss: \"$stated\")"
+    elif [ ${#stated[@]} -gt 0 ]; then
+      list=""
+      for miss in "${unstated[@]}"; do
+        list="${list:+$list, }$miss"
+      done
+      line="$line (its pending row does not state: $list)"
       unlisted=$((unlisted + 1))
     else
       unlisted=$((unlisted + 1))

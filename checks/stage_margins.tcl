@@ -123,7 +123,7 @@ foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
     set excess [expr {$loss - $setup_margin($stage)}]
     set text [format "%s %s to %s lost %.1f ps of %d" $group $stage $next $loss $setup_margin($stage)]
     if {$excess > 0} {
-      lappend over $text
+      lappend over [list $excess [format "%s, %.1f ps over" $text $excess]]
     }
     lappend row [format %8.1f%s $loss [expr {$excess > 0 ? "*" : " "}]]
     if {$worst eq "" || $excess > [lindex $worst 0]} {
@@ -134,16 +134,16 @@ foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
 }
 puts ""
 
+# Each loss over its margin is a miss of its own, the largest excess first, and so is each missing
+# figure after them, all joined by "; ", so that a pending row excuses only the misses that it states.
 if {$worst eq ""} {
   fail [join $missing "; "]
 }
 set figure [format "%s, %.1f ps %s" [lindex $worst 1] [expr {abs([lindex $worst 0])}] \
   [expr {[lindex $worst 0] > 0 ? "over" : "to spare"}]]
-if {[llength $over] > 1} {
-  append figure [format " (%d losses over their margin: %s)" [llength $over] [join $over ", "]]
-}
 if {[llength $over]} {
-  fail [join [concat [list $figure] $missing] "; "]
+  set losses [lmap loss [lsort -real -decreasing -index 0 $over] {lindex $loss 1}]
+  fail [join [concat $losses $missing] "; "]
 }
 if {[llength $missing]} {
   fail [join [concat $missing [list "worst $figure"]] "; "]

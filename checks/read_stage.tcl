@@ -31,4 +31,7 @@ read_sdc $::env(SDC_FUNC)
 if {$stage_tree_built} {
   set_propagated_clock [all_clocks]
 }
+if {!$stage_tree_built} {
+  source flow/clock_gate_model.tcl
+}
 read_spef $::env(STAGE_SPEF)

@@ -76,7 +76,7 @@ $(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_gpl.sha
 	$(call run_stage,flow/global_place.tcl,3_gpl)
 
 # DETAILED PLACEMENT AND REPAIR
-INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl flow/feedthrough.tcl flow/spares.tcl
+INPUTS_4_place = $(TECH_INPUTS) $(SDC_FUNC) $(PNR_DIR)/3_gpl.odb flow/place.tcl flow/clock_gate_model.tcl flow/reset_tree.tcl flow/feedthrough.tcl flow/spares.tcl
 SETTINGS_4_place = $(THREADS)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 	$(call run_stage,flow/place.tcl,4_place)

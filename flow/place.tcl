@@ -2,10 +2,19 @@ set input_db $::env(PNR_DIR)/3_gpl.odb
 source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+source flow/clock_gate_model.tcl
 
 # PORT BUFFERS
 # Ports are buffered after the stitch, so that the scan inputs get theirs too.
 buffer_ports
+
+# RESET TREE
+# Built on the placed loads in place of synthesis's buffers behind rst_n's input buffer, before any
+# repair, and its branches held from then on (flow/reset_tree.tcl).
+if {$reset_tree_port ne ""} {
+  source flow/reset_tree.tcl
+  set_dont_touch [build_reset_tree $block $reset_tree_port]
+}
 
 # DESIGN RULES
 # scan_en is held by case analysis in the functional SDC, so its buffer tree needs -case_ports.

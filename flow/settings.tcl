@@ -46,6 +46,21 @@ set scan_pin_counts {}
 set hold_input_nets 0
 set corner_pins {clk scan_en}
 
+# RESET TREE AND CLOCK GATES BEFORE THE TREE
+# Two placement options, both off: they were tried on all three layouts and did not keep the stage
+# margins (runs/26_reset_tree_trials.rst). reset_tree_port names the port whose fan-out gets a
+# buffer tree of its own at placement (flow/reset_tree.tcl), at most reset_tree_fanout loads a leaf
+# driver and reset_tree_branching drivers a buffer above them; empty leaves it to synthesis and
+# repair. clock_gate_early times the clock gates' clock pins that many ps ahead of the registers
+# until the tree is built (flow/clock_gate_model.tcl); 0 leaves them ideal.
+set reset_tree_port ""
+set reset_tree_fanout 16
+set reset_tree_branching 8
+set reset_tree_leaf_buffer BUFx6f_ASAP7_75t_L
+set reset_tree_leaf_inverter INVx6_ASAP7_75t_L
+set reset_tree_branch_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_early 0
+
 # TAPS
 set tap_distance 25
 

@@ -253,9 +253,10 @@ Worst sink delay             21.5% (not met)    52.3% (not met)  12
 ===========================  =================  ===============  ====
 
 The delay half is open and stands in ``signoff/pending``. A pending row of an
-own check states the verdict's figure that it excuses, in double quotes after
-its key, and the summary of ``make signoff`` excuses a miss only where the
-verdict's figure begins with it. Run 06 traced it to
+own check states in full, each in double quotes after its key, the misses of
+the verdict that it excuses. A verdict that names several misses joins them
+with "; ", and the summary of ``make signoff`` excuses it only where every one
+of them equals a miss that the row states. Run 06 traced the delay half to
 the router. It keeps the global route's footprint but picks each run's layer
 itself, so that only 62% of the wire lies on the guide's layer, and it adds
 pin-access and jog vias. The path resistance to the worst sink then differs
@@ -297,7 +298,9 @@ Every path falls into one of four groups: register to register (SRAMs and
 clock-gate enables count as registers), input to register, register to
 output and input to output. The WNS that a group loses to the next stage
 must stay within the margin that the stage carried. A negative loss is a
-gain. The signing run's table is in its record (run 25).
+gain. Each loss over its margin is a miss of its own in the verdict, the
+largest first, and so is each figure that is missing. The signing run's table
+is in its record (run 25).
 
 Timer agreement
 ---------------

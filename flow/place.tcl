@@ -8,14 +8,6 @@ source flow/clock_gate_model.tcl
 # Ports are buffered after the stitch, so that the scan inputs get theirs too.
 buffer_ports
 
-# RESET TREE
-# Built on the placed loads in place of synthesis's buffers behind rst_n's input buffer, before any
-# repair, and its branches held from then on (flow/reset_tree.tcl).
-if {$reset_tree_port ne ""} {
-  source flow/reset_tree.tcl
-  set_dont_touch [build_reset_tree $block $reset_tree_port]
-}
-
 # DESIGN RULES
 # scan_en is held by case analysis in the functional SDC, so its buffer tree needs -case_ports.
 repair_design -case_ports
@@ -39,6 +31,14 @@ if {$hold_input_nets} {
   unset_dont_touch $input_nets
 }
 source flow/feedthrough.tcl
+
+# RESET TREE
+# Built once repair and the feed-through step are done, in place of the buffers that synthesis and
+# repair left behind rst_n's input buffer, and held from then on (flow/reset_tree.tcl).
+if {$reset_tree_port ne ""} {
+  source flow/reset_tree.tcl
+  set_dont_touch [build_reset_tree $block $reset_tree_port]
+}
 
 # The data input nets are held again for the later stages, whose repairs took tex_ready's buffer
 # away on the derivative after the tree (run 25). The tree builder must still rewire clk.

@@ -1,19 +1,20 @@
-# RESET BUFFER TREE
-# rst_n reaches some 13,000 gate inputs: the synchronous resets of the registers and the enables of
-# the clock gates. Left to synthesis's buffers and placement's repair, that fan-out ends as chains
-# of rebuffered inverters up to ten deep, whose wires the global route underestimates (run 25). This
-# step replaces every buffer and inverter behind rst_n's input buffer with a tree of its own: the
-# loads of each polarity are split by place into clusters of at most reset_tree_fanout, each
-# cluster gets a buffer (or an inverter, for loads that read rst_n inverted) at its centre, and
-# those drivers are clustered again, reset_tree_branching to a buffer, until the input buffer
-# drives at most reset_tree_branching of them. Every branch then has the same number of levels.
-# The tree's cells, the input buffer's net and the nets between the tree's own cells are left alone
-# by the later repairs (set_dont_touch), so that no repair sizes a branch down or strings a chain on
-# it. The leaf nets stay free, so that repair may swap the pins of the gates that they reach and
-# split a critical load off.
+# RESET BUFFER TREE (a trial option, off in flow/settings.tcl)
+# Behind its input buffer, rst_n reaches about 227 gate inputs through synthesis's buffers: the
+# synchronous resets of the control registers, the enables of the clock gates and the gates on
+# three outputs. Placement's repair turns those buffers into chains of repeaters. This step
+# replaces every buffer and inverter behind the input buffer with a tree of its own: the loads of
+# each polarity are split by place into clusters of at most reset_tree_fanout, each cluster gets a
+# buffer (or an inverter, for loads that read rst_n inverted) at its centre, those drivers are
+# clustered again, reset_tree_branching to a buffer, and one buffer beside the input buffer drives
+# the top. Every branch has the same number of levels. The tree's cells and the nets between them
+# are left alone by the later repairs (set_dont_touch); the leaf nets stay free, so that repair may
+# swap the pins of the gates that they reach and split a critical load off.
 #
 # It runs at placement after timing repair and the feed-through step (flow/place.tcl), ahead of
-# detailed placement, which legalizes the new cells.
+# detailed placement, which legalizes the new cells. Tried on the base and the derivative (run 26),
+# its long branches without repeaters made rst_n's paths slower than the repaired chains at
+# placement, and a faster tree alone does not help the margins, since the input group's loss after
+# placement comes from the clock gates' early clock (flow/clock_gate_model.tcl).
 
 proc reset_tree_location {iterm} {
   set inst [$iterm getInst]
@@ -92,6 +93,7 @@ proc reset_tree_cluster {block master name part nets_name} {
   set x [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / double([llength $part]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part]))}]
   set inst [reset_tree_driver $block $master $name $x $y]
+  lappend tree_nets $inst
   set net [odb::dbNet_create $block "${name}_net"]
   if {![string match reset_tree_?_0_* $name]} {
     lappend tree_nets $net
@@ -146,8 +148,6 @@ proc build_reset_tree {block port_name} {
   set old_cells {}
   set loads(0) {}
   set loads(1) {}
-  set port_loads(0) {}
-  set port_loads(1) {}
   set frontier [list [list $root_net 0]]
   while {[llength $frontier]} {
     set next {}
@@ -171,11 +171,7 @@ proc build_reset_tree {block port_name} {
           }
           continue
         }
-        if {[reset_tree_feeds_port $inst]} {
-          lappend port_loads($polarity) $iterm
-        } else {
-          lappend loads($polarity) [concat [reset_tree_location $iterm] [list $iterm]]
-        }
+        lappend loads($polarity) [concat [reset_tree_location $iterm] [list $iterm]]
       }
     }
     set frontier $next
@@ -188,9 +184,6 @@ proc build_reset_tree {block port_name} {
     foreach load $loads($polarity) {
       [lindex $load 2] disconnect
     }
-    foreach iterm $port_loads($polarity) {
-      $iterm disconnect
-    }
   }
   set old_nets {}
   foreach inst $old_cells {
@@ -202,23 +195,6 @@ proc build_reset_tree {block port_name} {
   }
   foreach net $old_nets {
     odb::dbNet_destroy $net
-  }
-
-  # A gate that drives an output port, such as rst_n's gate on miss_valid, stays on the input
-  # buffer's net (through an inverter of its own where it reads the port inverted), so that its port
-  # path stays short until the feed-through step (flow/feedthrough.tcl) places it.
-  set box [$input_buffer getBBox]
-  foreach iterm $port_loads(0) {
-    $iterm connect $root_net
-  }
-  if {[llength $port_loads(1)]} {
-    set inst [reset_tree_driver $block $reset_tree_leaf_inverter reset_tree_port [$box xMin] [$box yMin]]
-    set net [odb::dbNet_create $block reset_tree_port_net]
-    [reset_tree_pin $inst input] connect $root_net
-    [reset_tree_pin $inst output] connect $net
-    foreach iterm $port_loads(1) {
-      $iterm connect $net
-    }
   }
 
   # Build it again from the loads up. The leaf drivers of both polarities are clustered together
@@ -243,15 +219,23 @@ proc build_reset_tree {block port_name} {
     set items $drivers
     incr levels
   }
+  # A buffer beside the input buffer drives the top of the tree, so that the input buffer, sized
+  # by the feed-through step for the port's own paths, drives one load.
+  set box [$input_buffer getBBox]
+  set top [reset_tree_driver $block $reset_tree_branch_buffer reset_tree_top [$box xMin] [$box yMin]]
+  set top_net [odb::dbNet_create $block reset_tree_top_net]
+  lappend tree_nets $top $top_net
+  [reset_tree_pin $top output] connect $top_net
+  [reset_tree_pin $top input] connect $root_net
   foreach item $items {
-    [lindex $item 2] connect $root_net
+    [lindex $item 2] connect $top_net
   }
+  incr levels
   puts [format "reset_tree: %s: %d loads true and %d inverted, %d levels below the input buffer" \
     $port_name [llength $loads(0)] [llength $loads(1)] $levels]
   # Nets and cells are returned by name.
   set tree_nets [lmap object $tree_nets {$object getName}]
-  puts [format "reset_tree: %s: %d buffers and inverters removed, %d placed, %d loads and %d gates on ports" \
-    $port_name [llength $old_cells] $count [expr {[llength $loads(0)] + [llength $loads(1)]}] \
-    [expr {[llength $port_loads(0)] + [llength $port_loads(1)]}]]
+  puts [format "reset_tree: %s: %d buffers and inverters removed, %d placed, %d loads" \
+    $port_name [llength $old_cells] [expr {$count + 1}] [expr {[llength $loads(0)] + [llength $loads(1)]}]]
   return $tree_nets
 }

@@ -28,6 +28,7 @@ in_modes {unset_case_analysis [get_ports scan_en]}
 repair_design
 read_modes
 estimate_parasitics -global_routing
+route_repair_settings
 repair_timing -setup -setup_margin $setup_margin(global_route)
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_in_hand ? {} : $hold_missed_only}]

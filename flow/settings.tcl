@@ -46,20 +46,25 @@ set scan_pin_counts {}
 set hold_input_nets 0
 set corner_pins {clk scan_en}
 
-# RESET TREE AND CLOCK GATES BEFORE THE TREE
-# Two placement options, both off: they were tried on all three layouts and did not keep the stage
-# margins (runs/26_reset_tree_trials.rst). reset_tree_port names the port whose fan-out gets a
-# buffer tree of its own at placement (flow/reset_tree.tcl), at most reset_tree_fanout loads a leaf
-# driver and reset_tree_branching drivers a buffer above them; empty leaves it to synthesis and
-# repair. clock_gate_early times the clock gates' clock pins that many ps ahead of the registers
-# until the tree is built (flow/clock_gate_model.tcl); 0 leaves them ideal.
+# CLOCK GATES BEFORE THE TREE
+# The tree clocks each clock gate ahead of the registers below it, by the insertion of the gate's
+# own branch: 51 to 147 ps at SS on the base's 113 gates in run 25, more the more registers a gate
+# clocks (about 40 + 14 ln N ps for N registers). Until the tree is built, placement times each
+# gate's clock pin that much ahead (flow/clock_gate_model.tcl), as {fixed ps, ps per ln N}; empty
+# leaves the gates ideal.
+set clock_gate_early {40 14}
+
+# RESET TREE
+# A trial option, off: a buffer tree of the port's own in place of the buffers that synthesis and
+# repair leave behind its input buffer (flow/reset_tree.tcl), at most reset_tree_fanout loads a
+# leaf driver and reset_tree_branching drivers a buffer above them. Tried with rst_n, it made the
+# stage margins worse (run 26).
 set reset_tree_port ""
 set reset_tree_fanout 16
 set reset_tree_branching 8
 set reset_tree_leaf_buffer BUFx6f_ASAP7_75t_L
 set reset_tree_leaf_inverter INVx6_ASAP7_75t_L
 set reset_tree_branch_buffer BUFx12f_ASAP7_75t_L
-set clock_gate_early 0
 
 # TAPS
 set tap_distance 25
@@ -106,7 +111,7 @@ set scan_column 3.0               ;# width of a column within a band
 set spare_pitch 0                 ;# um between spare groups, none where 0
 
 # CLOCK TREE
-set cts_max_skew 20               ;# ps, within sign-off's 30 ps window of the mean for port registers
+set cts_max_skew 25               ;# ps, within sign-off's 30 ps window of the mean for port registers; 20 drew 0.8 mW more in the tree (run 26)
 set cts_max_slew 60               ;# ps at SS on register clock pins, about 44 ps at TT against sign-off's 60
 set hold_margin 10.1              ;# ps at FF, 99.9th percentile of what the global route's reading overstates sign-off's
 # Where set, the global route's hold repair may also pad ends that meet the margin, as far as their

@@ -71,7 +71,7 @@ eco_netlist: $(ECO_NETLIST)
 # The routed base takes on the ECO netlist with every start cell held in place, new flops join
 # the scan chains, and the changes are routed, repaired on extracted wires and filled.
 ECO_STAGE_INPUTS = $(CORNER_INPUTS) $(SDC_FUNC) $(ECO_BASE_DB) $(PNR_DIR)/chains.txt $(ECO_NETLIST) \
-                   flow/eco_functional.tcl $(ECO_HOOKS)
+                   flow/eco_functional.tcl flow/eco_margins.tcl $(ECO_HOOKS)
 
 $(ECO_PNR)/$(ECO_STAGE).sha: $(ECO_BASE_DB) $(ECO_NETLIST) FORCE
 	$(call tool_stamp,$(ECO_STAGE_INPUTS),$(THREADS))

@@ -47,6 +47,15 @@ proc insert_delay {term cell name x y} {
   $sink setDoNotTouch $held
 }
 
+# GROUP SLACK BEFORE THE NEW NETLIST
+# On the base's extracted wires, as the repair on extracted wires below times the new one
+# (flow/eco_margins.tcl).
+source flow/eco_margins.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_modes
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set group_slack_before [eco_group_slacks]
+
 # NEW NETLIST
 place_start_cells $start LOCKED
 take_netlist $::env(ECO_NETLIST)
@@ -225,6 +234,9 @@ proc touch_start_cells {start value} {
 }
 
 touch_start_cells $start 1
+set held_reset_nets [eco_port_network rst_n $start]
+set_dont_touch $held_reset_nets
+puts "eco: [llength $held_reset_nets] nets of rst_n's buffer network held during the repairs"
 estimate_parasitics -global_routing
 read_modes
 estimate_parasitics -global_routing
@@ -274,6 +286,7 @@ route_changes $eco_dir $eco_name 1
 set before [cell_count]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(detailed_route)
+set sized [eco_size_new_paths $group_slack_before $setup_margin(detailed_route) $start]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0 {*}$hold_missed_only
 set_dont_use $hold_cells
@@ -315,7 +328,7 @@ foreach term [new_path_ends $start] {
     puts [format "eco: delay cell before %s, hold slack %.1f ps at FF" [[$term getInst] getName] $slack]
   }
 }
-if {[cell_count] != $before} {
+if {[cell_count] != $before || $sized} {
   detailed_placement
   check_placement
   route_changes $eco_dir $eco_name 2
@@ -324,6 +337,7 @@ if {[cell_count] != $before} {
 }
 place_start_cells $start PLACED
 touch_start_cells $start 0
+unset_dont_touch $held_reset_nets
 
 filler_placement $fill_cells
 global_connect

@@ -138,6 +138,8 @@ Layer plan                             ``flow/settings.tcl``, ROUTING (signals M
                                        the layer lists in ``flow/tech/make_tech.tcl``
 Placement density, scan chains         ``flow/settings.tcl``
 Clock-tree skew and slew targets       ``flow/settings.tcl``, CLOCK TREE
+Clock gates' early clock at placement  ``flow/settings.tcl``, CLOCK GATES BEFORE THE
+                                       TREE, and ``flow/clock_gate_model.tcl``
 Constraints and port budgets           ``constraints/``
 Reset feed-through repair              ``flow/feedthrough.tcl``
 =====================================  ==============================================
@@ -300,7 +302,20 @@ output and input to output. The WNS that a group loses to the next stage
 must stay within the margin that the stage carried. A negative loss is a
 gain. Each loss over its margin is a miss of its own in the verdict, the
 largest first, and so is each figure that is missing. The signing run's table
-is in its record (run 25).
+is in its record (run 27).
+
+Two flow settings keep the losses after placement within their margins
+(run 26). Placement times with ideal clocks, while the tree clocks each
+clock gate ahead of its registers by the insertion of the gate's own branch,
+51 to 147 ps at SS on this block, so a path into a gate's enable used to lose
+that much at the tree. Until the tree is built, each gate's clock pin is timed
+40 + 14 ln N ps ahead for N registers (``flow/clock_gate_model.tcl``), in
+placement's repair and in the check's placement row alike, since that is the
+clock that the stage closed against. The global route's setup repair keeps
+the slack that it finds, as its power steps had given a gate's enable path
+57 ps back, more than the tree's margin of 40. A buffer tree of ``rst_n``'s
+own (``flow/reset_tree.tcl``) stays an option, off: it did not help the
+margins, and its long branches were slower than repair's repeaters.
 
 Timer agreement
 ---------------
@@ -363,7 +378,9 @@ breakdown gives the budget with the SRAMs counted once, by the estimates.
 Registers that load data nobody reads are the first thing to look for: a
 clock gate on them saved 3.7 mW on this block (run 15). The router's own
 power steps, in ``tools/pnr_hooks.tcl``, give the slack beyond each margin
-back for power and draw each clock gate's registers together (run 16).
+back for power at placement and the tree and draw each clock gate's registers
+together (run 16). The clock tree's skew aim of 25 ps took 0.8 mW off the
+base against 20 ps, in fewer balancing buffers (run 26).
 
 Functional ECO on a released layout
 -----------------------------------

@@ -140,6 +140,8 @@ Placement density, scan chains         ``flow/settings.tcl``
 Clock-tree skew and slew targets       ``flow/settings.tcl``, CLOCK TREE
 Clock gates' early clock at placement  ``flow/settings.tcl``, CLOCK GATES BEFORE THE
                                        TREE, and ``flow/clock_gate_model.tcl``
+Longest unbuffered wire at placement   ``flow/settings.tcl``, LONG WIRES (none on the
+                                       base; 100 um on the derivative)
 Constraints and port budgets           ``constraints/``
 Reset feed-through repair              ``flow/feedthrough.tcl``
 =====================================  ==============================================
@@ -316,6 +318,16 @@ the slack that it finds, as its power steps had given a gate's enable path
 57 ps back, more than the tree's margin of 40. A buffer tree of ``rst_n``'s
 own (``flow/reset_tree.tcl``) stays an option, off: it did not help the
 margins, and its long branches were slower than repair's repeaters.
+
+A third keeps the derivative's last loss, from the detailed route to
+sign-off, within its margin. Sign-off's extraction gives a straight run of
+metal one resistor with its capacitance at the ends, and the router's spreads
+it along the run, so a long run reads slower at sign-off than at the detailed
+route: the derivative's SRAM read data crosses up to 150 um of its wider die,
+and one such net, a 148 um run on M5, read 94.5 ps at sign-off against
+60.9 ps in the router's extraction (run 27). Placement therefore buffers every
+wire longer than 100 um on the derivative (``max_wire_length``); the base,
+the ECO and the grade set no limit.
 
 Timer agreement
 ---------------

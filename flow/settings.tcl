@@ -46,6 +46,13 @@ set scan_pin_counts {}
 set hold_input_nets 0
 set corner_pins {clk scan_en}
 
+# LONG WIRES
+# Longest wire, in um, that placement's design repair leaves unbuffered; 0 sets no limit. Sign-off's
+# extraction gives a straight run of metal one resistor with its capacitance at the ends, where the
+# router's extraction spreads it along the run: on a 148 um M5 run of 2.8 kOhm from an SRAM's read
+# data, sign-off read 94.5 ps of wire delay and the router 60.9 ps (run 27).
+set max_wire_length 0
+
 # CLOCK GATES BEFORE THE TREE
 # The tree clocks each clock gate ahead of the registers below it, by the insertion of the gate's
 # own branch: 51 to 147 ps at SS on the base's 113 gates in run 25, more the more registers a gate

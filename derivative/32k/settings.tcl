@@ -20,3 +20,8 @@ set scan_pin_counts {10 14 8}
 # Placement's repair took rst_n's input buffer away in the derivative's wider die, so that rst_n met
 # its AND gate unbuffered and sign-off's port-buffer rule failed (run 22b).
 set hold_input_nets 1
+
+# LONG WIRES
+# The SRAMs' read data crosses up to 150 um of the wider die to the crossbar; buffered at 100 um, the
+# register group no longer loses more than the detailed route's margin to sign-off (run 28).
+set max_wire_length 100

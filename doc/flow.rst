@@ -320,12 +320,12 @@ own (``flow/reset_tree.tcl``) stays an option, off: it did not help the
 margins, and its long branches were slower than repair's repeaters.
 
 A third keeps the derivative's last loss, from the detailed route to
-sign-off, within its margin. Sign-off's extraction gives a straight run of
-metal one resistor with its capacitance at the ends, and the router's spreads
-it along the run, so a long run reads slower at sign-off than at the detailed
-route: the derivative's SRAM read data crosses up to 150 um of its wider die,
-and one such net, a 148 um run on M5, read 94.5 ps at sign-off against
-60.9 ps in the router's extraction (run 27). Placement therefore buffers every
+sign-off, within its margin. Sign-off's extraction writes a long straight
+run of metal as one resistor, and a net with such a run can time slower on it
+than on the router's extraction: the derivative's SRAM read data crosses up
+to 150 um of its wider die, and one such net, with a 148 um run on M5, read
+94.5 ps of wire delay at sign-off against 60.9 ps on the router's extraction
+(run 27). Placement therefore buffers every
 wire longer than 100 um on the derivative (``max_wire_length``); the base,
 the ECO and the grade set no limit.
 

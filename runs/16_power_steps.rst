@@ -13,8 +13,8 @@ other by the step named and nothing else.
   TT, and SS reads about 1.35 times TT on this tree. The leaves were bound
   by slew at 14 to 16 flops each in run 12.
 - Power steps of the router (``tools/pnr_hooks.tcl``): setup repair gives the
-  slack beyond its margin back (``-spend_slack``), and placement draws each
-  clock gate's registers together (``-area_per_power``).
+  slack beyond its margin back, and placement draws each clock gate's
+  registers together.
 - The tag stage's spare pass register (235 flops) behind a clock gate, loaded
   only in the cycle in which it becomes valid. A second independent review,
   with a lockstep simulation over ten seeds, found no functional fault and

@@ -34,6 +34,7 @@ KINDS = [
     ("setup repair, clones", "leaf", r"clone\d+"),
     ("setup repair, remapped gates", "leaf", r"remap\d+"),
     ("slew and load repair", "leaf", r"load_slew\d+"),
+    ("long-wire buffers", "leaf", r"max_length\d+"),
     ("hold buffers", "leaf", r"hold\d+"),
     ("port buffers", "leaf", r"(input|output)\d+"),
     ("reset feed-through", "leaf", r".*_feed\d*"),

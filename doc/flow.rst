@@ -304,7 +304,7 @@ output and input to output. The WNS that a group loses to the next stage
 must stay within the margin that the stage carried. A negative loss is a
 gain. Each loss over its margin is a miss of its own in the verdict, the
 largest first, and so is each figure that is missing. The signing run's table
-is in its record (run 27).
+is in its record (run 28).
 
 Two flow settings keep the losses after placement within their margins
 (run 26). Placement times with ideal clocks, while the tree clocks each

@@ -117,9 +117,76 @@ tag is a convenience and the commit is the name.
        ``signoff/pending``. Grade's hold at FF +2.2 ps. Router markers at
        the notch's request pins.
      - 2026-12-22
+   * - 1.6
+     - 236730c
+     - Run 28, a clean clone of 40e0885 beside the locked limits
+       (``runs/28_release_1_6.rst``). The release commit adds to 40e0885
+       pending rows and documents, the record rows that the run wrote and
+       the pictures. Release 1.6 is release 1.5 laid out again with the flow
+       changes of runs 26 to 28; the RTL is release 1.5's.
+     - SIGNOFF PASS, 29 checks (derivative, grade, ECO) and 28 (base).
+       ``signoff run --release`` PASS on all four (30 checks, the base 29). Not signed off: the project's RC
+       correlation check of worst sink delay misses on every configuration,
+       and its stage-margin check (register to output, synthesis to
+       placement) on the base, the ECO and the derivative.
+     - RC correlation of worst sink delay (base 21.4% mean error, 53.0%
+       within 20%; derivative 20.8%, 54.9%), the stage margins (base and
+       ECO: register to output, synthesis to placement, 88.4 ps lost of 80;
+       derivative: the same, 91.3 ps of 80) and the derivative's timer
+       agreement at the tree (port ends 4.4 ps off, against 3), all in
+       ``signoff/pending``. Derivative's hold at FF +3.8 ps. Router markers
+       at the notch's request pins.
+     - 2026-12-23
 
 Release notes
 -------------
+
+Release 1.6, the stage margins kept after placement (runs 26 to 28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 lays the four configurations out again with a flow that keeps
+the stage margins from placement on, and its own-check summary excuses a
+miss only where a pending row states it in full.
+
+Closed:
+
+- a pending row excuses only the misses that it states, and the
+  stage-margin verdict names each loss over its margin and each missing
+  figure as a miss of its own; the verdicts that release 1.5's summary
+  excused with one stated loss fail in CI;
+- every loss from placement on, through extracted sign-off, is within its
+  margin on all four configurations: placement times each clock gate's clock
+  pin ahead of its registers by the insertion that the tree will give it (51
+  to 147 ps on the base), the global route's and the ECO's setup repairs keep
+  their slack, the ECO sizes its new cells against each group's slack before
+  it, and placement buffers the derivative's wires over 100 um, whose long
+  runs sign-off's parasitics read slower than the router's (run 27);
+- the grade meets every stage margin, from synthesis on;
+- power of the base and the ECO: 83.39 and 83.43 mW against the aim of
+  83.8 mW, with the tree's skew aim at 25 ps (84.18 and 84.23 mW in
+  release 1.5);
+- the derivative's worst-sink-delay correlation: 20.8% mean error with
+  54.9% of nets within 20% (21.5% and 52.8% in release 1.5), still short of
+  its bars.
+
+Found and left (run 28 gives each):
+
+- Register to output still loses more than synthesis's 80 ps margin on the
+  way to placement on the base, the ECO (88.4 ps) and the derivative
+  (91.3 ps, from 87.5 in run 27 before its long wires were buffered).
+- The derivative's timer agreement at the tree: the router's timer reads the
+  port ends 4.1 ps worse than sign-off's on average, 4.4 ps at most, against
+  the check's 3 ps; not traced further.
+- The derivative's SLVT share rose to 20.1% (12.0% in run 27), within the
+  limit of 25%; its power is 84.99 mW against its aim of 98.0.
+- ``rst_n`` reaches about 227 gate inputs behind its input buffer, not the
+  13,000 loads that release 1.5's notes state. A buffer tree of its own was
+  built and measured (run 26): it did not help the margins and is an
+  option, off.
+- The derivative's hold at FF is +3.8 ps.
+
+Open: the RC correlation of worst sink delay, the stage margins and the
+timer agreement above, each in ``signoff/pending`` with its figures.
 
 Release 1.5, the fill buffer mended (run 25)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -344,6 +344,51 @@ without the 10,174.7 um2 of SRAMs (17,157.0 um2 in the 32 KB derivative's rows).
      - 2
      - 0
      - 9,218.3
+   * - 26 stage-margin trials, base / derivative / grade
+     - 56756d7 to 066395e, with work-tree settings
+     - placement to the detailed route; power-only sign-off runs
+     - see ``runs/26_stage_margin_trials.rst``
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+   * - 27 signing run of a1cd763, base / ECO / grade
+     - a1cd763
+     - SIGNOFF PASS; stage margins (reg2out from synthesis) and RC delay missed (pending); not released
+     - +4.5 / +4.5 / +3.2
+     - 0
+     - +7.3 / +4.3 / +6.5 (FF)
+     - 3 / 3 / 2
+     - 0
+     - 8,753.0 / 8,765.5 / 8,809.4
+   * - 27 signing run of a1cd763, derivative 32k
+     - a1cd763
+     - SIGNOFF PASS; stage margins (reg2out from synthesis, reg2reg detailed route to sign-off) and RC delay missed (pending); not released
+     - +4.4
+     - 0
+     - +2.8 (FF)
+     - 1
+     - 0
+     - 9,195.6
+   * - 28 release 1.6 signing run, base / ECO / grade
+     - 236730c (clone of 40e0885)
+     - SIGNOFF PASS; --release PASS; stage margins (reg2out from synthesis) and RC delay missed (pending)
+     - +4.5 / +4.5 / +3.2
+     - 0
+     - +7.3 / +4.3 / +6.5 (FF)
+     - 3 / 3 / 2
+     - 0
+     - 8,753.0 / 8,765.5 / 8,809.4
+   * - 28 release 1.6 signing run, derivative 32k
+     - 236730c (clone of 40e0885)
+     - SIGNOFF PASS; --release PASS; stage margins (reg2out from synthesis), RC delay and timer agreement at the tree missed (pending)
+     - +4.6
+     - 0
+     - +3.8 (FF)
+     - 3
+     - 0
+     - 9,137.4
 
 RTL freeze
 ----------

@@ -9,7 +9,7 @@ with its SRAMs inside an L-shaped outline.
 
 ![Routed layout of the 32 KB derivative](runs/layout_32k.png)
 
-The picture is the 32 KB derivative's signed layout (run 25): five SRAM
+The picture is the 32 KB derivative's signed layout (run 28): five SRAM
 columns in the west leg, each data bank's way 0 mirrored over its way 1 and
 the tag column between banks 1 and 2, the FIFO SRAMs under the merge in the
 east part, and the decoders in the south band. It was drawn by
@@ -27,8 +27,10 @@ The repository holds four configurations of the design:
   ways, fourteen SRAMs and an L of its own, 311 x 207 um
   (`kokanee_txc_32k`, `derivative/32k/`).
 
-They were first released as releases 1.1 to 1.4. Release 1.5 mends the
-fill buffer in all four and lays each out again from RTL (run 25). Each
+They were first released as releases 1.1 to 1.4. Release 1.5 mended the
+fill buffer in all four (run 25). Release 1.6 lays all four out again with a
+flow that keeps the stage margins after placement, and its own-check summary
+excuses only the misses that a pending row states (run 28). Each
 later configuration is the ECO'd sources with its own patches on top,
 copied under `build/` and run through the same flow scripts with settings
 whose defaults are the base's. The specification is `doc/spec.rst`, the
@@ -38,28 +40,29 @@ interface `doc/interface.rst`, and the hand-off notes `doc/integration.rst`.
 
 Timing, power and IR figures rest on the SRAMs' typical-only views and the
 specification's SRAM powers, so they are estimates. Every figure below is
-from run 25, the signing run of release 1.5 (a clean clone of b1a60d9; the
-release commit 1e9e35c adds to it only pending rows and the run's record
-rows).
+from run 28, the signing run of release 1.6: a clean clone of 40e0885 beside
+the locked limits; the release commit 236730c adds to it pending rows and
+documents, the record rows that the run wrote and the pictures of its
+layouts.
 
 | Target | Limit | Base | ECO | 1.2 GHz grade | 32 KB derivative |
 |---|---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 | PASS, 29; `--release` PASS, 30 | PASS, 29; `--release` PASS, 30 | PASS, 29; `--release` PASS, 30 |
 | Period | 0.937 ns (grade 0.833 ns) | 0.937 | 0.937 | 0.833 | 0.937 |
-| Setup WNS at SS / TT / FF | >= 0 | +3.9 / +21.6 / +31.6 ps | +3.9 / +21.6 / +31.6 | +4.2 / +21.8 / +31.8 | +4.4 / +21.9 / +31.9 |
-| Hold WNS at SS / TT / FF | >= 0 | +23.8 / +12.7 / +6.4 ps | +23.8 / +12.7 / +6.4 | +11.2 / +10.7 / +2.2 | +24.3 / +14.4 / +3.6 |
-| Port budgets, port skew | met, skew <= 5% of period | met, 7.5 ps | met, 12.5 ps | met, 7.5 ps | met, 8.6 ps |
-| Clock slew at TT, skew | <= 60 ps | 33.0, 18.9 ps | 54.9, 28.5 ps | 40.9, 20.0 ps | 34.5, 25.5 ps |
+| Setup WNS at SS / TT / FF | >= 0 | +4.5 / +22.1 / +32.1 ps | +4.5 / +22.1 / +32.1 | +3.2 / +21.1 / +31.3 | +4.6 / +22.1 / +32.0 |
+| Hold WNS at SS / TT / FF | >= 0 | +25.6 / +15.7 / +7.3 ps | +19.4 / +11.3 / +4.3 | +20.4 / +15.4 / +6.5 | +27.3 / +15.7 / +3.8 |
+| Port budgets, port skew | met, skew <= 5% of period | met, 12.9 ps | met, 12.9 ps | met, 10.0 ps | met, 12.3 ps |
+| Clock slew at TT, skew | <= 60 ps | 37.9, 23.4 ps | 37.8, 30.2 ps | 41.3, 17.7 ps | 42.7, 26.6 ps |
 | Hit throughput, latency | >= 990 quads a kcycle, <= 13 cycles | 1000, 10 | 1000, 10 | 1000, 10 | 1000, 10 |
-| Cells synthesized / placed | about 50,000 | 49,264 / 60,526 | 49,274 / 60,667 | 49,934 / 61,545 | 49,874 / 64,200 |
-| SLVT share, routed | <= 25% | 6.4% | 6.4% | 6.9% | 9.5% |
+| Cells synthesized / placed | about 50,000 | 49,264 / 59,244 | 49,274 / 59,343 | 49,934 / 60,462 | 49,874 / 62,753 |
+| SLVT share, routed | <= 25% | 5.9% | 5.9% | 6.4% | 20.1% |
 | Die area | the frozen outline | 45,878.7 um2 | the same | the same | 64,497.3 um2 |
-| Static IR drop | <= 3% | 0.79% | 0.79% | 0.89% | 0.44% |
-| Power at TT on the workload | 83.8 / 83.8 / 98.9 / 98.0 mW | 84.18 mW (pending) | 84.23 mW (pending) | 94.50 mW | 84.70 mW |
-| RC correlation, capacitance | 10% mean, 90% within 20% | 8.1%, 91.6% | the same | 8.2%, 91.5% | 8.4%, 91.0% |
-| RC correlation, worst sink delay | 10% mean, 90% within 20% | 21.2%, 53.6% (pending) | the same (pending) | 21.5%, 52.9% (pending) | 21.5%, 52.8% (pending) |
-| Stage margins, from synthesis | each loss within its margin | reg2out 88.3 ps lost of 80 (pending) | the same (pending) | in2reg 25.9 ps lost of 25 (pending) | in2reg 60.8 ps lost of 50, reg2out 87.8 of 80 (pending) |
-| Timer agreement | within 3 ps after the tree | met | met | met | met |
+| Static IR drop | <= 3% | 0.79% | 0.79% | 0.89% | 0.42% |
+| Power at TT on the workload | 83.8 / 83.8 / 98.9 / 98.0 mW | 83.39 mW | 83.43 mW | 93.66 mW | 84.99 mW |
+| RC correlation, capacitance | 10% mean, 90% within 20% | 7.8%, 92.4% | 7.8%, 92.4% | 8.1%, 91.7% | 8.5%, 90.8% |
+| RC correlation, worst sink delay | 10% mean, 90% within 20% | 21.4%, 53.0% (pending) | 21.4%, 52.8% (pending) | 21.4%, 52.5% (pending) | 20.8%, 54.9% (pending) |
+| Stage margins, from synthesis | each loss within its margin | reg2out synthesis to placement 88.4 ps of 80 (pending); met from placement on | the same | met | reg2out synthesis to placement 91.3 ps of 80 (pending); met from placement on |
+| Timer agreement | within 3 ps after the tree | met | met | met | port ends at the tree 4.4 ps off (pending) |
 
 The derivative meets its power aim in sign-off's figure because a clock gate
 stands in front of each data way's SRAM (run 23). Sign-off counts the
@@ -68,41 +71,52 @@ SRAMs' Liberty clock energy on top of the specification's SRAM estimates.
 ## Status
 
 No configuration is signed off by the specification's definition: the
-worst-sink-delay half of RC correlation and the stage margins miss on all
-four, and the power aim on the base and the ECO. The sign-off command
-passes on all four. Every miss stands in `signoff/pending` with the figure
-that it excuses and its cause.
+worst-sink-delay half of RC correlation misses on all four, and the
+register-to-output stage margin from synthesis to placement on the base, the
+ECO and the derivative. The sign-off command passes on all four. Every miss
+stands in `signoff/pending` with each figure that it excuses and its cause.
 
-- Closed in release 1.5: the fill buffer takes a fill only as the answer to
-  a miss that `miss_valid` has shown, on all four configurations, with the
-  locked bench's new runs passing and the mend's ten mutants caught; the RC
-  correlation check judges capacitance on its own (met on all four) and a
-  pending row excuses only the figure it states; the stage-margin check
-  starts at synthesis, by path group.
-- Stage margins. The register-to-output group loses 88.3 ps (base, ECO) and
-  87.8 ps (derivative) of synthesis's 80 ps margin on the way to placement:
-  synthesis's estimate does not see how far the output registers stand from
-  the ports, and placement gives slack beyond its own margin back for power.
-  The grade's input group loses 25.9 ps of 25 from the global route to the
-  detailed route on `rst_n`'s rebuffered chains, and the derivative's 60.8 ps
-  of 50 from placement to the tree at a clock gate's enable, which the tree
-  clocks 129 ps ahead of the port budgets' reference. A planned buffer tree
-  for `rst_n` is not built.
-- Power aim of the base and the ECO: 84.18 and 84.23 mW against 83.8 mW.
+- Closed in release 1.6: every stage loss from placement on, through
+  extracted sign-off, is within its margin on all four configurations, and
+  the grade meets every stage margin. Placement times each clock gate's clock
+  pin ahead of its registers by the insertion that the tree will give it, the
+  global route's and the ECO's setup repairs keep their slack, the ECO sizes
+  its new cells against the slack that each path group had, and placement
+  buffers the derivative's wires over 100 um, which sign-off's parasitics read
+  slower than the router's (run 28; trials in run 26, the derivative's long
+  wires traced in run 27). The power aim is met on the base and the ECO
+  (83.39 and 83.43 mW against 83.8), with the tree's skew aim at 25 ps. A
+  pending row excuses only the misses that it states in full, and the
+  stage-margin verdict names each loss as a miss of its own.
+- Stage margins. Register to output loses 88.4 ps (base, ECO) and 91.3 ps
+  (derivative) of synthesis's 80 ps on the way to placement: synthesis's
+  estimate does not see how far the output registers stand from the ports,
+  and placement gives slack beyond its own margin back for power.
 - RC correlation of worst sink delay: the router picks each run's layer and
   adds vias that the global route's estimate does not see (runs 06, 10, 11).
+- Timer agreement, derivative: at the tree, on placement estimates, the
+  router's timer reads the port ends 4.1 ps worse than sign-off's on average
+  (4.4 ps at most, against the check's 3), nearly alike at every port; not
+  traced further. From the global route on they agree within 0.6 ps.
 
 Carried by every configuration and listed in `doc/releases.rst`: the
 router's markers at the notch's request pins, which sign-off's checks pass;
 the reset feed-through from `rst_n` to `miss_valid` as the worst path
-(+3.9 to +4.4 ps); the grade's hold at FF of +2.2 ps and the ECO's clock
-slew of 54.9 ps; drain throughput with isolated misses (plan review R11);
-and `make model` outside CI. Weaknesses of the checks: the derivative's
-data-bank check is white-box and runs only in the changed-code mutants
-check; an ECO or grade own-check target run at another thread count lays its
-layout out again first; the grade's changed-code coverage bad input reuses
-the base's sources. Not checked: hand-off views in a parent design, and
+(+3.2 to +4.6 ps); the derivative's hold at FF of +3.8 ps and SLVT share of
+20.1%; drain throughput with isolated misses (plan review R11); and `make
+model` outside CI. Weaknesses of the checks: the derivative's data-bank check
+is white-box and runs only in the changed-code mutants check; an ECO or grade
+own-check target run at another thread count lays its layout out again
+first; the grade's changed-code coverage bad input reuses the base's sources;
+the clock-gate model was fitted on the base's tree and serves the grade and
+derivative unchanged. Not checked: hand-off views in a parent design, and
 ATPG.
+
+Kept in the tree but run by no layout and not in CI: `flow/reset_tree.tcl`,
+a buffer tree of `rst_n`'s own, which the flow calls when `reset_tree_port`
+in `flow/settings.tcl` names a port. Its present form, built after repair
+and the feed-through step, was last run on the flow of 066395e (run 26, trial
+2).
 
 What each release closed and found is in `doc/releases.rst`, with the
 release table, and each run's record is in `runs/`.

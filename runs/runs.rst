@@ -443,3 +443,6 @@ Records
    23_derivative_closure
    24_release_1_4
    25_release_1_5
+   26_stage_margin_trials
+   27_signing_run
+   28_release_1_6

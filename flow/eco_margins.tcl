@@ -22,14 +22,22 @@ proc eco_group_ends {} {
     reg2out [list $launch $outputs] in2out [list $inputs $outputs]
 }
 
-# The worst setup slack of each group, in the SDC's unit.
+# The worst setup slack of the paths from $from to $to, in the SDC's unit; empty where there is none.
+proc eco_worst_slack {from to} {
+  set path [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
+  if {[llength $path]} {
+    return [get_property [lindex $path 0] slack]
+  }
+  return {}
+}
+
+# The worst setup slack of each group that has a path.
 proc eco_group_slacks {} {
   set slacks {}
   dict for {group ends} [eco_group_ends] {
-    lassign $ends from to
-    set path [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
-    if {[llength $path]} {
-      dict set slacks $group [get_property [lindex $path 0] slack]
+    set slack [eco_worst_slack {*}$ends]
+    if {$slack ne ""} {
+      dict set slacks $group $slack
     }
   }
   return $slacks
@@ -75,7 +83,7 @@ proc eco_size_round {before margin start} {
     lassign $ends from to
     set floor [expr {[dict get $before $group] - $margin}]
     puts [format "eco_margins: %s %.1f ps before the ECO, %.1f ps now, floor %.1f ps" $group \
-      [dict get $before $group] [dict get [eco_group_slacks] $group] $floor]
+      [dict get $before $group] [eco_worst_slack $from $to] $floor]
     set paths [find_timing_paths -path_delay max -from $from -to $to -slack_max $floor \
       -group_path_count 200 -endpoint_path_count 1]
     foreach path $paths {
@@ -112,9 +120,10 @@ proc eco_size_round {before margin start} {
 }
 
 # The nets of an input port's buffer network that the ECO gave no new loads: the port's net and the
-# nets that its buffers and inverters drive, by name; $start holds the names of the base's cells. The ECO's repairs cannot reach the reset feed-through's margin, and while
-# trying they strung buffers into rst_n's network, which slowed every reset path of the base by
-# 28 ps (run 27); those nets are held during the ECO's repairs.
+# nets that its buffers and inverters drive, by name; $start holds the names of the base's cells.
+# The ECO's repairs cannot reach the reset feed-through's margin, and while trying they strung
+# buffers into rst_n's network, which slowed every reset path of the base by 28 ps (run 27); those
+# nets are held during the ECO's repairs.
 proc eco_port_network {port_name start} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]

@@ -156,9 +156,8 @@ must fail there. The function groups run one at a time because a CI run that
 had them side by side with the other lanes failed when the sign-off
 command's mutant group could not start a bench script that the command had
 written itself ("Text file busy", a race inside that command under load);
-the same group passed on every other run. CI took 665 s (27 steps passed) from a clean clone of
-1f3e757 with an empty HOME, starting as the machine's last sign-off runs had
-just ended.
+the same group passed on every other run. CI took 542 s (27 steps passed) from a clean clone of
+f47c2a5 with an empty HOME on an otherwise idle machine.
 
 The flow note (`doc/flow.rst`) gives the stages, settings and stamps, and
 how to run the flow for another block. The folders are `rtl/`, `models/`,

@@ -721,12 +721,13 @@ power_target_fault:
 AGREEMENT_STAGES ?= clock_tree global_route detailed_route
 AGREEMENT_DIR = $(CHECK_DIR)/timer_agreement
 AGREEMENT_FAULT = global_route ss_max miss_valid
-AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FUNC)
+AGREEMENT_ROUTER = checks/timer_agreement_router.tcl flow/port_delays.tcl flow/load_corners.tcl flow/reference_pins.tcl \
+  checks/read_stage.tcl $(TECH_DIR)/tech.tcl $(PNR_HOOKS) $(SDC_FUNC)
 
 $(AGREEMENT_DIR)/%/restated_ss_max.txt: $(STAGE_DIR)/%.spef $(AGREEMENT_ROUTER)
 	@mkdir -p $(@D)
 	for tag in given restated; do \
-	  PORT_DELAYS=$$tag AGREEMENT_TAG=$$tag CHECK_DB=$(STAGE_DB_$*) STAGE_SPEF=$(STAGE_DIR)/$*.spef \
+	  PORT_DELAYS=$$tag AGREEMENT_TAG=$$tag CHECK_DB=$(STAGE_DB_$*) STAGE_SPEF=$(STAGE_DIR)/$*.spef REFERENCE_DIR=$(@D)/reference \
 	    CHECK_OUT=$(@D) $(PNR) checks/timer_agreement_router.tcl > $(@D)/$$tag.log 2>&1 \
 	    || { tail -20 $(@D)/$$tag.log; exit 1; }; \
 	done

@@ -10,7 +10,7 @@ set tag $::env(AGREEMENT_TAG)
 foreach scene {ss ff} {
   read_spef -corner $scene $::env(STAGE_SPEF)
 }
-read_modes
+read_modes $::env(STAGE_SPEF)
 foreach scene {ss ff} {
   read_spef -corner $scene $::env(STAGE_SPEF)
 }

@@ -343,6 +343,21 @@ numbers hold until the wires change, so the stages read the constraints
 again after every estimate or extraction. The hand-off views and sign-off
 read the SDC as written.
 
+The reference pin is the register whose clock arrival, midway between early
+and late, lies nearest the mean, and its early and late arrivals are what
+the port delays count from. Registers that lie as near the mean differ in
+those by several ps, and the router's timer reads each register's arrival
+up to 0.2 ps from sign-off's (0.04 ps on average), while the registers
+nearest the mean stand 0.001 ps apart. Its own pick is therefore another
+register than sign-off's, and the more so as it picks for both corners at
+once (run 29). Each time the flow reads the constraints after an estimate or an
+extraction, it writes the layout and the timer's parasitics and lets
+sign-off's timer pick the pin at each corner, one corner a session, as the
+timer agreement check loads it (``flow/reference_pins.tcl``, two sessions of
+about a minute side by side); the router then restates from that pin's
+arrival in its own timer. Reading the block before any estimate, a stage's
+script takes the router's own pick until its next read.
+
 ``make timer_agreement`` times each stage after the tree with the router, as
 the flow loads it, and with sign-off's timer on the same parasitics. It
 fails when the worst slack, the feed-through or any port end differ by more

@@ -69,8 +69,7 @@ repair_design
 # PORT BUDGETS
 # The SDC is read again with the tree in place, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
-estimate_parasitics -placement
-read_modes
+read_modes [timer_parasitics placement]
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer fed from the input net of the nearest leaf driver, sized so that its clock
@@ -129,8 +128,7 @@ foreach {buffer iterm register} $sram_buffers {
   puts [format "cts: %s clocked by %s, %.1f ps after its neighbours" [[$iterm getInst] getName] $chosen $best]
 }
 detailed_placement
-estimate_parasitics -placement
-read_modes
+read_modes [timer_parasitics placement]
 estimate_parasitics -placement
 
 report_clock_skew

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_modes
+read_modes [timer_parasitics extracted]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Names and masters of all cells, to tell whether the repairs changed anything.
@@ -57,7 +57,7 @@ global_route -start_incremental
 in_modes {unset_case_analysis [get_ports scan_en]}
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_design
-read_modes
+read_modes [timer_parasitics extracted]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_timing -setup -setup_margin $setup_margin(detailed_route)
 # Ends that meet hold on extracted wires are left as they are, so the margin of the earlier stages
@@ -91,7 +91,7 @@ if {$changed} {
   write_db $::env(PNR_DIR)/7_eco.odb
   write_def $::env(PNR_DIR)/7_eco.def
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  read_modes
+  read_modes [timer_parasitics extracted]
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   puts "eco: [expr {[llength $after] - [llength $before]}] cells more, [llength $marker_names] nets rerouted, routed again"
 } else {

@@ -52,7 +52,7 @@ proc insert_delay {term cell name x y} {
 # (flow/eco_margins.tcl).
 source flow/eco_margins.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_modes
+read_modes [timer_parasitics extracted]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set group_slack_before [eco_group_slacks]
 
@@ -237,8 +237,7 @@ touch_start_cells $start 1
 set held_reset_nets [eco_port_network rst_n $start]
 set_dont_touch $held_reset_nets
 puts "eco: [llength $held_reset_nets] nets of rst_n's buffer network held during the repairs"
-estimate_parasitics -global_routing
-read_modes
+read_modes [timer_parasitics global_routing]
 estimate_parasitics -global_routing
 report_corners "$eco_name taken"
 repair_design
@@ -271,7 +270,7 @@ proc route_changes {eco_dir eco_name round} {
     error "eco: $left router markers away from the notch after routing round $round"
   }
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  read_modes
+  read_modes [timer_parasitics extracted]
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   report_corners "$eco_name routed $round"
 }

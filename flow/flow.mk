@@ -18,7 +18,7 @@ FLOORPLAN_MACROS ?= flow/macros.tcl
 OUTLINE ?= 262.224 174.960 104.976 77.760
 OPENROAD ?= openroad
 
-export THREADS PNR_DIR TECH_DIR PICTURE_DIR NETLIST OUTLINE
+export THREADS PNR_DIR TECH_DIR PICTURE_DIR NETLIST OUTLINE OPENROAD
 export SDC = $(SDC_FUNC)
 export SDC_SHIFT GRADE_SETTINGS GRADE_MARGINS FLOORPLAN_MACROS
 
@@ -85,7 +85,8 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.sha
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
-CORNER_INPUTS = $(TECH_INPUTS) flow/load_corners.tcl flow/port_delays.tcl $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/fill_cells.txt
+CORNER_INPUTS = $(TECH_INPUTS) flow/load_corners.tcl flow/port_delays.tcl flow/reference_pins.tcl checks/read_stage.tcl \
+  $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/fill_cells.txt
 INPUTS_5_cts = $(CORNER_INPUTS) $(SDC_FUNC) $(PNR_DIR)/4_place.odb flow/cts.tcl
 SETTINGS_5_cts = $(THREADS)
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.sha

@@ -15,8 +15,7 @@ route_trial_before_global_route
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(PNR_DIR)/6_congestion.rpt -verbose
-estimate_parasitics -global_routing
-read_modes
+read_modes [timer_parasitics global_routing]
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -26,7 +25,7 @@ report_corners "global route"
 global_route -start_incremental
 in_modes {unset_case_analysis [get_ports scan_en]}
 repair_design
-read_modes
+read_modes [timer_parasitics global_routing]
 estimate_parasitics -global_routing
 route_repair_settings
 repair_timing -setup -setup_margin $setup_margin(global_route)

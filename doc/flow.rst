@@ -140,8 +140,9 @@ Placement density, scan chains         ``flow/settings.tcl``
 Clock-tree skew and slew targets       ``flow/settings.tcl``, CLOCK TREE
 Clock gates' early clock at placement  ``flow/settings.tcl``, CLOCK GATES BEFORE THE
                                        TREE, and ``flow/clock_gate_model.tcl``
-Longest unbuffered wire at placement   ``flow/settings.tcl``, LONG WIRES (none on the
-                                       base; 100 um on the derivative)
+Longest unbuffered wire                ``flow/settings.tcl``, LONG WIRES (none on the
+                                       base; 80 um on the derivative), buffered after
+                                       the global route
 Constraints and port budgets           ``constraints/``
 Reset feed-through repair              ``flow/feedthrough.tcl``
 =====================================  ==============================================
@@ -320,14 +321,20 @@ own (``flow/reset_tree.tcl``) stays an option, off: it did not help the
 margins, and its long branches were slower than repair's repeaters.
 
 A third keeps the derivative's last loss, from the detailed route to
-sign-off, within its margin. Sign-off's extraction writes a long straight
-run of metal as one resistor, and a net with such a run can time slower on it
-than on the router's extraction: the derivative's SRAM read data crosses up
-to 150 um of its wider die, and one such net, with a 148 um run on M5, read
-94.5 ps of wire delay at sign-off against 60.9 ps on the router's extraction
-(run 27). Placement therefore buffers every
-wire longer than 100 um on the derivative (``max_wire_length``); the base,
-the ECO and the grade set no limit.
+sign-off, within its margin. Sign-off's extraction writes a straight run of
+metal as one resistor and puts the run's coupling capacitance on the node at
+its far end, where the router's extraction spreads it along the run. A run of
+length L therefore reads about r c L^2 / 2 slower at sign-off, for r its
+resistance and c its coupling capacitance a um. The derivative's SRAM read
+data crosses up to 150 um of its wider die, and one such net, with a 148 um
+run on M5 of 2,817 Ohm that had 25.5 fF of its 27.3 fF of coupling on the far
+node, read 94.5 ps of wire delay at sign-off against 60.9 ps on the router's
+extraction (run 27, traced in run 29). On M4 and M5, with 19 Ohm and 0.17 fF
+a um, runs of up to 80 um keep that within the detailed route's margin of
+10 ps. The repair after the global route therefore buffers every wire longer
+than 80 um on the derivative (``max_wire_length``), once the global route
+gives the wires' lengths, and placement's legal cells stay where its repair
+timed them; the base, the ECO and the grade set no limit.
 
 Timer agreement
 ---------------

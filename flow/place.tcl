@@ -10,8 +10,7 @@ buffer_ports
 
 # DESIGN RULES
 # scan_en is held by case analysis in the functional SDC, so its buffer tree needs -case_ports.
-# Wires longer than max_wire_length are buffered here, while no net is routed.
-repair_design -case_ports -max_wire_length $max_wire_length
+repair_design -case_ports
 detailed_placement
 
 # TIMING

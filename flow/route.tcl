@@ -21,10 +21,11 @@ report_corners "global route"
 
 # REPAIR ON GLOBAL ROUTES
 # scan_en's tree is repaired with its case analysis lifted, as sign-off judges its slew, and the SDC
-# is read again before timing repair.
+# is read again before timing repair. Wires longer than max_wire_length are buffered here, once the
+# global route gives their length, so that the buffers move no cell that placement had legalised.
 global_route -start_incremental
 in_modes {unset_case_analysis [get_ports scan_en]}
-repair_design
+repair_design -max_wire_length $max_wire_length
 read_modes [timer_parasitics global_routing]
 estimate_parasitics -global_routing
 route_repair_settings

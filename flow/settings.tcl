@@ -47,10 +47,14 @@ set hold_input_nets 0
 set corner_pins {clk scan_en}
 
 # LONG WIRES
-# Longest wire, in um, that placement's design repair leaves unbuffered; 0 sets no limit. Sign-off's
-# extraction gives a straight run of metal one resistor with its capacitance at the ends, where the
-# router's extraction spreads it along the run: on a 148 um M5 run of 2.8 kOhm from an SRAM's read
-# data, sign-off read 94.5 ps of wire delay and the router 60.9 ps (run 27).
+# Longest wire, in um, that the design repair after the global route leaves unbuffered; 0 sets no
+# limit. Sign-off's extraction writes a straight run of metal as one resistor and puts the run's
+# coupling capacitance on the node at its far end, where the router's extraction spreads it along
+# the run. Sign-off therefore reads a run of length L about r c L^2 / 2 slower, for r the run's
+# resistance and c its coupling capacitance a um: on a 148 um M5 run from an SRAM's read data,
+# 2,817 Ohm with 25.5 fF of its 27.3 fF coupling on the far node, 94.5 ps of wire delay against the
+# router's 60.9 ps (run 27, traced in run 29). With M4's and M5's 19 Ohm and 0.17 fF a um, runs of
+# up to 80 um keep that within the detailed route's margin of 10 ps.
 set max_wire_length 0
 
 # CLOCK GATES BEFORE THE TREE

@@ -22,6 +22,7 @@ set scan_pin_counts {10 14 8}
 set hold_input_nets 1
 
 # LONG WIRES
-# The SRAMs' read data crosses up to 150 um of the wider die to the crossbar; buffered at 100 um, the
-# register group no longer loses more than the detailed route's margin to sign-off (run 28).
-set max_wire_length 100
+# The SRAMs' read data crosses up to 150 um of the wider die to the crossbar, and sign-off's
+# extraction reads such a run up to 34 ps slower than the router's (flow/settings.tcl): wires over
+# 80 um are buffered, which keeps that within the detailed route's margin of 10 ps.
+set max_wire_length 80

@@ -141,7 +141,7 @@ Clock-tree skew and slew targets       ``flow/settings.tcl``, CLOCK TREE
 Clock gates' early clock at placement  ``flow/settings.tcl``, CLOCK GATES BEFORE THE
                                        TREE, and ``flow/clock_gate_model.tcl``
 Longest unbuffered wire                ``flow/settings.tcl``, LONG WIRES (none on the
-                                       base; 80 um on the derivative), buffered after
+                                       base; 100 um on the derivative), buffered after
                                        the global route
 Constraints and port budgets           ``constraints/``
 Reset feed-through repair              ``flow/feedthrough.tcl``
@@ -330,11 +330,13 @@ data crosses up to 150 um of its wider die, and one such net, with a 148 um
 run on M5 of 2,817 Ohm that had 25.5 fF of its 27.3 fF of coupling on the far
 node, read 94.5 ps of wire delay at sign-off against 60.9 ps on the router's
 extraction (run 27, traced in run 29). On M4 and M5, with 19 Ohm and 0.17 fF
-a um, runs of up to 80 um keep that within the detailed route's margin of
-10 ps. The repair after the global route therefore buffers every wire longer
-than 80 um on the derivative (``max_wire_length``), once the global route
-gives the wires' lengths, and placement's legal cells stay where its repair
-timed them; the base, the ECO and the grade set no limit.
+a um, a straight run of 80 um reads 10 ps slower and one of 100 um 16 ps,
+while most wires bend and run straight for less than their length. The
+repair after the global route therefore buffers every wire longer than
+100 um on the derivative (``max_wire_length``), once the global route gives
+the wires' lengths, and placement's legal cells stay where its repair timed
+them; every path group then gains from the detailed route to sign-off. The
+base, the ECO and the grade set no limit.
 
 Timer agreement
 ---------------

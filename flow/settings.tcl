@@ -53,8 +53,9 @@ set corner_pins {clk scan_en}
 # the run. Sign-off therefore reads a run of length L about r c L^2 / 2 slower, for r the run's
 # resistance and c its coupling capacitance a um: on a 148 um M5 run from an SRAM's read data,
 # 2,817 Ohm with 25.5 fF of its 27.3 fF coupling on the far node, 94.5 ps of wire delay against the
-# router's 60.9 ps (run 27, traced in run 29). With M4's and M5's 19 Ohm and 0.17 fF a um, runs of
-# up to 80 um keep that within the detailed route's margin of 10 ps.
+# router's 60.9 ps (run 27, traced in run 29). On M4 and M5, with 19 Ohm and 0.17 fF a um, that is
+# 10 ps for a straight run of 80 um and 16 ps for one of 100 um; most wires bend, and their longest
+# straight run is shorter than the wire.
 set max_wire_length 0
 
 # CLOCK GATES BEFORE THE TREE

@@ -23,6 +23,8 @@ set hold_input_nets 1
 
 # LONG WIRES
 # The SRAMs' read data crosses up to 150 um of the wider die to the crossbar, and sign-off's
-# extraction reads such a run up to 34 ps slower than the router's (flow/settings.tcl): wires over
-# 80 um are buffered, which keeps that within the detailed route's margin of 10 ps.
-set max_wire_length 80
+# extraction reads such a run up to 34 ps slower than the router's (flow/settings.tcl). With wires
+# over 100 um buffered (552 buffers), every path group gains from the detailed route to sign-off;
+# a limit of 80 um took 1,209 buffers for no better margin and left the worst-sink-delay
+# correlation at 21.5 % mean error, against 21.2 % at 100 um (run 29).
+set max_wire_length 100

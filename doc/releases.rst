@@ -137,9 +137,77 @@ tag is a convenience and the commit is the name.
        ``signoff/pending``. Derivative's hold at FF +3.8 ps. Router markers
        at the notch's request pins.
      - 2026-12-23
+   * - 1.7
+     - the commit that adds this record
+     - Run 30, a clean clone of e9076e4 beside the locked limits, given the
+       pending rows of d8776e4 before its summaries ran
+       (``runs/30_release_1_7.rst``). The release commit adds documents,
+       the record rows that the run wrote and the pictures. Release 1.7 is
+       release 1.6 laid out again with the port delays restated from
+       sign-off's reference pin and the derivative's long wires buffered
+       after the global route (runs 29 and 30); the RTL is release 1.6's.
+     - SIGNOFF PASS, 29 checks (derivative, grade, ECO) and 28 (base).
+       ``signoff run --release`` not run for release 1.7: the session ran out of time after the signing run. Not signed off: the project's RC
+       correlation check of worst sink delay misses on every configuration,
+       and its stage-margin check (register to output, synthesis to
+       placement) on the base, the ECO and the derivative.
+     - RC correlation of worst sink delay (base 21.2% mean error, 53.2%
+       within 20%; derivative 21.2%, 53.6%) and the stage margins (base and
+       ECO: register to output, synthesis to placement, 88.4 ps lost of 80;
+       derivative: the same, 87.5 ps of 80), all in ``signoff/pending``.
+       ECO's hold at FF +3.0 ps. Router markers at the notch's request pins.
+     - 2026-12-23
 
 Release notes
 -------------
+
+Release 1.7, sign-off's reference pin and the long runs (runs 29 and 30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 lays the four configurations out again with the two mends that
+run 29 traced.
+
+Closed:
+
+- the timer agreement holds within 3 ps at every stage after the tree on all
+  four configurations, and the derivative's pending row for it is gone. The
+  flow restates its port delays from the register that sign-off's timer
+  picks as the reference pin at each corner, on the router's layout and
+  parasitics. In release 1.6 the router had picked another register as near
+  the mean clock arrival, whose late arrival stood 4.0 ps from that of
+  sign-off's pick, and every port end of the derivative read 4 ps off at the
+  tree;
+- the derivative's register-to-output loss from synthesis to placement is
+  87.5 ps again (91.3 ps in release 1.6, 87.8 ps listed in release 1.5): its
+  wires over 100 um are buffered after the global route, so placement is
+  left as its repair timed it. Sign-off's extraction puts a long straight
+  run's coupling capacitance on its far node, about r c L^2 / 2 slower than
+  the router's extraction reads it (35.9 ps by Elmore on the 148 um run of
+  run 27, 33.6 ps found), which the buffers keep short;
+- kept from release 1.6: every loss from placement on within its margin on
+  all four, the power of the base and the ECO within the aim of 83.8 mW
+  (83.44 and 83.49 mW), and each worst-sink-delay correlation no worse than
+  release 1.4's (base and ECO 21.2% and 53.2%, grade 21.1% and 53.0%,
+  derivative 21.2% and 53.6%).
+
+Found and left (runs 29 and 30 give each):
+
+- The base's and the ECO's register-to-output loss from synthesis to
+  placement is 88.4 ps, 0.1 ps over the 88.3 ps that release 1.5 listed, as
+  placement is the same as in release 1.6. Placement's power steps make up
+  most of the loss: without them the base's group loses 69.4 ps, but the
+  base's power rises to 84.50 mW, over its aim (run 29, trial c).
+- Buffering the derivative's wires over 80 um instead took 1,209 buffers and
+  left its worst-sink-delay correlation at 21.5% and 52.9%, worse than
+  release 1.4's; buffering them after the tree at 100 um made the input
+  group lose 27.2 ps of the global route's 25 (run 29).
+- The grade's input group loses 24.5 ps of the global route's 25 to the
+  detailed route, within its margin by 0.5 ps.
+- The flow runs sign-off's timer, two sessions of about a minute, each time
+  it reads the constraints after the tree.
+
+Open: the RC correlation of worst sink delay and the register-to-output
+stage margins above, each in ``signoff/pending`` with its figures.
 
 Release 1.6, the stage margins kept after placement (runs 26 to 28)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

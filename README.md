@@ -9,7 +9,7 @@ with its SRAMs inside an L-shaped outline.
 
 ![Routed layout of the 32 KB derivative](runs/layout_32k.png)
 
-The picture is the 32 KB derivative's signed layout (run 28): five SRAM
+The picture is the 32 KB derivative's signed layout (run 30): five SRAM
 columns in the west leg, each data bank's way 0 mirrored over its way 1 and
 the tag column between banks 1 and 2, the FIFO SRAMs under the merge in the
 east part, and the decoders in the south band. It was drawn by
@@ -28,9 +28,12 @@ The repository holds four configurations of the design:
   (`kokanee_txc_32k`, `derivative/32k/`).
 
 They were first released as releases 1.1 to 1.4. Release 1.5 mended the
-fill buffer in all four (run 25). Release 1.6 lays all four out again with a
+fill buffer in all four (run 25). Release 1.6 laid all four out again with a
 flow that keeps the stage margins after placement, and its own-check summary
-excuses only the misses that a pending row states (run 28). Each
+excuses only the misses that a pending row states (run 28). Release 1.7 lays
+them out again with the port delays restated from sign-off's own reference
+pin and the derivative's long wires buffered after the global route
+(run 30). Each
 later configuration is the ECO'd sources with its own patches on top,
 copied under `build/` and run through the same flow scripts with settings
 whose defaults are the base's. The specification is `doc/spec.rst`, the
@@ -40,29 +43,29 @@ interface `doc/interface.rst`, and the hand-off notes `doc/integration.rst`.
 
 Timing, power and IR figures rest on the SRAMs' typical-only views and the
 specification's SRAM powers, so they are estimates. Every figure below is
-from run 28, the signing run of release 1.6: a clean clone of 40e0885 beside
-the locked limits; the release commit 236730c adds to it pending rows and
-documents, the record rows that the run wrote and the pictures of its
-layouts.
+from run 30, the signing run of release 1.7: a clean clone of e9076e4 beside
+the locked limits, given the pending rows of d8776e4 before its summaries
+ran; the release commit the commit that adds this record adds to it documents, the record rows that
+the run wrote and the pictures of its layouts.
 
 | Target | Limit | Base | ECO | 1.2 GHz grade | 32 KB derivative |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 | PASS, 29; `--release` PASS, 30 | PASS, 29; `--release` PASS, 30 | PASS, 29; `--release` PASS, 30 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks; `--release` not run | PASS, 29; `--release` not run | PASS, 29; `--release` not run | PASS, 29; `--release` not run |
 | Period | 0.937 ns (grade 0.833 ns) | 0.937 | 0.937 | 0.833 | 0.937 |
-| Setup WNS at SS / TT / FF | >= 0 | +4.5 / +22.1 / +32.1 ps | +4.5 / +22.1 / +32.1 | +3.2 / +21.1 / +31.3 | +4.6 / +22.1 / +32.0 |
-| Hold WNS at SS / TT / FF | >= 0 | +25.6 / +15.7 / +7.3 ps | +19.4 / +11.3 / +4.3 | +20.4 / +15.4 / +6.5 | +27.3 / +15.7 / +3.8 |
-| Port budgets, port skew | met, skew <= 5% of period | met, 12.9 ps | met, 12.9 ps | met, 10.0 ps | met, 12.3 ps |
-| Clock slew at TT, skew | <= 60 ps | 37.9, 23.4 ps | 37.8, 30.2 ps | 41.3, 17.7 ps | 42.7, 26.6 ps |
+| Setup WNS at SS / TT / FF | >= 0 | +4.2 / +21.8 / +31.8 ps | +4.2 / +21.8 / +31.8 | +3.0 / +21.0 / +31.2 | +4.0 / +21.7 / +31.8 |
+| Hold WNS at SS / TT / FF | >= 0 | +27.4 / +15.9 / +6.3 ps | +17.6 / +9.5 / +3.0 | +21.2 / +16.4 / +5.6 | +13.0 / +9.8 / +4.7 |
+| Port budgets, port skew | met, skew <= 5% of period | met, 13.1 ps | met, 13.1 ps | met, 10.0 ps | met, 9.5 ps |
+| Clock slew at TT, skew | <= 60 ps | 38.6, 23.4 ps | 38.6, 30.4 ps | 40.9, 17.3 ps | 35.7, 23.0 ps |
 | Hit throughput, latency | >= 990 quads a kcycle, <= 13 cycles | 1000, 10 | 1000, 10 | 1000, 10 | 1000, 10 |
-| Cells synthesized / placed | about 50,000 | 49,264 / 59,244 | 49,274 / 59,343 | 49,934 / 60,462 | 49,874 / 62,753 |
-| SLVT share, routed | <= 25% | 5.9% | 5.9% | 6.4% | 20.1% |
+| Cells synthesized / placed | about 50,000 | 49,264 / 59,240 | 49,274 / 59,363 | 49,934 / 60,363 | 49,874 / 64,610 |
+| SLVT share, routed | <= 25% | 8.3% | 8.3% | 9.1% | 13.1% |
 | Die area | the frozen outline | 45,878.7 um2 | the same | the same | 64,497.3 um2 |
-| Static IR drop | <= 3% | 0.79% | 0.79% | 0.89% | 0.42% |
-| Power at TT on the workload | 83.8 / 83.8 / 98.9 / 98.0 mW | 83.39 mW | 83.43 mW | 93.66 mW | 84.99 mW |
-| RC correlation, capacitance | 10% mean, 90% within 20% | 7.8%, 92.4% | 7.8%, 92.4% | 8.1%, 91.7% | 8.5%, 90.8% |
-| RC correlation, worst sink delay | 10% mean, 90% within 20% | 21.4%, 53.0% (pending) | 21.4%, 52.8% (pending) | 21.4%, 52.5% (pending) | 20.8%, 54.9% (pending) |
-| Stage margins, from synthesis | each loss within its margin | reg2out synthesis to placement 88.4 ps of 80 (pending); met from placement on | the same | met | reg2out synthesis to placement 91.3 ps of 80 (pending); met from placement on |
-| Timer agreement | within 3 ps after the tree | met | met | met | port ends at the tree 4.4 ps off (pending) |
+| Static IR drop | <= 3% | 0.79% | 0.79% | 0.89% | 0.41% |
+| Power at TT on the workload | 83.8 / 83.8 / 98.9 / 98.0 mW | 83.44 mW | 83.49 mW | 93.94 mW | 84.92 mW |
+| RC correlation, capacitance | 10% mean, 90% within 20% | 7.9%, 92.0% | 7.9%, 92.0% | 7.7%, 92.7% | 8.5%, 90.7% |
+| RC correlation, worst sink delay | 10% mean, 90% within 20% | 21.2%, 53.2% (pending) | 21.2%, 53.2% (pending) | 21.1%, 53.0% (pending) | 21.2%, 53.6% (pending) |
+| Stage margins, from synthesis | each loss within its margin | reg2out synthesis to placement 88.4 ps of 80 (pending); met from placement on | the same | met | reg2out synthesis to placement 87.5 ps of 80 (pending); met from placement on |
+| Timer agreement | within 3 ps after the tree | met | met | met | met |
 
 The derivative meets its power aim in sign-off's figure because a clock gate
 stands in front of each data way's SRAM (run 23). Sign-off counts the
@@ -76,35 +79,40 @@ register-to-output stage margin from synthesis to placement on the base, the
 ECO and the derivative. The sign-off command passes on all four. Every miss
 stands in `signoff/pending` with each figure that it excuses and its cause.
 
-- Closed in release 1.6: every stage loss from placement on, through
-  extracted sign-off, is within its margin on all four configurations, and
-  the grade meets every stage margin. Placement times each clock gate's clock
-  pin ahead of its registers by the insertion that the tree will give it, the
-  global route's and the ECO's setup repairs keep their slack, the ECO sizes
-  its new cells against the slack that each path group had, and placement
-  buffers the derivative's wires over 100 um, which sign-off's parasitics read
-  slower than the router's (run 28; trials in run 26, the derivative's long
-  wires traced in run 27). The power aim is met on the base and the ECO
-  (83.39 and 83.43 mW against 83.8), with the tree's skew aim at 25 ps. A
-  pending row excuses only the misses that it states in full, and the
-  stage-margin verdict names each loss as a miss of its own.
-- Stage margins. Register to output loses 88.4 ps (base, ECO) and 91.3 ps
-  (derivative) of synthesis's 80 ps on the way to placement: synthesis's
-  estimate does not see how far the output registers stand from the ports,
-  and placement gives slack beyond its own margin back for power.
+- Closed in release 1.7: the timer agreement holds within 3 ps at every
+  stage after the tree on all four configurations. The flow restates its port
+  delays from the register that sign-off's timer picks as the reference pin
+  at each corner, on the router's own layout and parasitics
+  (`flow/reference_pins.tcl`). In release 1.6 the router had picked another
+  register near the mean clock arrival, whose early and late arrivals lay
+  4 ps from sign-off's pick, and the derivative's port ends read 4.4 ps off
+  at the tree (traced in run 29). The derivative's wires over 100 um are
+  buffered after the global route, not at placement: sign-off's extraction
+  puts a long straight run's coupling capacitance on its far node, so that
+  it reads such a run slower than the router's extraction does, and
+  buffered there they leave placement as its repair timed it. The
+  derivative's register-to-output loss from synthesis is 87.5 ps again
+  (91.3 ps in release 1.6). Every stage loss from placement on stays within
+  its margin on all four, and the power aim is met on the base and the ECO
+  (run 30).
+- Stage margins. Register to output loses 88.4 ps (base, ECO; release 1.5
+  listed 88.3 ps) and 87.5 ps (derivative) of synthesis's 80 ps on the way
+  to placement: synthesis's estimate does not see how far the output
+  registers stand from the ports, and placement's setup repair gives slack
+  beyond its own margin back for power. Without those power steps the base's
+  group loses 69.4 ps, but the base's power rises to 84.50 mW against its
+  aim of 83.8 mW (run 29).
 - RC correlation of worst sink delay: the router picks each run's layer and
   adds vias that the global route's estimate does not see (runs 06, 10, 11).
-- Timer agreement, derivative: at the tree, on placement estimates, the
-  router's timer reads the port ends 4.1 ps worse than sign-off's on average
-  (4.4 ps at most, against the check's 3), nearly alike at every port; not
-  traced further. From the global route on they agree within 0.6 ps.
 
 Carried by every configuration and listed in `doc/releases.rst`: the
 router's markers at the notch's request pins, which sign-off's checks pass;
 the reset feed-through from `rst_n` to `miss_valid` as the worst path
-(+3.2 to +4.6 ps); the derivative's hold at FF of +3.8 ps and SLVT share of
-20.1%; drain throughput with isolated misses (plan review R11); and `make
-model` outside CI. Weaknesses of the checks: the derivative's data-bank check
+(+3.0 to +4.2 ps); the ECO's hold at FF of +3.0 ps; the grade's input group,
+which loses 24.5 ps of the global route's 25 to the detailed route; drain
+throughput with isolated misses (plan review R11); and `make model` outside
+CI. Each read of the constraints after the tree runs sign-off's timer twice,
+about a minute side by side. Weaknesses of the checks: the derivative's data-bank check
 is white-box and runs only in the changed-code mutants check; an ECO or grade
 own-check target run at another thread count lays its layout out again
 first; the grade's changed-code coverage bad input reuses the base's sources;

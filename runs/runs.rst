@@ -446,3 +446,5 @@ Records
    26_stage_margin_trials
    27_signing_run
    28_release_1_6
+   29_reference_pins_and_long_runs
+   30_release_1_7
